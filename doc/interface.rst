@@ -274,7 +274,7 @@ HBM3 response link (HBM3 controller to slice)
      - returns one flit credit
 
 A read response is two flits in consecutive cycles, beat 0 then beat 1 (``last`` = 1).
-The slice grants 16 credits once its reset sweep is done.
+The slice grants 8 credits once its reset sweep is done.
 
 Miss link (slice to top)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,7 +335,7 @@ A write-back is the header and eight data flits, flit k carrying line bits [64k+
      - line address (request only)
 
 Other header bits are zero.
-The crossbar grants each slice 18 credits after reset. The slice grants 18 credits on ``miss_rsp`` after its reset sweep.
+The crossbar grants each slice 9 credits after reset. The slice grants 9 credits on ``miss_rsp`` after its reset sweep.
 
 Configuration link (top to slice)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -495,7 +495,7 @@ Port P (0 or 1) carries the lines whose address bit 0 equals P.
      - returns one flit credit
 
 A read is one flit. A write-back is two flits in consecutive cycles, beat 0 then beat 1. A read response is two flits in consecutive cycles.
-The crossbar grants 16 credits on each ``slowP_rsp`` link.
+The crossbar grants 4 credits on each ``slowP_rsp`` link.
 
 AXI4-Lite port
 ~~~~~~~~~~~~~~
