@@ -36,3 +36,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
+
+# TIMING MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/remap_engine_func.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/remap_engine_shift.sdc"]
+
+# PORT DRIVERS, LOADS AND THE OTHER BUDGETS
+# Scan ports are dead in functional mode and get half the period. The resets are asynchronous and
+# are bounded by set_max_delay instead.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

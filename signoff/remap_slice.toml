@@ -31,3 +31,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
+
+# TIMING MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/remap_slice_func.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/remap_slice_shift.sdc"]
+
+# PORT BUDGETS
+# The top's port buffer (BUFx4_ASAP7_75t_R, 51 ps at SS with the late derate) and 30 um of wire (3 ps)
+# sit between a top pin and a slice pin, so a mesh or HBM3 budget of the slice is the top's plus 0.055 ns.
+[[timing.port]]
+name = ["mesh_*"]
+modes = ["func"]
+input_ns = [0.0, 0.618]        # 0.563 + 0.055
+output_ns = [0.0, 0.618]
+[[timing.port]]
+name = ["hbm_*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]        # 0.500 + 0.055
+output_ns = [0.0, 0.555]
+# The miss and configuration links, rst_n and the scan ports meet registers of the top in the
+# next channel, so the period is split evenly between the levels.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"   # a buffer or register of the top
+load_ff = 6.0                  # 30 um of top wire and a BUFx4 input
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6.0

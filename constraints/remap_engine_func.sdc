@@ -1,0 +1,64 @@
+# CORE CLOCK
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 38 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# REGISTER CLOCK
+# axi_clk is clk divided by two outside the block and edge-aligned with it, so it is a clock generated from clk on its own port.
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
+set_clock_uncertainty -setup 38 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+
+# MODE
+# Scan shift is timed in its own mode, so the functional mode holds the scan enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# MESH LINKS
+set_input_delay {*}$outside -max 563 [get_ports -filter "direction == input" mesh*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" mesh*]
+set_output_delay {*}$outside -max 563 [get_ports -filter "direction == output" mesh*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" mesh*]
+
+# HBM3 LINKS
+set_input_delay {*}$outside -max 500 [get_ports -filter "direction == input" hbm*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" hbm*]
+set_output_delay {*}$outside -max 500 [get_ports -filter "direction == output" hbm*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" hbm*]
+
+# SLOW-TIER PORTS
+set_input_delay {*}$outside -max 688 [get_ports -filter "direction == input" slow*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" slow*]
+set_output_delay {*}$outside -max 688 [get_ports -filter "direction == output" slow*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" slow*]
+
+# SCAN PORTS
+# The chains do not shift in this mode. The budget keeps every scan input and output constrained.
+set_input_delay {*}$outside -max 625 [get_ports -filter "direction == input" scan_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" scan_*]
+set_output_delay {*}$outside -max 625 [get_ports -filter "direction == output" scan_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" scan_*]
+
+# AXI4-LITE PORT
+set register_side [at_mean_arrival axi_clk]
+set_input_delay {*}$register_side -max 1250 [get_ports -filter "direction == input" axil_*]
+set_input_delay {*}$register_side -min 0 [get_ports -filter "direction == input" axil_*]
+set_output_delay {*}$register_side -max 1250 [get_ports -filter "direction == output" axil_*]
+set_output_delay {*}$register_side -min 0 [get_ports -filter "direction == output" axil_*]
+
+# RESETS
+# rst_n and axi_rst_n are asynchronous and enter only the reset synchronizers. The wire to the first
+# stage is held to one core period, and hold is not checked because the synchronizer absorbs any arrival.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

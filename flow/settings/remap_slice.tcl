@@ -1,0 +1,57 @@
+# SYNTHESIS
+set synth_top            remap_slice
+set synth_parameters     {}              ;# MISS_ENTRIES stays at its RTL default
+set synth_black_boxes    {}
+set synth_macros         {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+# ABC sees no flop, derate or wire, so its target is the period less the setup uncertainty (38 ps),
+# a flop's clock-to-output and setup (about 100 ps) and the 5% derate, with a quarter kept for placement.
+set synth_delay_target   800             ;# ps
+set synth_flop_flavour   LVT
+set synth_logic_flavours {RVT LVT SLVT}  ;# ABC's sizing takes SLVT only where a path needs it
+set synth_abc_driver     BUFx4_ASAP7_75t_R   ;# must be of a flavour in synth_logic_flavours
+set synth_abc_load       3.0             ;# fF, about four cell inputs and their wire
+
+# FLOORPLAN
+set core_utilization   0.53
+set core_height        155.52        ;# 576 rows
+set die_margin         0.54          ;# keeps the edge rails inside the die
+set cell_area_growth   1.10          ;# repair, clock tree and hold padding over the scan netlist
+set grid_x             0.054         ;# site width
+set grid_y             2.16          ;# common step of rows and M4 tracks, from the die origin
+set macro_halo         2.0
+set macro_orientations {R0 MY}
+set tag_bank_gap       14.0
+set central_column     35.0
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25
+set min_routing_layer  M2
+set max_routing_layer  M5
+set pin_layers_vertical   {M3 M5}
+set pin_layers_horizontal {M4}
+set pin_sides {
+    mesh_ north
+    hbm_  south
+    miss_ east
+    cfg_  east
+    clk   south
+    rst_n south
+    scan_ south
+}
+set orientation_tag_bank_west MY
+set orientation_tag_bank_east R0
+set orientation_predictor     MY
+set orientation_line_buffer   R0
+
+# POWER GRID
+set rail_width    0.018
+set strap_layer   M5
+set strap_width   0.12
+set strap_spacing 0.072
+set strap_pitch   5.4
+set strap_offset  0.3
+
+# PLACEMENT
+set place_corners  {SS_restricted}
+set place_density  0.62
+set func_sdc       constraints/remap_slice_func.sdc
+set setup_margin   0.0

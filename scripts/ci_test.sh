@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local started=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "    passed in $((SECONDS - started)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "    FAILED in $((SECONDS - started)) s, last lines of $out/$name.log:"
+        tail -n 25 "$out/$name.log" | sed 's/^/    | /'
+    fi
+    grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$out/$name.log" | tail -n 1 | sed 's/^/    /' || true
+}
+
+# FUNCTION
+step lock signoff lock
+step function_slice signoff run signoff/remap_slice.toml -j 4 --only lock,design,bench --out "$out/function_slice"
+step function_top signoff run signoff/remap_engine.toml -j 4 --only lock,design,bench --out "$out/function_top"
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step library make lib
+step synthesis make synth
+step slice_flow make ci-flow
+
+# EARLY SIGN-OFF
+step early_slice signoff run signoff/remap_slice.toml -j 4 --early build/remap_slice/place/global_place.odb --out "$out/early_slice"
+step early_top signoff run signoff/remap_engine.toml -j 4 --early build/remap_engine/synth/synth.v --out "$out/early_top"
+
+# FLOORPLAN AND SCAN TARGETS
+step floorplan python3 scripts/check_floorplan.py --level remap_slice
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
