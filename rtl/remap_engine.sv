@@ -310,4 +310,600 @@ module remap_engine (
     output logic [1:0]     axil_rresp
 );
 
+    localparam int CHANNEL_LEAF = 8;     // leaves 8 to 10 feed channels 1, 3 and 5
+    localparam int CROSSBAR_LEAF = 11;
+    localparam int BRIDGE_LEAF = 12;
+
+    logic                core_reset_n;
+    logic [12:0]         reset_leaf_n;
+    logic                axi_reset_n;
+
+    logic [7:0]          miss_req_valid;
+    logic [7:0]          miss_req_last;
+    logic [7:0][63:0]    miss_req_data;
+    logic [7:0]          miss_req_credit;
+    logic [7:0]          miss_rsp_valid;
+    logic [7:0]          miss_rsp_last;
+    logic [7:0][63:0]    miss_rsp_data;
+    logic [7:0]          miss_rsp_credit;
+
+    logic [7:0]          cfg_req_valid;
+    logic [7:0]          cfg_req_write;
+    logic [7:0][5:0]     cfg_req_addr;
+    logic [7:0][31:0]    cfg_req_data;
+    logic [7:0]          cfg_rsp_valid;
+    logic [7:0]          cfg_rsp_error;
+    logic [7:0][31:0]    cfg_rsp_data;
+
+    logic                bridge_valid;
+    logic                bridge_write;
+    logic [2:0]          bridge_slice;
+    logic [5:0]          bridge_addr;
+    logic [31:0]         bridge_data;
+    logic                bridge_rsp_valid;
+    logic                bridge_rsp_error;
+    logic [31:0]         bridge_rsp_data;
+
+    logic [1:0]          slow_req_sender_ready;
+    logic [1:0]          slow_req_valid;
+    logic [1:0]          slow_req_write;
+    logic [1:0]          slow_req_last;
+    logic [1:0][42:0]    slow_req_addr;
+    logic [1:0][7:0]     slow_req_tag;
+    logic [1:0][255:0]   slow_req_data;
+    logic [1:0]          slow_rsp_credit;
+
+    // Protection bits and the byte offset are ignored, and the top-level scan chains are stitched after synthesis
+    logic [11:0] unused_inputs;
+    assign unused_inputs = {axil_awprot, axil_arprot, axil_awaddr[1:0], axil_araddr[1:0], scan_in[9:8]};
+
+    assign scan_out[9:8] = 2'b00;
+
+    // RESETS
+    reset_sync u_core_reset_sync (
+        .clk         (clk),
+        .reset_n_in  (rst_n),
+        .reset_n_out (core_reset_n)
+    );
+
+    reset_distribution #(
+        .LEAVES (13)
+    ) u_core_reset_tree (
+        .clk         (clk),
+        .reset_n_in  (core_reset_n),
+        .reset_n_out (reset_leaf_n)
+    );
+
+    reset_sync u_axi_reset_sync (
+        .clk         (axi_clk),
+        .reset_n_in  (axi_rst_n),
+        .reset_n_out (axi_reset_n)
+    );
+
+    // SLICE 0
+    remap_slice u_slice_0 (
+        .clk                   (clk),
+        .rst_n                 (reset_leaf_n[0]),
+        .scan_en               (scan_en),
+        .scan_in               (scan_in[0]),
+        .scan_out              (scan_out[0]),
+        .mesh_req_sender_ready (mesh0_req_sender_ready),
+        .mesh_req_valid        (mesh0_req_valid),
+        .mesh_req_write        (mesh0_req_write),
+        .mesh_req_last         (mesh0_req_last),
+        .mesh_req_id           (mesh0_req_id),
+        .mesh_req_addr         (mesh0_req_addr),
+        .mesh_req_data         (mesh0_req_data),
+        .mesh_req_credit       (mesh0_req_credit),
+        .mesh_rsp_sender_ready (mesh0_rsp_sender_ready),
+        .mesh_rsp_valid        (mesh0_rsp_valid),
+        .mesh_rsp_write        (mesh0_rsp_write),
+        .mesh_rsp_last         (mesh0_rsp_last),
+        .mesh_rsp_id           (mesh0_rsp_id),
+        .mesh_rsp_data         (mesh0_rsp_data),
+        .mesh_rsp_credit       (mesh0_rsp_credit),
+        .hbm_req_sender_ready  (hbm0_req_sender_ready),
+        .hbm_req_valid         (hbm0_req_valid),
+        .hbm_req_write         (hbm0_req_write),
+        .hbm_req_last          (hbm0_req_last),
+        .hbm_req_addr          (hbm0_req_addr),
+        .hbm_req_tag           (hbm0_req_tag),
+        .hbm_req_data          (hbm0_req_data),
+        .hbm_req_credit        (hbm0_req_credit),
+        .hbm_rsp_sender_ready  (hbm0_rsp_sender_ready),
+        .hbm_rsp_valid         (hbm0_rsp_valid),
+        .hbm_rsp_tag           (hbm0_rsp_tag),
+        .hbm_rsp_last          (hbm0_rsp_last),
+        .hbm_rsp_data          (hbm0_rsp_data),
+        .hbm_rsp_credit        (hbm0_rsp_credit),
+        .miss_req_valid        (miss_req_valid[0]),
+        .miss_req_last         (miss_req_last[0]),
+        .miss_req_data         (miss_req_data[0]),
+        .miss_req_credit       (miss_req_credit[0]),
+        .miss_rsp_valid        (miss_rsp_valid[0]),
+        .miss_rsp_last         (miss_rsp_last[0]),
+        .miss_rsp_data         (miss_rsp_data[0]),
+        .miss_rsp_credit       (miss_rsp_credit[0]),
+        .cfg_req_valid         (cfg_req_valid[0]),
+        .cfg_req_write         (cfg_req_write[0]),
+        .cfg_req_addr          (cfg_req_addr[0]),
+        .cfg_req_data          (cfg_req_data[0]),
+        .cfg_rsp_valid         (cfg_rsp_valid[0]),
+        .cfg_rsp_error         (cfg_rsp_error[0]),
+        .cfg_rsp_data          (cfg_rsp_data[0])
+    );
+
+    // SLICE 1
+    remap_slice u_slice_1 (
+        .clk                   (clk),
+        .rst_n                 (reset_leaf_n[1]),
+        .scan_en               (scan_en),
+        .scan_in               (scan_in[1]),
+        .scan_out              (scan_out[1]),
+        .mesh_req_sender_ready (mesh1_req_sender_ready),
+        .mesh_req_valid        (mesh1_req_valid),
+        .mesh_req_write        (mesh1_req_write),
+        .mesh_req_last         (mesh1_req_last),
+        .mesh_req_id           (mesh1_req_id),
+        .mesh_req_addr         (mesh1_req_addr),
+        .mesh_req_data         (mesh1_req_data),
+        .mesh_req_credit       (mesh1_req_credit),
+        .mesh_rsp_sender_ready (mesh1_rsp_sender_ready),
+        .mesh_rsp_valid        (mesh1_rsp_valid),
+        .mesh_rsp_write        (mesh1_rsp_write),
+        .mesh_rsp_last         (mesh1_rsp_last),
+        .mesh_rsp_id           (mesh1_rsp_id),
+        .mesh_rsp_data         (mesh1_rsp_data),
+        .mesh_rsp_credit       (mesh1_rsp_credit),
+        .hbm_req_sender_ready  (hbm1_req_sender_ready),
+        .hbm_req_valid         (hbm1_req_valid),
+        .hbm_req_write         (hbm1_req_write),
+        .hbm_req_last          (hbm1_req_last),
+        .hbm_req_addr          (hbm1_req_addr),
+        .hbm_req_tag           (hbm1_req_tag),
+        .hbm_req_data          (hbm1_req_data),
+        .hbm_req_credit        (hbm1_req_credit),
+        .hbm_rsp_sender_ready  (hbm1_rsp_sender_ready),
+        .hbm_rsp_valid         (hbm1_rsp_valid),
+        .hbm_rsp_tag           (hbm1_rsp_tag),
+        .hbm_rsp_last          (hbm1_rsp_last),
+        .hbm_rsp_data          (hbm1_rsp_data),
+        .hbm_rsp_credit        (hbm1_rsp_credit),
+        .miss_req_valid        (miss_req_valid[1]),
+        .miss_req_last         (miss_req_last[1]),
+        .miss_req_data         (miss_req_data[1]),
+        .miss_req_credit       (miss_req_credit[1]),
+        .miss_rsp_valid        (miss_rsp_valid[1]),
+        .miss_rsp_last         (miss_rsp_last[1]),
+        .miss_rsp_data         (miss_rsp_data[1]),
+        .miss_rsp_credit       (miss_rsp_credit[1]),
+        .cfg_req_valid         (cfg_req_valid[1]),
+        .cfg_req_write         (cfg_req_write[1]),
+        .cfg_req_addr          (cfg_req_addr[1]),
+        .cfg_req_data          (cfg_req_data[1]),
+        .cfg_rsp_valid         (cfg_rsp_valid[1]),
+        .cfg_rsp_error         (cfg_rsp_error[1]),
+        .cfg_rsp_data          (cfg_rsp_data[1])
+    );
+
+    // SLICE 2
+    remap_slice u_slice_2 (
+        .clk                   (clk),
+        .rst_n                 (reset_leaf_n[2]),
+        .scan_en               (scan_en),
+        .scan_in               (scan_in[2]),
+        .scan_out              (scan_out[2]),
+        .mesh_req_sender_ready (mesh2_req_sender_ready),
+        .mesh_req_valid        (mesh2_req_valid),
+        .mesh_req_write        (mesh2_req_write),
+        .mesh_req_last         (mesh2_req_last),
+        .mesh_req_id           (mesh2_req_id),
+        .mesh_req_addr         (mesh2_req_addr),
+        .mesh_req_data         (mesh2_req_data),
+        .mesh_req_credit       (mesh2_req_credit),
+        .mesh_rsp_sender_ready (mesh2_rsp_sender_ready),
+        .mesh_rsp_valid        (mesh2_rsp_valid),
+        .mesh_rsp_write        (mesh2_rsp_write),
+        .mesh_rsp_last         (mesh2_rsp_last),
+        .mesh_rsp_id           (mesh2_rsp_id),
+        .mesh_rsp_data         (mesh2_rsp_data),
+        .mesh_rsp_credit       (mesh2_rsp_credit),
+        .hbm_req_sender_ready  (hbm2_req_sender_ready),
+        .hbm_req_valid         (hbm2_req_valid),
+        .hbm_req_write         (hbm2_req_write),
+        .hbm_req_last          (hbm2_req_last),
+        .hbm_req_addr          (hbm2_req_addr),
+        .hbm_req_tag           (hbm2_req_tag),
+        .hbm_req_data          (hbm2_req_data),
+        .hbm_req_credit        (hbm2_req_credit),
+        .hbm_rsp_sender_ready  (hbm2_rsp_sender_ready),
+        .hbm_rsp_valid         (hbm2_rsp_valid),
+        .hbm_rsp_tag           (hbm2_rsp_tag),
+        .hbm_rsp_last          (hbm2_rsp_last),
+        .hbm_rsp_data          (hbm2_rsp_data),
+        .hbm_rsp_credit        (hbm2_rsp_credit),
+        .miss_req_valid        (miss_req_valid[2]),
+        .miss_req_last         (miss_req_last[2]),
+        .miss_req_data         (miss_req_data[2]),
+        .miss_req_credit       (miss_req_credit[2]),
+        .miss_rsp_valid        (miss_rsp_valid[2]),
+        .miss_rsp_last         (miss_rsp_last[2]),
+        .miss_rsp_data         (miss_rsp_data[2]),
+        .miss_rsp_credit       (miss_rsp_credit[2]),
+        .cfg_req_valid         (cfg_req_valid[2]),
+        .cfg_req_write         (cfg_req_write[2]),
+        .cfg_req_addr          (cfg_req_addr[2]),
+        .cfg_req_data          (cfg_req_data[2]),
+        .cfg_rsp_valid         (cfg_rsp_valid[2]),
+        .cfg_rsp_error         (cfg_rsp_error[2]),
+        .cfg_rsp_data          (cfg_rsp_data[2])
+    );
+
+    // SLICE 3
+    remap_slice u_slice_3 (
+        .clk                   (clk),
+        .rst_n                 (reset_leaf_n[3]),
+        .scan_en               (scan_en),
+        .scan_in               (scan_in[3]),
+        .scan_out              (scan_out[3]),
+        .mesh_req_sender_ready (mesh3_req_sender_ready),
+        .mesh_req_valid        (mesh3_req_valid),
+        .mesh_req_write        (mesh3_req_write),
+        .mesh_req_last         (mesh3_req_last),
+        .mesh_req_id           (mesh3_req_id),
+        .mesh_req_addr         (mesh3_req_addr),
+        .mesh_req_data         (mesh3_req_data),
+        .mesh_req_credit       (mesh3_req_credit),
+        .mesh_rsp_sender_ready (mesh3_rsp_sender_ready),
+        .mesh_rsp_valid        (mesh3_rsp_valid),
+        .mesh_rsp_write        (mesh3_rsp_write),
+        .mesh_rsp_last         (mesh3_rsp_last),
+        .mesh_rsp_id           (mesh3_rsp_id),
+        .mesh_rsp_data         (mesh3_rsp_data),
+        .mesh_rsp_credit       (mesh3_rsp_credit),
+        .hbm_req_sender_ready  (hbm3_req_sender_ready),
+        .hbm_req_valid         (hbm3_req_valid),
+        .hbm_req_write         (hbm3_req_write),
+        .hbm_req_last          (hbm3_req_last),
+        .hbm_req_addr          (hbm3_req_addr),
+        .hbm_req_tag           (hbm3_req_tag),
+        .hbm_req_data          (hbm3_req_data),
+        .hbm_req_credit        (hbm3_req_credit),
+        .hbm_rsp_sender_ready  (hbm3_rsp_sender_ready),
+        .hbm_rsp_valid         (hbm3_rsp_valid),
+        .hbm_rsp_tag           (hbm3_rsp_tag),
+        .hbm_rsp_last          (hbm3_rsp_last),
+        .hbm_rsp_data          (hbm3_rsp_data),
+        .hbm_rsp_credit        (hbm3_rsp_credit),
+        .miss_req_valid        (miss_req_valid[3]),
+        .miss_req_last         (miss_req_last[3]),
+        .miss_req_data         (miss_req_data[3]),
+        .miss_req_credit       (miss_req_credit[3]),
+        .miss_rsp_valid        (miss_rsp_valid[3]),
+        .miss_rsp_last         (miss_rsp_last[3]),
+        .miss_rsp_data         (miss_rsp_data[3]),
+        .miss_rsp_credit       (miss_rsp_credit[3]),
+        .cfg_req_valid         (cfg_req_valid[3]),
+        .cfg_req_write         (cfg_req_write[3]),
+        .cfg_req_addr          (cfg_req_addr[3]),
+        .cfg_req_data          (cfg_req_data[3]),
+        .cfg_rsp_valid         (cfg_rsp_valid[3]),
+        .cfg_rsp_error         (cfg_rsp_error[3]),
+        .cfg_rsp_data          (cfg_rsp_data[3])
+    );
+
+    // SLICE 4
+    remap_slice u_slice_4 (
+        .clk                   (clk),
+        .rst_n                 (reset_leaf_n[4]),
+        .scan_en               (scan_en),
+        .scan_in               (scan_in[4]),
+        .scan_out              (scan_out[4]),
+        .mesh_req_sender_ready (mesh4_req_sender_ready),
+        .mesh_req_valid        (mesh4_req_valid),
+        .mesh_req_write        (mesh4_req_write),
+        .mesh_req_last         (mesh4_req_last),
+        .mesh_req_id           (mesh4_req_id),
+        .mesh_req_addr         (mesh4_req_addr),
+        .mesh_req_data         (mesh4_req_data),
+        .mesh_req_credit       (mesh4_req_credit),
+        .mesh_rsp_sender_ready (mesh4_rsp_sender_ready),
+        .mesh_rsp_valid        (mesh4_rsp_valid),
+        .mesh_rsp_write        (mesh4_rsp_write),
+        .mesh_rsp_last         (mesh4_rsp_last),
+        .mesh_rsp_id           (mesh4_rsp_id),
+        .mesh_rsp_data         (mesh4_rsp_data),
+        .mesh_rsp_credit       (mesh4_rsp_credit),
+        .hbm_req_sender_ready  (hbm4_req_sender_ready),
+        .hbm_req_valid         (hbm4_req_valid),
+        .hbm_req_write         (hbm4_req_write),
+        .hbm_req_last          (hbm4_req_last),
+        .hbm_req_addr          (hbm4_req_addr),
+        .hbm_req_tag           (hbm4_req_tag),
+        .hbm_req_data          (hbm4_req_data),
+        .hbm_req_credit        (hbm4_req_credit),
+        .hbm_rsp_sender_ready  (hbm4_rsp_sender_ready),
+        .hbm_rsp_valid         (hbm4_rsp_valid),
+        .hbm_rsp_tag           (hbm4_rsp_tag),
+        .hbm_rsp_last          (hbm4_rsp_last),
+        .hbm_rsp_data          (hbm4_rsp_data),
+        .hbm_rsp_credit        (hbm4_rsp_credit),
+        .miss_req_valid        (miss_req_valid[4]),
+        .miss_req_last         (miss_req_last[4]),
+        .miss_req_data         (miss_req_data[4]),
+        .miss_req_credit       (miss_req_credit[4]),
+        .miss_rsp_valid        (miss_rsp_valid[4]),
+        .miss_rsp_last         (miss_rsp_last[4]),
+        .miss_rsp_data         (miss_rsp_data[4]),
+        .miss_rsp_credit       (miss_rsp_credit[4]),
+        .cfg_req_valid         (cfg_req_valid[4]),
+        .cfg_req_write         (cfg_req_write[4]),
+        .cfg_req_addr          (cfg_req_addr[4]),
+        .cfg_req_data          (cfg_req_data[4]),
+        .cfg_rsp_valid         (cfg_rsp_valid[4]),
+        .cfg_rsp_error         (cfg_rsp_error[4]),
+        .cfg_rsp_data          (cfg_rsp_data[4])
+    );
+
+    // SLICE 5
+    remap_slice u_slice_5 (
+        .clk                   (clk),
+        .rst_n                 (reset_leaf_n[5]),
+        .scan_en               (scan_en),
+        .scan_in               (scan_in[5]),
+        .scan_out              (scan_out[5]),
+        .mesh_req_sender_ready (mesh5_req_sender_ready),
+        .mesh_req_valid        (mesh5_req_valid),
+        .mesh_req_write        (mesh5_req_write),
+        .mesh_req_last         (mesh5_req_last),
+        .mesh_req_id           (mesh5_req_id),
+        .mesh_req_addr         (mesh5_req_addr),
+        .mesh_req_data         (mesh5_req_data),
+        .mesh_req_credit       (mesh5_req_credit),
+        .mesh_rsp_sender_ready (mesh5_rsp_sender_ready),
+        .mesh_rsp_valid        (mesh5_rsp_valid),
+        .mesh_rsp_write        (mesh5_rsp_write),
+        .mesh_rsp_last         (mesh5_rsp_last),
+        .mesh_rsp_id           (mesh5_rsp_id),
+        .mesh_rsp_data         (mesh5_rsp_data),
+        .mesh_rsp_credit       (mesh5_rsp_credit),
+        .hbm_req_sender_ready  (hbm5_req_sender_ready),
+        .hbm_req_valid         (hbm5_req_valid),
+        .hbm_req_write         (hbm5_req_write),
+        .hbm_req_last          (hbm5_req_last),
+        .hbm_req_addr          (hbm5_req_addr),
+        .hbm_req_tag           (hbm5_req_tag),
+        .hbm_req_data          (hbm5_req_data),
+        .hbm_req_credit        (hbm5_req_credit),
+        .hbm_rsp_sender_ready  (hbm5_rsp_sender_ready),
+        .hbm_rsp_valid         (hbm5_rsp_valid),
+        .hbm_rsp_tag           (hbm5_rsp_tag),
+        .hbm_rsp_last          (hbm5_rsp_last),
+        .hbm_rsp_data          (hbm5_rsp_data),
+        .hbm_rsp_credit        (hbm5_rsp_credit),
+        .miss_req_valid        (miss_req_valid[5]),
+        .miss_req_last         (miss_req_last[5]),
+        .miss_req_data         (miss_req_data[5]),
+        .miss_req_credit       (miss_req_credit[5]),
+        .miss_rsp_valid        (miss_rsp_valid[5]),
+        .miss_rsp_last         (miss_rsp_last[5]),
+        .miss_rsp_data         (miss_rsp_data[5]),
+        .miss_rsp_credit       (miss_rsp_credit[5]),
+        .cfg_req_valid         (cfg_req_valid[5]),
+        .cfg_req_write         (cfg_req_write[5]),
+        .cfg_req_addr          (cfg_req_addr[5]),
+        .cfg_req_data          (cfg_req_data[5]),
+        .cfg_rsp_valid         (cfg_rsp_valid[5]),
+        .cfg_rsp_error         (cfg_rsp_error[5]),
+        .cfg_rsp_data          (cfg_rsp_data[5])
+    );
+
+    // SLICE 6
+    remap_slice u_slice_6 (
+        .clk                   (clk),
+        .rst_n                 (reset_leaf_n[6]),
+        .scan_en               (scan_en),
+        .scan_in               (scan_in[6]),
+        .scan_out              (scan_out[6]),
+        .mesh_req_sender_ready (mesh6_req_sender_ready),
+        .mesh_req_valid        (mesh6_req_valid),
+        .mesh_req_write        (mesh6_req_write),
+        .mesh_req_last         (mesh6_req_last),
+        .mesh_req_id           (mesh6_req_id),
+        .mesh_req_addr         (mesh6_req_addr),
+        .mesh_req_data         (mesh6_req_data),
+        .mesh_req_credit       (mesh6_req_credit),
+        .mesh_rsp_sender_ready (mesh6_rsp_sender_ready),
+        .mesh_rsp_valid        (mesh6_rsp_valid),
+        .mesh_rsp_write        (mesh6_rsp_write),
+        .mesh_rsp_last         (mesh6_rsp_last),
+        .mesh_rsp_id           (mesh6_rsp_id),
+        .mesh_rsp_data         (mesh6_rsp_data),
+        .mesh_rsp_credit       (mesh6_rsp_credit),
+        .hbm_req_sender_ready  (hbm6_req_sender_ready),
+        .hbm_req_valid         (hbm6_req_valid),
+        .hbm_req_write         (hbm6_req_write),
+        .hbm_req_last          (hbm6_req_last),
+        .hbm_req_addr          (hbm6_req_addr),
+        .hbm_req_tag           (hbm6_req_tag),
+        .hbm_req_data          (hbm6_req_data),
+        .hbm_req_credit        (hbm6_req_credit),
+        .hbm_rsp_sender_ready  (hbm6_rsp_sender_ready),
+        .hbm_rsp_valid         (hbm6_rsp_valid),
+        .hbm_rsp_tag           (hbm6_rsp_tag),
+        .hbm_rsp_last          (hbm6_rsp_last),
+        .hbm_rsp_data          (hbm6_rsp_data),
+        .hbm_rsp_credit        (hbm6_rsp_credit),
+        .miss_req_valid        (miss_req_valid[6]),
+        .miss_req_last         (miss_req_last[6]),
+        .miss_req_data         (miss_req_data[6]),
+        .miss_req_credit       (miss_req_credit[6]),
+        .miss_rsp_valid        (miss_rsp_valid[6]),
+        .miss_rsp_last         (miss_rsp_last[6]),
+        .miss_rsp_data         (miss_rsp_data[6]),
+        .miss_rsp_credit       (miss_rsp_credit[6]),
+        .cfg_req_valid         (cfg_req_valid[6]),
+        .cfg_req_write         (cfg_req_write[6]),
+        .cfg_req_addr          (cfg_req_addr[6]),
+        .cfg_req_data          (cfg_req_data[6]),
+        .cfg_rsp_valid         (cfg_rsp_valid[6]),
+        .cfg_rsp_error         (cfg_rsp_error[6]),
+        .cfg_rsp_data          (cfg_rsp_data[6])
+    );
+
+    // SLICE 7
+    remap_slice u_slice_7 (
+        .clk                   (clk),
+        .rst_n                 (reset_leaf_n[7]),
+        .scan_en               (scan_en),
+        .scan_in               (scan_in[7]),
+        .scan_out              (scan_out[7]),
+        .mesh_req_sender_ready (mesh7_req_sender_ready),
+        .mesh_req_valid        (mesh7_req_valid),
+        .mesh_req_write        (mesh7_req_write),
+        .mesh_req_last         (mesh7_req_last),
+        .mesh_req_id           (mesh7_req_id),
+        .mesh_req_addr         (mesh7_req_addr),
+        .mesh_req_data         (mesh7_req_data),
+        .mesh_req_credit       (mesh7_req_credit),
+        .mesh_rsp_sender_ready (mesh7_rsp_sender_ready),
+        .mesh_rsp_valid        (mesh7_rsp_valid),
+        .mesh_rsp_write        (mesh7_rsp_write),
+        .mesh_rsp_last         (mesh7_rsp_last),
+        .mesh_rsp_id           (mesh7_rsp_id),
+        .mesh_rsp_data         (mesh7_rsp_data),
+        .mesh_rsp_credit       (mesh7_rsp_credit),
+        .hbm_req_sender_ready  (hbm7_req_sender_ready),
+        .hbm_req_valid         (hbm7_req_valid),
+        .hbm_req_write         (hbm7_req_write),
+        .hbm_req_last          (hbm7_req_last),
+        .hbm_req_addr          (hbm7_req_addr),
+        .hbm_req_tag           (hbm7_req_tag),
+        .hbm_req_data          (hbm7_req_data),
+        .hbm_req_credit        (hbm7_req_credit),
+        .hbm_rsp_sender_ready  (hbm7_rsp_sender_ready),
+        .hbm_rsp_valid         (hbm7_rsp_valid),
+        .hbm_rsp_tag           (hbm7_rsp_tag),
+        .hbm_rsp_last          (hbm7_rsp_last),
+        .hbm_rsp_data          (hbm7_rsp_data),
+        .hbm_rsp_credit        (hbm7_rsp_credit),
+        .miss_req_valid        (miss_req_valid[7]),
+        .miss_req_last         (miss_req_last[7]),
+        .miss_req_data         (miss_req_data[7]),
+        .miss_req_credit       (miss_req_credit[7]),
+        .miss_rsp_valid        (miss_rsp_valid[7]),
+        .miss_rsp_last         (miss_rsp_last[7]),
+        .miss_rsp_data         (miss_rsp_data[7]),
+        .miss_rsp_credit       (miss_rsp_credit[7]),
+        .cfg_req_valid         (cfg_req_valid[7]),
+        .cfg_req_write         (cfg_req_write[7]),
+        .cfg_req_addr          (cfg_req_addr[7]),
+        .cfg_req_data          (cfg_req_data[7]),
+        .cfg_rsp_valid         (cfg_rsp_valid[7]),
+        .cfg_rsp_error         (cfg_rsp_error[7]),
+        .cfg_rsp_data          (cfg_rsp_data[7])
+    );
+
+    // SLOW-TIER CROSSBAR
+    miss_crossbar u_crossbar (
+        .clk                   (clk),
+        .core_rst_n            (reset_leaf_n[CROSSBAR_LEAF]),
+        .channel_rst_n         (reset_leaf_n[CHANNEL_LEAF +: 3]),
+        .scan_en               (scan_en),
+        .miss_req_valid        (miss_req_valid),
+        .miss_req_last         (miss_req_last),
+        .miss_req_data         (miss_req_data),
+        .miss_req_credit       (miss_req_credit),
+        .miss_rsp_valid        (miss_rsp_valid),
+        .miss_rsp_last         (miss_rsp_last),
+        .miss_rsp_data         (miss_rsp_data),
+        .miss_rsp_credit       (miss_rsp_credit),
+        .slow_req_sender_ready (slow_req_sender_ready),
+        .slow_req_valid        (slow_req_valid),
+        .slow_req_write        (slow_req_write),
+        .slow_req_last         (slow_req_last),
+        .slow_req_addr         (slow_req_addr),
+        .slow_req_tag          (slow_req_tag),
+        .slow_req_data         (slow_req_data),
+        .slow_req_credit       ({slow1_req_credit, slow0_req_credit}),
+        .slow_rsp_sender_ready ({slow1_rsp_sender_ready, slow0_rsp_sender_ready}),
+        .slow_rsp_valid        ({slow1_rsp_valid, slow0_rsp_valid}),
+        .slow_rsp_tag          ({slow1_rsp_tag, slow0_rsp_tag}),
+        .slow_rsp_last         ({slow1_rsp_last, slow0_rsp_last}),
+        .slow_rsp_data         ({slow1_rsp_data, slow0_rsp_data}),
+        .slow_rsp_credit       (slow_rsp_credit)
+    );
+
+    assign slow0_req_sender_ready = slow_req_sender_ready[0];
+    assign slow0_req_valid = slow_req_valid[0];
+    assign slow0_req_write = slow_req_write[0];
+    assign slow0_req_last = slow_req_last[0];
+    assign slow0_req_addr = slow_req_addr[0];
+    assign slow0_req_tag = slow_req_tag[0];
+    assign slow0_req_data = slow_req_data[0];
+    assign slow0_rsp_credit = slow_rsp_credit[0];
+
+    assign slow1_req_sender_ready = slow_req_sender_ready[1];
+    assign slow1_req_valid = slow_req_valid[1];
+    assign slow1_req_write = slow_req_write[1];
+    assign slow1_req_last = slow_req_last[1];
+    assign slow1_req_addr = slow_req_addr[1];
+    assign slow1_req_tag = slow_req_tag[1];
+    assign slow1_req_data = slow_req_data[1];
+    assign slow1_rsp_credit = slow_rsp_credit[1];
+
+    // REGISTER PORT
+    axil_registers u_registers (
+        .axi_clk       (axi_clk),
+        .axi_rst_n     (axi_reset_n),
+        .clk           (clk),
+        .core_rst_n    (reset_leaf_n[BRIDGE_LEAF]),
+        .awvalid       (axil_awvalid),
+        .awready       (axil_awready),
+        .awaddr        (axil_awaddr[11:2]),
+        .wvalid        (axil_wvalid),
+        .wready        (axil_wready),
+        .wdata         (axil_wdata),
+        .wstrb         (axil_wstrb),
+        .bvalid        (axil_bvalid),
+        .bready        (axil_bready),
+        .bresp         (axil_bresp),
+        .arvalid       (axil_arvalid),
+        .arready       (axil_arready),
+        .araddr        (axil_araddr[11:2]),
+        .rvalid        (axil_rvalid),
+        .rready        (axil_rready),
+        .rdata         (axil_rdata),
+        .rresp         (axil_rresp),
+        .cfg_valid     (bridge_valid),
+        .cfg_write     (bridge_write),
+        .cfg_slice     (bridge_slice),
+        .cfg_addr      (bridge_addr),
+        .cfg_data      (bridge_data),
+        .cfg_rsp_valid (bridge_rsp_valid),
+        .cfg_rsp_error (bridge_rsp_error),
+        .cfg_rsp_data  (bridge_rsp_data)
+    );
+
+    config_pipeline u_config (
+        .clk            (clk),
+        .core_rst_n     (reset_leaf_n[BRIDGE_LEAF]),
+        .channel_rst_n  (reset_leaf_n[CHANNEL_LEAF +: 3]),
+        .request_valid  (bridge_valid),
+        .request_write  (bridge_write),
+        .request_slice  (bridge_slice),
+        .request_addr   (bridge_addr),
+        .request_data   (bridge_data),
+        .response_valid (bridge_rsp_valid),
+        .response_error (bridge_rsp_error),
+        .response_data  (bridge_rsp_data),
+        .cfg_req_valid  (cfg_req_valid),
+        .cfg_req_write  (cfg_req_write),
+        .cfg_req_addr   (cfg_req_addr),
+        .cfg_req_data   (cfg_req_data),
+        .cfg_rsp_valid  (cfg_rsp_valid),
+        .cfg_rsp_error  (cfg_rsp_error),
+        .cfg_rsp_data   (cfg_rsp_data)
+    );
+
 endmodule

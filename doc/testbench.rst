@@ -1,0 +1,206 @@
+Testbench
+=========
+
+The testbench ``remap_engine_tb`` holds the whole block once, as ``dut``, and drives every port through a model of the partner behind it.
+Expected outcomes come from the interface specification and from the reference model, the package ``remap_model``, which is untimed.
+The slice is tested where it stands in the block, as ``u_slice_0`` to ``u_slice_7``, so the slice and the top share one bench and one set of runs.
+
+The bench runs under Verilator (``--binary --timing``) from the root of the repository, once for each run below, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+A run stops at its tenth error, and a watchdog ends it after 400,000 ``clk`` cycles.
+
+
+Structure
+---------
+
+``clk`` runs at the period given by ``+period_ns`` (1.25 ns in every run), and ``axi_clk`` toggles on every rising edge of ``clk``, so its rising edges are aligned with those of ``clk``.
+The bench changes the block's inputs on falling edges and samples its outputs on rising edges.
+Each partner has its own reset, asserted with ``rst_n`` and released at an offset from it that a case can choose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - ports
+     - what it checks
+   * - ``mesh_agent`` (one per channel)
+     - ``meshC_req_*``, ``meshC_rsp_*``
+     - Sends requests in the order a case queues them, as fast as its credits allow. Fixes the expected outcome of each request when its first flit is at the pins. Checks every response against it, and checks that every request gets exactly one response with its id, flit formats, credit counts (at most 8 request credits, none before ``CONTROL.ENABLE`` is written) and the ``sender_ready`` rule.
+   * - ``hbm_agent`` (one per channel)
+     - ``hbmC_req_*``, ``hbmC_rsp_*``
+     - HBM3 controller with a line memory. Completes requests to one address in order and returns read data after a random latency, so data of different addresses can come back out of order. Checks the address map, metadata record formats, that every data line written belongs to its set and slice, that no read finds a line not written since the core reset, tag reuse, flit formats and credits.
+   * - ``slow_agent`` (one per port)
+     - ``slowP_req_*``, ``slowP_rsp_*``
+     - Slow tier holding every line written back. Completes requests to one line in order, with a random latency. Checks the port (line address bit 0), the tag, that a write-back carries data written to that line, flit formats and credits. A case can hold back the fills of chosen lines.
+   * - AXI4-Lite master
+     - ``axil_*``
+     - One read and one write may be in progress at a time. Every answer is checked against the register model. A response that no access waits for is an error.
+
+Data of every line names its slice and address in its first word, both for the slow tier's initial contents and for the data the bench writes, so a line seen at any port can be traced to the line it belongs to.
+
+
+Reference model
+---------------
+
+``model/remap_model.sv`` gives:
+
+- the address map (set, tag, HBM3 data and metadata addresses at each ``sets_log2``, slow-tier address and port);
+- the metadata record format and the faults a written record can have;
+- the slow tier's initial data of each line, as a function of slice and address;
+- the expected data of every read: the last write to that line that arrived before it at the mesh pins, else what the slow tier holds (a core reset discards every write not yet written back);
+- the register model: which accesses get SLVERR, and the values of ``CONTROL``, ``STATUS``, ``SETS_LOG2`` and ``CLEAR``.
+
+The event counters are checked by the cases alone, over sequences whose outcome does not depend on timing.
+
+
+Checks in every run
+-------------------
+
+- Every read returns the expected data, and every request gets exactly one response with its id.
+- No link sends a flit without a credit, and no receiver grants more credits than its depth (8 on ``mesh_req`` and ``hbm_rsp``, 4 on ``slowP_rsp``).
+- A credit pulsed while the partner shows ``sender_ready`` low, with the block out of reset, is an error.
+- ``sender_ready`` never falls without a reset.
+- Once ``rst_n`` has been low for 16 cycles, every ``valid``, ``credit`` and ``sender_ready`` output of the core domain is low until ``rst_n`` rises. Once ``axi_rst_n`` has been low for 16 ``axi_clk`` cycles, every AXI4-Lite ``ready`` and ``valid`` output is low.
+- After a core reset, ``STATUS`` answers SLVERR until ``READY``, and ``READY`` comes no earlier than 256 cycles after ``rst_n`` rises.
+- Bring-up follows the interface specification on all eight slices: ``SETS_LOG2``, ``CLEAR`` of 160 metadata lines (sets 0 to 639), wait for ``CLEAR_BUSY`` to fall, then ``CONTROL.ENABLE``. The HBM3 model must hold the 160 zero lines, and each slice must then grant its 8 mesh request credits.
+- At the end, once idle, the mesh holds 8 request credits on each enabled slice, each HBM3 model 8 response credits and each slow-tier port 4.
+
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+     - what is checked
+   * - ``test=workload``
+     - sustained read hits on slice 0
+     - 64 lines are filled and read once more, then 1,200 reads cycle over them with every credit returned at once. The rate is taken between the 100th and the 1,100th response, and no read may miss. Eight reads, each alone with all queues empty, give the issue latency.
+   * - ``test=random,seed=1``
+     - random traffic, ``sets_log2`` 15
+     - 400 reads and writes a slice on all eight slices, over 20 sets and six tags a set. Sets 0 to 7 share tag-cache slots with sets 512 to 519. A quarter of the requests repeat the previous line, which gives hits and merges. Random latencies and credit delays on every partner. Each slice must count hits, misses, tag-cache misses and write-backs.
+   * - ``test=random,seed=2,sets_log2=spread``
+     - random traffic, slice c at ``sets_log2`` 15 + c
+     - As above, at every ``sets_log2`` from 15 to 22.
+   * - ``test=review_ordering,seed=3``
+     - DR-1, DR-3, DR-4, DR-6, DR-7, second review cases 1 and 2, one case a slice, with random traffic on slice 7
+     - See the review table below.
+   * - ``test=review_tags,seed=4,sets_log2=spread``
+     - DR-2, DR-5, DR-8
+     - See the review table below.
+   * - ``test=config,seed=5``
+     - register map, configuration refusals, counters, ``STATUS.IDLE``, bridge alternation, ``axi_rst_n`` under traffic (DR-10), ``rst_n`` under traffic (DR-9)
+     - Bit 11, unlisted offsets, writes to read-only registers, a partial ``wstrb`` and ``SETS_LOG2`` outside 15 to 22 get SLVERR and change nothing. Every value from 15 to 22 is taken. A clear in progress refuses ``SETS_LOG2``, ``CLEAR`` and ``ENABLE``. Counters over a quiet sequence: two hits, the misses, one write-back when a dirty line leaves its set, two metadata fetches for two sets sharing a slot. With a read and a write always waiting, the bridge alternates.
+   * - ``test=core_reset,seed=6``
+     - ``rst_n`` alone
+     - Twice in mid-traffic at a random length of 16 to 48 cycles, with an access in the first ``axi_clk`` cycle after it (SLVERR, and it must complete). Reads during a long core reset get SLVERR. A register read at every ``clk`` offset from 12 cycles before to 23 cycles after its address handshake, and a write at every third offset: each must complete, an OKAY read must carry the value from before the reset, an OKAY later than 24 cycles after ``rst_n`` fell is an error, and some must be refused. Traffic after a final bring-up.
+   * - ``test=axi_reset,seed=7,sets_log2=spread``
+     - ``axi_rst_n`` alone
+     - In mid-traffic, with register reads before and after, and a read in the first cycle after it ends. Then ``axi_rst_n`` asserted in each ``axi_clk`` cycle of a register read and of a register write, one transfer for each offset, each followed at once by a read of another slice's ``SETS_LOG2``, which must return that slice's value (the slices hold different values, so a stale response shows).
+   * - ``test=both_resets,seed=8,...``
+     - both resets, from random register and memory contents
+     - The run starts from random values in every register, memory and bench variable (``+verilator+rand+reset+2``). Both resets are held together for 32 ``axi_clk`` cycles from time zero. First hits on every slice after bring-up (DR-12). Then in mid-traffic both at their own minimum lengths from the same edge, and once more with ``rst_n`` falling in a random cycle of ``axi_rst_n``.
+   * - ``test=credits,seed=9``
+     - second review case 3, DR-11
+     - Four core resets of 64 cycles in which the mesh, HBM3 and slow-tier models leave reset at different offsets from ``rst_n`` (20 cycles before it, and 5 to 60 cycles after). After each bring-up every partner must hold exactly its credits, a first miss on every slice must complete, and a stream of hits on slice 0 must reach 25.6 GB/s.
+   * - ``test=counterexamples,seed=10``
+     - protocol model counterexample CE-1
+     - The mesh holds back response credits while a write, a read and a second write reach one pending miss (a held fill on slice 1, a slow victim read from HBM3 on slice 0). The read must return the first write's data and a later read the second's.
+
+
+Review coverage
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - run and case
+     - what the case does
+   * - DR-1
+     - ``review_ordering``, ``case_dr1``
+     - A write hit with reads of the same line and of another set in the same bank right behind it, then the line is pushed out of its set and read back from the slow tier. Three predicted hits to sets 8, 10 and 12, two cycles apart, must each reach the HBM3 pins within 4 cycles.
+   * - DR-2
+     - ``review_tags``, ``case_dr2``
+     - Two lines of one set that share a predictor entry (bits n and n + 12 flipped). Eight alternating quiet reads must count 8 mispredicts. 400 alternating reads must send exactly 400 data reads to HBM3 and reach 25.6 GB/s.
+   * - DR-3
+     - ``review_ordering``, ``case_dr3``
+     - Four dirty lines in a set, the first least recent. A miss in the set with a read of that line one cycle behind it. At least one write-back must be counted.
+   * - DR-4
+     - ``review_ordering``, ``case_dr4``
+     - Read, write, read of one line back to back during its fill, three misses counted. The line is later pushed out and read back.
+   * - DR-5
+     - ``review_tags``, ``case_dr5``
+     - A write hit dirties a metadata line, then a set sharing its tag-cache slot is read with a write hit to the first line one cycle behind. Also a read of the first set right after the displacing read, so its metadata is fetched while the old copy may still be leaving.
+   * - DR-6
+     - ``review_ordering``, ``case_dr6``
+     - Fills held in the slow tier while hits move the pending way to least recent, then a second miss in the set, then all four ways pending and a fifth miss, which must wait and complete once the fills are released.
+   * - DR-7
+     - ``review_ordering``, ``case_dr7``
+     - HBM3 request credits held and used up by eight write hits, then a write hit and a mispredicted read of the same line. The read must return the write's data.
+   * - DR-8
+     - ``review_tags``, ``case_dr8``
+     - On each slice at its own ``sets_log2`` (15 to 22), lines 0, 2^n, 2^39 and 2^39 + 2^n of set 0 are written, read, pushed out and read again.
+   * - DR-9
+     - ``config``, last part
+     - ``rst_n`` under traffic. Reset values, no mesh credits before ``ENABLE``, and reads after bring-up return what the slow tier holds (dirty lines are lost).
+   * - DR-10
+     - ``config``, ``axi_reset``, ``core_reset``
+     - ``axi_rst_n`` under traffic leaves ``SETS_LOG2``, ``CONTROL`` and the counters. Accesses cut by either reset at every offset never hang and never see a stale answer.
+   * - DR-11
+     - ``credits``
+     - First misses on every slice after each reset, partners out of step.
+   * - DR-12
+     - ``both_resets``
+     - First hits after a reset from random contents. The four-state check after reset is not part of this bench.
+   * - DR-13, DR-14
+     - none
+     - Layout findings, covered by the floorplan and timing runs.
+   * - second review 1
+     - ``review_ordering``, ``case_pending_miss_row``
+     - The fill of A held, A's victim dirty, then a read of a set sharing A's tag-cache slot, a write to A, a read of the victim and of A. A's write is then checked after A leaves its set.
+   * - second review 2
+     - ``review_ordering``, ``case_replay_order``
+     - A read and a write of one line right behind it while its set misses in the tag cache, both orders. Five reads of a line with its fill held, then a write and a read of it.
+   * - second review 3
+     - ``credits``
+     - See the run above.
+   * - second review 4
+     - ``core_reset``
+     - See the run above.
+   * - second review 5
+     - ``config``, ``enabled_refusals``
+     - After enable, ``SETS_LOG2``, ``CLEAR`` and ``CONTROL`` = 0 get SLVERR and ``ENABLE`` stays set until the next core reset.
+   * - second review 6
+     - none
+     - Port timing reference, covered by the constraints and the timing sign-off.
+
+
+Figures
+-------
+
+The workload run prints two figures:
+
+- ``hit_gbps``: 64 bytes times the read responses completed between the 100th and the 1,100th response of the stream, over that time in ns.
+- ``hit_issue_cycles``: the largest number of ``clk`` cycles, over eight reads of trained lines sent alone, between the cycle a read is at the mesh request pins and the cycle its data read is at the HBM3 request pins.
+
+The workload run does not fail on these figures, so that they are always recorded; the goals of the sign-off configuration judge them.
+The credits and DR-2 cases do fail below 25.6 GB/s, and DR-1 fails above 4 cycles.
+
+
+Running it
+----------
+
+``signoff run signoff/remap_engine.toml --only design,bench`` builds and runs the bench for the top, and ``signoff run signoff/remap_slice.toml --only design,bench`` for the slice.
+One run can be repeated with the command in the ``.cmd`` file beside its log.
+
+
+What is not checked
+-------------------
+
+- The outcome counters are not compared with a model over random traffic, only for being nonzero there, because a request that waits and replays may count as a hit or a miss depending on timing.
+- The ports cannot show which way a line was placed in, so the replacement order is not checked, only that a line stays readable.
+- Merges are caused on purpose (requests repeating a line, fills held), but the ports cannot show that a request merged rather than hit after the fill, except through ``MISSES`` in DR-4.
+- The reset windows start 16 cycles after a reset is asserted, so an output that stays high for up to 16 cycles into a reset is not caught.
+- Scan shift and the four-state check are separate scripts.

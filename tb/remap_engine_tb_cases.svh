@@ -1,0 +1,1060 @@
+    // LINES
+    function automatic line_address_t line_at(int slice, int tag, int set);
+        return line_of(25'(tag), 22'(set), sets_log2[slice]);
+    endfunction
+
+    // Same set, and the same index of the way predictor: bits n and n + 12 cancel in the
+    // 12-bit XOR fold of the line address.
+    function automatic line_address_t alias_of(int slice, line_address_t address);
+        return address ^ (40'd1 << sets_log2[slice]) ^ (40'd1 << (sets_log2[slice] + 12));
+    endfunction
+
+    // The tag-cache slot is metadata-line bits [6:0], so set s and set s + 512 share one.
+    localparam int SLOT_STRIDE = 512;
+
+    function automatic void hold_fill(int slice, line_address_t address);
+        slow_hold[line_key(slice, address)] = 1;
+    endfunction
+
+    function automatic void release_fill(int slice, line_address_t address);
+        slow_hold.delete(line_key(slice, address));
+    endfunction
+
+    // Four fresh lines through a set push out every line that was in it.
+    task automatic evict_set(int slice, int set, int first_tag);
+        for (int tag = first_tag; tag < first_tag + WAYS; tag++) begin
+            read_alone(slice, line_at(slice, tag, set));
+        end
+    endtask
+
+    task automatic read_burst_latency(int slice, line_address_t lines[$], int gap, output int worst);
+        int ids[$];
+        int id;
+        int latency;
+        worst = 0;
+        hbm_read_log[slice].delete();
+        log_hbm_reads[slice] = 1;
+        foreach (lines[index]) begin
+            send_id(slice, 1'b0, lines[index], id);
+            ids.push_back(id);
+            settle(gap);
+        end
+        wait_quiet(slice);
+        log_hbm_reads[slice] = 0;
+        foreach (lines[index]) begin
+            latency = -1;
+            foreach (hbm_read_log[slice][entry]) begin
+                if (latency < 0 && hbm_read_log[slice][entry].at >= mesh_outstanding[slice][ids[index]].arrival
+                    && hbm_kind(hbm_read_log[slice][entry].address, sets_log2[slice]) == DATA_LINE
+                    && hbm_set(hbm_read_log[slice][entry].address, sets_log2[slice]) == set_of(lines[index], sets_log2[slice])) begin
+                    latency = int'(hbm_read_log[slice][entry].at - mesh_outstanding[slice][ids[index]].arrival);
+                end
+            end
+            if (latency < 0) begin
+                fail($sformatf("slice %0d read of line %h never reached the HBM3 pins", slice, lines[index]));
+            end
+            worst = latency > worst ? latency : worst;
+        end
+    endtask
+
+    // WORKLOAD
+    task automatic case_workload();
+        line_address_t lines[$];
+        int latency;
+        int worst;
+        int fills;
+        real rate;
+        bring_up();
+        for (int set = 0; set < 64; set++) begin
+            lines.push_back(line_at(0, 1, set));
+        end
+        foreach (lines[index]) begin
+            read_line(0, lines[index]);
+        end
+        wait_quiet(0);
+        foreach (lines[index]) begin
+            read_line(0, lines[index]);
+        end
+        wait_quiet(0);
+
+        // issue latency, queues empty
+        worst = 0;
+        for (int index = 0; index < 8; index++) begin
+            issue_latency(0, lines[7 * index], latency);
+            worst = latency > worst ? latency : worst;
+        end
+
+        // sustained hits, every credit returned at once
+        hbm_latency_min[0] = 12;
+        hbm_latency_max[0] = 12;
+        fills = slow_reads[0];
+        read_completions[0].delete();
+        record_completions[0] = 1;
+        read_stream(0, lines, 1200);
+        wait_quiet(0);
+        record_completions[0] = 0;
+        rate = hit_rate(0, 100);
+        if (slow_reads[0] != fills) begin
+            fail($sformatf("slice 0 missed %0d times in a stream of hits", slow_reads[0] - fills));
+        end
+        $display("FIGURE hit_gbps %.2f", rate);
+        $display("FIGURE hit_issue_cycles %0d", worst);
+    endtask
+
+    // RANDOM TRAFFIC
+    // Sets 0 to 7 share tag-cache slots with sets 512 to 519, and six tags a set overflow four ways.
+    int traffic_sets[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 96, 97, 98, 99, 512, 513, 514, 515, 516, 517, 518, 519};
+
+    task automatic random_traffic(int slice, int count);
+        line_address_t address;
+        line_address_t previous;
+        previous = line_at(slice, 0, 0);
+        for (int sent = 0; sent < count; sent++) begin
+            while (requests_open[slice] >= 24) begin
+                @(posedge clk);
+            end
+            if ($urandom % 4 == 0) begin
+                address = previous;
+            end else begin
+                address = line_at(slice, random_between(0, 5), traffic_sets[$urandom % traffic_sets.size()]);
+            end
+            send(slice, 1'($urandom), address);
+            previous = address;
+            if ($urandom % 3 == 0) begin
+                settle(random_between(1, 8));
+            end
+        end
+    endtask
+
+    task automatic traffic_on_all(int count);
+        fork
+            random_traffic(0, count);
+            random_traffic(1, count);
+            random_traffic(2, count);
+            random_traffic(3, count);
+            random_traffic(4, count);
+            random_traffic(5, count);
+            random_traffic(6, count);
+            random_traffic(7, count);
+        join
+    endtask
+
+    task automatic random_partners();
+        for (int slice = 0; slice < SLICES; slice++) begin
+            hbm_latency_min[slice] = random_between(2, 10);
+            hbm_latency_max[slice] = hbm_latency_min[slice] + random_between(0, 40);
+            hbm_credit_delay[slice] = random_between(0, 3);
+            mesh_response_credit_delay[slice] = random_between(0, 6);
+        end
+        slow_latency_min = random_between(10, 30);
+        slow_latency_max = slow_latency_min + random_between(0, 80);
+        slow_credit_delay = random_between(0, 4);
+    endtask
+
+    task automatic expect_every_outcome(int slice);
+        logic [31:0] value;
+        for (logic [5:0] offset = HITS; offset <= WRITEBACKS; offset++) begin
+            if (offset == MISPREDICTS) begin
+                continue;
+            end
+            checked_read(slice, offset, value);
+            if (value == 0) begin
+                fail($sformatf("random traffic on slice %0d gave no %s", slice, register_name(offset)));
+            end
+        end
+    endtask
+
+    task automatic case_random();
+        bring_up();
+        random_partners();
+        traffic_on_all(400);
+        wait_all_quiet();
+        for (int slice = 0; slice < SLICES; slice++) begin
+            expect_every_outcome(slice);
+        end
+    endtask
+
+    // REVIEW FINDINGS ON THE ORDERING OF REQUESTS
+    // DR-1: a write hit, then a read of the same line one cycle behind, must keep the dirty bit.
+    // Three predicted hits to sets s, s + 2 and s + 4, two cycles apart, each reach HBM3 within four cycles.
+    task automatic case_dr1(int slice);
+        line_address_t a;
+        line_address_t b;
+        line_address_t c;
+        line_address_t lines[$];
+        int worst;
+        a = line_at(slice, 1, 8);
+        b = line_at(slice, 1, 10);
+        c = line_at(slice, 1, 12);
+        read_alone(slice, a);
+        read_alone(slice, b);
+        read_alone(slice, c);
+        write_line(slice, a);
+        read_line(slice, a);
+        read_line(slice, b);
+        wait_quiet(slice);
+        evict_set(slice, 8, 2);
+        read_alone(slice, a);
+
+        read_alone(slice, a);
+        read_alone(slice, a);
+        read_alone(slice, b);
+        read_alone(slice, c);
+        lines = '{a, b, c};
+        read_burst_latency(slice, lines, 2, worst);
+        if (worst > 4) begin
+            fail($sformatf("DR-1: reads to sets 8, 10 and 12 two cycles apart took %0d cycles to the HBM3 pins", worst));
+        end
+    endtask
+
+    // DR-3: a read of the dirty victim one cycle behind the miss that evicts it.
+    task automatic case_dr3(int slice);
+        logic [31:0] written_back;
+        for (int tag = 1; tag <= 4; tag++) begin
+            write_alone(slice, line_at(slice, tag, 16));
+        end
+        for (int tag = 2; tag <= 4; tag++) begin
+            read_alone(slice, line_at(slice, tag, 16));
+        end
+        counter_read(slice, WRITEBACKS, written_back);
+        read_line(slice, line_at(slice, 5, 16));
+        read_line(slice, line_at(slice, 1, 16));
+        wait_quiet(slice);
+        expect_counter_above(slice, WRITEBACKS, written_back, "DR-3: a miss into a set of four dirty lines");
+        for (int tag = 1; tag <= 5; tag++) begin
+            read_alone(slice, line_at(slice, tag, 16));
+        end
+    endtask
+
+    // DR-4: read, write, read merged on one line during its fill.
+    task automatic case_dr4(int slice);
+        logic [31:0] misses;
+        line_address_t a;
+        a = line_at(slice, 1, 20);
+        counter_read(slice, MISSES, misses);
+        read_line(slice, a);
+        write_line(slice, a);
+        read_line(slice, a);
+        wait_quiet(slice);
+        expect_counter(slice, MISSES, misses + 3, "DR-4: read, write and read merged during one fill");
+        read_alone(slice, a);
+        evict_set(slice, 20, 2);
+        read_alone(slice, a);
+    endtask
+
+    // DR-6: a new miss must not take a way whose fill is pending, and a miss waits while all four are.
+    task automatic case_dr6(int slice);
+        int id;
+        for (int tag = 1; tag <= 4; tag++) begin
+            read_alone(slice, line_at(slice, tag, 24));
+        end
+        for (int tag = 1; tag <= 4; tag++) begin
+            write_alone(slice, line_at(slice, tag, 24));
+        end
+        for (int tag = 5; tag <= 8; tag++) begin
+            hold_fill(slice, line_at(slice, tag, 24));
+        end
+        read_line(slice, line_at(slice, 5, 24));
+        settle(30);
+        for (int tag = 2; tag <= 4; tag++) begin
+            send_id(slice, 1'b0, line_at(slice, tag, 24), id);
+            wait_done(slice, id);
+        end
+        read_line(slice, line_at(slice, 6, 24));
+        settle(30);
+        read_line(slice, line_at(slice, 7, 24));
+        read_line(slice, line_at(slice, 8, 24));
+        settle(30);
+        read_line(slice, line_at(slice, 9, 24));
+        settle(100);
+        for (int tag = 5; tag <= 8; tag++) begin
+            release_fill(slice, line_at(slice, tag, 24));
+        end
+        wait_quiet(slice);
+        for (int tag = 1; tag <= 9; tag++) begin
+            read_alone(slice, line_at(slice, tag, 24));
+        end
+    endtask
+
+    // DR-7: a mispredicted read reissued while HBM3 credits are held must stay behind an older write to its line.
+    task automatic case_dr7(int slice);
+        line_address_t a;
+        line_address_t b;
+        a = line_at(slice, 1, 28);
+        b = alias_of(slice, a);
+        for (int set = 32; set < 40; set++) begin
+            read_alone(slice, line_at(slice, 1, set));
+        end
+        read_alone(slice, a);
+        read_alone(slice, b);
+        read_alone(slice, a);
+        read_alone(slice, b);
+        hbm_credit_hold[slice] = 1;
+        for (int set = 32; set < 40; set++) begin
+            write_line(slice, line_at(slice, 1, set));
+        end
+        settle(40);
+        write_line(slice, a);
+        read_line(slice, a);
+        settle(60);
+        hbm_credit_hold[slice] = 0;
+        wait_quiet(slice);
+        read_alone(slice, a);
+    endtask
+
+    // Second review, case 1: a pending miss outlives its set's tag-cache row.
+    task automatic case_pending_miss_row(int slice);
+        line_address_t a;
+        line_address_t victim;
+        for (int tag = 1; tag <= 4; tag++) begin
+            write_alone(slice, line_at(slice, tag, 36));
+        end
+        for (int tag = 2; tag <= 4; tag++) begin
+            read_alone(slice, line_at(slice, tag, 36));
+        end
+        a = line_at(slice, 5, 36);
+        victim = line_at(slice, 1, 36);
+        hold_fill(slice, a);
+        read_line(slice, a);
+        settle(10);
+        read_line(slice, line_at(slice, 1, 36 + SLOT_STRIDE));
+        write_line(slice, a);
+        read_line(slice, victim);
+        read_line(slice, a);
+        settle(80);
+        release_fill(slice, a);
+        wait_quiet(slice);
+        read_alone(slice, a);
+        read_alone(slice, victim);
+        evict_set(slice, 36, 6);
+        read_alone(slice, a);
+    endtask
+
+    // Second review, case 2: a request waiting for replay is not overtaken by a younger one to its line.
+    task automatic case_replay_order(int slice);
+        line_address_t a;
+        line_address_t c;
+        a = line_at(slice, 2, 40 + SLOT_STRIDE);
+        c = line_at(slice, 3, 44);
+
+        // tag-cache miss, read first
+        write_alone(slice, a);
+        read_alone(slice, line_at(slice, 1, 40));
+        read_line(slice, a);
+        write_line(slice, a);
+        wait_quiet(slice);
+        read_alone(slice, a);
+
+        // tag-cache miss, write first
+        read_alone(slice, line_at(slice, 1, 40));
+        write_line(slice, a);
+        read_line(slice, a);
+        wait_quiet(slice);
+
+        // fifth merged read
+        hold_fill(slice, c);
+        for (int count = 0; count < 5; count++) begin
+            read_line(slice, c);
+        end
+        write_line(slice, c);
+        read_line(slice, c);
+        settle(80);
+        release_fill(slice, c);
+        wait_quiet(slice);
+        read_alone(slice, c);
+    endtask
+
+    task automatic case_review_ordering();
+        bring_up();
+        fork
+            case_dr1(0);
+            case_dr3(1);
+            case_dr4(2);
+            case_dr6(3);
+            case_dr7(4);
+            case_pending_miss_row(5);
+            case_replay_order(6);
+            random_traffic(7, 200);
+        join
+    endtask
+
+    // REVIEW FINDINGS ON TAGS, PREDICTION AND THE ADDRESS MAP
+    // DR-2: a wrong-way read never leaves, and hits keep their rate when every read mispredicts.
+    task automatic case_dr2(int slice);
+        line_address_t a;
+        line_address_t b;
+        line_address_t lines[$];
+        logic [31:0] mispredicts_before;
+        logic [31:0] mispredicts_after;
+        int reads_before;
+        real rate;
+        a = line_at(slice, 1, 44);
+        b = alias_of(slice, a);
+        read_alone(slice, a);
+        read_alone(slice, b);
+        read_alone(slice, a);
+        counter_read(slice, MISPREDICTS, mispredicts_before);
+        for (int round = 0; round < 4; round++) begin
+            read_alone(slice, b);
+            read_alone(slice, a);
+        end
+        counter_read(slice, MISPREDICTS, mispredicts_after);
+        if (mispredicts_after - mispredicts_before != 8) begin
+            fail($sformatf("DR-2: eight alternating reads of aliased lines gave %0d mispredicts",
+                           mispredicts_after - mispredicts_before));
+        end
+
+        lines = '{a, b};
+        hbm_latency_min[slice] = 12;
+        hbm_latency_max[slice] = 12;
+        reads_before = hbm_data_reads[slice];
+        read_completions[slice].delete();
+        record_completions[slice] = 1;
+        read_stream(slice, lines, 400);
+        wait_quiet(slice);
+        record_completions[slice] = 0;
+        if (hbm_data_reads[slice] - reads_before != 400) begin
+            fail($sformatf("DR-2: 400 read hits sent %0d data reads to HBM3", hbm_data_reads[slice] - reads_before));
+        end
+        rate = hit_rate(slice, 40);
+        $display("DR-2: alternating aliased hits at %.2f GB/s", rate);
+        if (rate < 25.6 - 1e-6) begin
+            fail($sformatf("DR-2: alternating aliased hits reached %.2f GB/s, below 25.6", rate));
+        end
+    endtask
+
+    // DR-5: a write hit while its dirty metadata line is displaced from the tag cache.
+    task automatic case_dr5(int slice);
+        logic [31:0] fetched;
+        line_address_t a;
+        line_address_t b;
+        a = line_at(slice, 1, 48);
+        b = line_at(slice, 1, 48 + SLOT_STRIDE);
+        counter_read(slice, TAG_MISSES, fetched);
+        read_alone(slice, a);
+        write_alone(slice, a);
+        read_line(slice, b);
+        write_line(slice, a);
+        wait_quiet(slice);
+        read_alone(slice, a);
+
+        read_alone(slice, b);
+        read_alone(slice, a);
+        write_alone(slice, a);
+        read_line(slice, b);
+        read_line(slice, a);
+        wait_quiet(slice);
+
+        expect_counter_above(slice, TAG_MISSES, fetched + 3, "DR-5: sets 48 and 560 taking turns in one tag-cache slot");
+        evict_set(slice, 48, 2);
+        read_alone(slice, a);
+    endtask
+
+    // DR-8: lines that differ only above the set bits stay apart at every sets_log2.
+    task automatic case_dr8(int slice);
+        line_address_t lines[$];
+        lines = '{line_at(slice, 0, 0), line_at(slice, 1, 0), 40'd1 << 39, (40'd1 << 39) | line_at(slice, 1, 0)};
+        foreach (lines[index]) begin
+            write_alone(slice, lines[index]);
+        end
+        foreach (lines[index]) begin
+            read_alone(slice, lines[index]);
+        end
+        evict_set(slice, 0, 2);
+        foreach (lines[index]) begin
+            read_alone(slice, lines[index]);
+        end
+    endtask
+
+    task automatic case_review_tags();
+        bring_up();
+        fork
+            case_dr2(0);
+            case_dr5(1);
+        join
+        fork
+            case_dr8(0);
+            case_dr8(1);
+            case_dr8(2);
+            case_dr8(3);
+            case_dr8(4);
+            case_dr8(5);
+            case_dr8(6);
+            case_dr8(7);
+        join
+    endtask
+
+    // REGISTERS AND CONFIGURATION
+    task automatic register_map(int slice);
+        logic [5:0]  unlisted[4] = '{6'h09, 6'h0A, 6'h20, 6'h3F};
+        int          outside[4] = '{14, 23, 0, 31};
+        logic [31:0] value;
+        checked_read(slice, STATUS, value, 12'h800);
+        checked_write(slice, SETS_LOG2, 32'd16, 4'b1111, 12'h800);
+        foreach (unlisted[index]) begin
+            checked_read(slice, unlisted[index], value);
+            checked_write(slice, unlisted[index], 32'd1);
+        end
+        for (logic [5:0] offset = STATUS; offset <= WRITEBACKS; offset++) begin
+            if (offset != SETS_LOG2 && offset != CLEAR) begin
+                checked_write(slice, offset, 32'd5);
+                checked_read(slice, offset, value);
+            end
+        end
+        checked_write(slice, SETS_LOG2, 32'd17, 4'b0111);
+        checked_write(slice, SETS_LOG2, 32'd17, 4'b0000);
+        foreach (outside[index]) begin
+            checked_write(slice, SETS_LOG2, 32'(outside[index]));
+        end
+        for (int value_log2 = FIRST_SETS_LOG2; value_log2 <= LAST_SETS_LOG2; value_log2++) begin
+            checked_write(slice, SETS_LOG2, 32'(value_log2));
+            checked_read(slice, SETS_LOG2, value);
+        end
+        checked_write(slice, SETS_LOG2, 32'(sets_log2[slice]));
+        checked_write(slice, CLEAR, 32'(1 << (sets_log2[slice] - 2)) + 32'd1);
+        checked_write(slice, CONTROL, 32'd0);
+        checked_read(slice, CONTROL, value);
+        checked_read(slice, STATUS, value);
+        if (!value[IDLE]) begin
+            fail($sformatf("slice %0d STATUS.IDLE low with nothing in flight", slice));
+        end
+        for (logic [5:0] offset = HITS; offset <= WRITEBACKS; offset++) begin
+            expect_counter(slice, offset, 0, "after reset");
+        end
+    endtask
+
+    // A clear in progress refuses every configuration write.
+    task automatic clear_refusals(int slice);
+        logic [31:0] value;
+        checked_write(slice, CLEAR, 32'(CLEAR_LINES));
+        checked_read(slice, STATUS, value);
+        if (!value[CLEAR_BUSY]) begin
+            fail($sformatf("slice %0d STATUS.CLEAR_BUSY low right after CLEAR was written", slice));
+        end
+        checked_read(slice, CLEAR, value);
+        if (value == 0 || value > CLEAR_LINES) begin
+            fail($sformatf("slice %0d CLEAR reads %0d while clearing %0d lines", slice, value, CLEAR_LINES));
+        end
+        checked_write(slice, SETS_LOG2, 32'(sets_log2[slice]));
+        checked_write(slice, CLEAR, 32'd4);
+        checked_write(slice, CONTROL, 32'd1);
+        wait_clear_done(slice);
+        check_cleared(slice, CLEAR_LINES);
+    endtask
+
+    // Second review, case 5: after enable, configuration is refused and ENABLE stays set.
+    task automatic enabled_refusals(int slice);
+        logic [31:0] value;
+        checked_write(slice, SETS_LOG2, 32'(sets_log2[slice]));
+        checked_write(slice, CLEAR, 32'd1);
+        checked_write(slice, CONTROL, 32'd0);
+        checked_read(slice, CONTROL, value);
+        checked_write(slice, CONTROL, 32'd1);
+        checked_read(slice, STATUS, value);
+        checked_read(slice, SETS_LOG2, value);
+    endtask
+
+    // Outcome counters over a quiet sequence.
+    task automatic counter_sequence(int slice);
+        logic [31:0] hits;
+        logic [31:0] misses;
+        logic [31:0] tag_misses;
+        logic [31:0] writebacks;
+        line_address_t a;
+        line_address_t b;
+        a = line_at(slice, 1, 52);
+        b = line_at(slice, 2, 52);
+        counter_read(slice, HITS, hits);
+        counter_read(slice, MISSES, misses);
+        counter_read(slice, WRITEBACKS, writebacks);
+        read_alone(slice, a);
+        read_alone(slice, a);
+        write_alone(slice, a);
+        read_alone(slice, b);
+        expect_counter(slice, HITS, hits + 2, "read miss, read hit, write hit, read miss");
+        expect_counter(slice, MISSES, misses + 2, "read miss, read hit, write hit, read miss");
+        evict_set(slice, 52, 3);
+        expect_counter(slice, MISSES, misses + 6, "four more misses in the set");
+        expect_counter(slice, WRITEBACKS, writebacks + 1, "one dirty line pushed out of its set");
+        read_alone(slice, a);
+
+        counter_read(slice, TAG_MISSES, tag_misses);
+        read_alone(slice, line_at(slice, 1, 56 + SLOT_STRIDE));
+        read_alone(slice, line_at(slice, 1, 56));
+        expect_counter(slice, TAG_MISSES, tag_misses + 2, "two sets that share a tag-cache slot");
+    endtask
+
+    // STATUS.IDLE falls while a fill is outstanding.
+    task automatic idle_status(int slice);
+        logic [31:0] value;
+        line_address_t a;
+        a = line_at(slice, 4, 60);
+        hold_fill(slice, a);
+        read_line(slice, a);
+        settle(40);
+        checked_read(slice, STATUS, value);
+        if (value[IDLE]) begin
+            fail($sformatf("slice %0d STATUS.IDLE high with a fill outstanding", slice));
+        end
+        release_fill(slice, a);
+        wait_quiet(slice);
+        settle(20);
+        checked_read(slice, STATUS, value);
+        if (!value[IDLE]) begin
+            fail($sformatf("slice %0d STATUS.IDLE low with nothing in flight", slice));
+        end
+    endtask
+
+    // With a read and a write always waiting, the bridge alternates between them.
+    string accepted = "";
+
+    always @(posedge axi_clk) begin
+        if (axil_arvalid && axil_arready) begin
+            accepted = {accepted, "R"};
+        end
+        if (axil_awvalid && axil_awready) begin
+            accepted = {accepted, "W"};
+        end
+    end
+
+    task automatic bridge_alternation();
+        logic [31:0] value;
+        logic [1:0]  response;
+        bit          dropped;
+        @(negedge axi_clk);
+        accepted = "";
+        fork
+            for (int count = 0; count < 6; count++) begin
+                axi_read(register_address(count, SETS_LOG2), value, response, dropped);
+                if (response != OKAY || value != 32'(sets_log2[count])) begin
+                    fail($sformatf("read during alternation: response %0d, SETS_LOG2 of slice %0d read %0d", response, count, value));
+                end
+            end
+            for (int count = 0; count < 6; count++) begin
+                axi_write(register_address(count, CONTROL), 32'd1, 4'b1111, response, dropped);
+                if (response != OKAY) begin
+                    fail($sformatf("write during alternation: response %0d", response));
+                end
+            end
+        join
+        for (int index = 1; index < 10; index++) begin
+            if (accepted[index] == accepted[index - 1]) begin
+                fail($sformatf("the bridge took %s with a read and a write both waiting", accepted));
+                break;
+            end
+        end
+    endtask
+
+    task automatic case_config();
+        logic [31:0] value[SLICES];
+        logic [31:0] hits;
+        for (int slice = 0; slice < SLICES; slice++) begin
+            wait_ready(slice);
+        end
+        register_map(3);
+        clear_refusals(3);
+        bring_up();
+        for (int slice = 0; slice < SLICES; slice++) begin
+            enabled_refusals(slice);
+        end
+        counter_sequence(2);
+        idle_status(2);
+        bridge_alternation();
+
+        // DR-10: axi_rst_n alone under traffic leaves configuration and counters
+        random_partners();
+        fork
+            traffic_on_all(150);
+            begin
+                settle(400);
+                counter_read(1, HITS, hits);
+                axi_reset(AXI_RESET_CYCLES);
+                for (int slice = 0; slice < SLICES; slice++) begin
+                    checked_read(slice, SETS_LOG2, value[slice]);
+                    checked_read(slice, CONTROL, value[slice]);
+                end
+                counter_read(1, HITS, value[1]);
+                if (value[1] < hits) begin
+                    fail($sformatf("slice 1 HITS went from %0d to %0d across axi_rst_n", hits, value[1]));
+                end
+            end
+        join
+        wait_all_quiet();
+
+        // DR-9: a core reset loses dirty lines and closes every slice until bring-up
+        fork
+            traffic_on_all(150);
+            begin
+                settle(600);
+                core_reset(CORE_RESET_CYCLES);
+                for (int slice = 0; slice < SLICES; slice++) begin
+                    wait_ready(slice);
+                    checked_read(slice, CONTROL, value[slice]);
+                    checked_read(slice, SETS_LOG2, value[slice]);
+                    expect_counter(slice, HITS, 0, "after a core reset");
+                end
+                settle(200);
+                bring_up();
+            end
+        join
+        wait_all_quiet();
+        for (int slice = 0; slice < SLICES; slice++) begin
+            for (int set = 0; set < 8; set++) begin
+                read_line(slice, line_at(slice, 0, set));
+                read_line(slice, line_at(slice, 0, set + SLOT_STRIDE));
+            end
+        end
+        wait_all_quiet();
+    endtask
+
+    // CORE RESET
+    // Second review, case 4: rst_n falls at an offset from the address handshake of an access,
+    // negative offsets before it. Every access completes, and an OKAY delivered once the core
+    // reset has surely acted would answer from a cleared bridge.
+    longint reset_asserted;
+
+    task automatic pending_access_reset(bit write, int offset, inout int refused);
+        logic [31:0] value;
+        logic [1:0]  response;
+        bit          dropped;
+        int          slice;
+        slice = (offset + 16) % SLICES;
+        wait_ready(slice);
+        checked_write(slice, SETS_LOG2, 32'(FIRST_SETS_LOG2 + 1 + slice % 7));
+        fork
+            begin
+                if (offset < 0) begin
+                    settle(-offset);
+                end
+                if (write) begin
+                    axi_write(register_address(slice, SETS_LOG2), 32'(FIRST_SETS_LOG2 + 2), 4'b1111, response, dropped);
+                end else begin
+                    axi_read(register_address(slice, SETS_LOG2), value, response, dropped);
+                end
+            end
+            begin
+                if (offset >= 0) begin
+                    while (!(write ? axil_awvalid && axil_awready : axil_arvalid && axil_arready)) begin
+                        @(posedge axi_clk);
+                    end
+                    settle(offset);
+                end
+                reset_asserted = cycle;
+                core_reset(CORE_RESET_CYCLES);
+            end
+        join
+        if (dropped) begin
+            fail($sformatf("%s at rst_n offset %0d got no response", write ? "write" : "read", offset));
+        end else if (response == SLVERR) begin
+            refused++;
+        end else if (response != OKAY || (!write && value != 32'(FIRST_SETS_LOG2 + 1 + slice % 7))) begin
+            fail($sformatf("read at rst_n offset %0d: response %0d, data %0d", offset, response, value));
+        end else if (cycle - reset_asserted > 24) begin
+            fail($sformatf("%s at rst_n offset %0d answered OKAY %0d cycles after rst_n fell",
+                           write ? "write" : "read", offset, cycle - reset_asserted));
+        end
+        wait_ready(slice);
+        checked_read(slice, SETS_LOG2, value);
+    endtask
+
+    task automatic case_core_reset();
+        logic [31:0] value;
+        logic [1:0]  response;
+        bit          dropped;
+        int          refused_reads;
+        int          refused_writes;
+
+        // rst_n alone in mid-traffic, twice
+        bring_up();
+        random_partners();
+        for (int round = 0; round < 2; round++) begin
+            fork
+                traffic_on_all(200);
+                begin
+                    settle(random_between(300, 1500));
+                    core_reset(random_between(CORE_RESET_CYCLES, 3 * CORE_RESET_CYCLES));
+                    axi_read(register_address(round, STATUS), value, response, dropped);
+                    if (dropped || response != SLVERR) begin
+                        fail($sformatf("access in the first cycle after rst_n: response %0d, expected SLVERR", response));
+                    end
+                    bring_up();
+                end
+            join
+            wait_all_quiet();
+        end
+
+        // accesses during a long core reset
+        fork
+            core_reset(8 * CORE_RESET_CYCLES);
+            begin
+                settle(2 * CORE_RESET_CYCLES);
+                for (int slice = 0; slice < 3; slice++) begin
+                    axi_read(register_address(slice, CONTROL), value, response, dropped);
+                    if (dropped || response != SLVERR) begin
+                        fail($sformatf("read during the core reset: response %0d, expected SLVERR", response));
+                    end
+                end
+            end
+        join
+
+        // an accepted access at each clk offset
+        refused_reads = 0;
+        refused_writes = 0;
+        for (int offset = -12; offset < 24; offset++) begin
+            pending_access_reset(1'b0, offset, refused_reads);
+        end
+        for (int offset = -12; offset < 24; offset += 3) begin
+            pending_access_reset(1'b1, offset, refused_writes);
+        end
+        if (refused_reads == 0 || refused_writes == 0) begin
+            fail($sformatf("no pending access was refused by rst_n (%0d reads, %0d writes)", refused_reads, refused_writes));
+        end
+        bring_up();
+        traffic_on_all(50);
+    endtask
+
+    // REGISTER-PORT RESET
+    task automatic case_axi_reset();
+        logic [31:0] value;
+        logic [1:0]  response;
+        bit          dropped;
+        longint      started;
+        int          length;
+        int          slice;
+        bring_up();
+        random_partners();
+
+        // axi_rst_n alone in mid-traffic, with register reads running
+        fork
+            traffic_on_all(250);
+            begin
+                for (int count = 0; count < 12; count++) begin
+                    checked_read(count % SLICES, SETS_LOG2, value);
+                end
+                axi_reset(AXI_RESET_CYCLES + random_between(0, 20));
+                axi_read(register_address(5, SETS_LOG2), value, response, dropped, 1'b1);
+                if (dropped || response != OKAY || value != 32'(sets_log2[5])) begin
+                    fail($sformatf("read in the first cycle after axi_rst_n: response %0d, data %0d", response, value));
+                end
+                for (int count = 0; count < 12; count++) begin
+                    checked_read(count % SLICES, SETS_LOG2, value);
+                end
+            end
+        join
+
+        // length of one register read through the bridge
+        @(negedge axi_clk);
+        started = cycle;
+        axi_read(register_address(7, SETS_LOG2), value, response, dropped, 1'b1);
+        length = int'((cycle - started) / 2) + 2;
+        $display("a register read of slice 7 takes %0d clk cycles", cycle - started);
+
+        // axi_rst_n in each cycle of a read and of a write
+        for (int offset = 0; offset < length; offset++) begin
+            slice = offset % SLICES;
+            @(negedge axi_clk);
+            fork
+                begin
+                    axi_read(register_address(slice, SETS_LOG2), value, response, dropped, 1'b1);
+                    if (!dropped && (response != OKAY || value != 32'(sets_log2[slice]))) begin
+                        fail($sformatf("read cut by axi_rst_n at offset %0d: response %0d, data %0d", offset, response, value));
+                    end
+                end
+                begin
+                    repeat (offset) @(negedge axi_clk);
+                    axi_reset(AXI_RESET_CYCLES, 1'b1);
+                end
+            join
+            slice = (offset + 3) % SLICES;
+            axi_read(register_address(slice, SETS_LOG2), value, response, dropped, 1'b1);
+            if (dropped || response != OKAY || value != 32'(sets_log2[slice])) begin
+                fail($sformatf("first read after axi_rst_n at offset %0d: response %0d, SETS_LOG2 of slice %0d read %0d",
+                               offset, response, slice, value));
+            end
+        end
+        for (int offset = 0; offset < length; offset++) begin
+            slice = offset % SLICES;
+            @(negedge axi_clk);
+            fork
+                begin
+                    axi_write(register_address(slice, CONTROL), 32'd1, 4'b1111, response, dropped, 1'b1);
+                    if (!dropped && response != OKAY) begin
+                        fail($sformatf("write cut by axi_rst_n at offset %0d: response %0d", offset, response));
+                    end
+                end
+                begin
+                    repeat (offset) @(negedge axi_clk);
+                    axi_reset(AXI_RESET_CYCLES, 1'b1);
+                end
+            join
+            slice = (offset + 5) % SLICES;
+            axi_read(register_address(slice, SETS_LOG2), value, response, dropped, 1'b1);
+            if (dropped || response != OKAY || value != 32'(sets_log2[slice])) begin
+                fail($sformatf("first read after axi_rst_n at offset %0d: response %0d, SETS_LOG2 of slice %0d read %0d",
+                               offset, response, slice, value));
+            end
+        end
+        wait_all_quiet();
+        for (int slice = 0; slice < SLICES; slice++) begin
+            checked_read(slice, CONTROL, value);
+        end
+    endtask
+
+    // BOTH RESETS
+    // The run starts from random register and memory contents.
+    task automatic first_hits();
+        for (int slice = 0; slice < SLICES; slice++) begin
+            read_line(slice, line_at(slice, 3, 70));
+            read_line(slice, line_at(slice, 3, 70));
+        end
+        wait_all_quiet();
+        for (int slice = 0; slice < SLICES; slice++) begin
+            read_line(slice, line_at(slice, 3, 70));
+        end
+        wait_all_quiet();
+    endtask
+
+    task automatic case_both_resets();
+        bring_up();
+        first_hits();
+        random_partners();
+
+        // each at its own minimum, from the same edge, in mid-traffic
+        fork
+            traffic_on_all(150);
+            begin
+                settle(random_between(200, 800));
+                fork
+                    core_reset(CORE_RESET_CYCLES);
+                    axi_reset(AXI_RESET_CYCLES);
+                join
+                bring_up();
+            end
+        join
+        wait_all_quiet();
+        first_hits();
+
+        // rst_n rising in a random cycle of axi_rst_n
+        fork
+            traffic_on_all(150);
+            begin
+                settle(random_between(200, 800));
+                fork
+                    axi_reset(AXI_RESET_CYCLES);
+                    begin
+                        settle(random_between(0, 2 * AXI_RESET_CYCLES));
+                        core_reset(CORE_RESET_CYCLES);
+                    end
+                join
+                bring_up();
+            end
+        join
+        wait_all_quiet();
+    endtask
+
+    // LINK CREDITS
+    // Second review, case 3, and DR-11: partners leave reset before and after the block.
+    task automatic case_credits();
+        int offsets[4][3] = '{'{-20, -20, -20}, '{40, 40, 40}, '{-20, 60, 25}, '{60, -20, 5}};
+        line_address_t lines[$];
+        real rate;
+        for (int round = 0; round < 4; round++) begin
+            mesh_release = offsets[round][0];
+            hbm_release = offsets[round][1];
+            slow_release = offsets[round][2];
+            core_reset(4 * CORE_RESET_CYCLES);
+            bring_up();
+            settle(100);
+            for (int slice = 0; slice < SLICES; slice++) begin
+                if (hbm_response_credits[slice] != HBM_RESPONSE_CREDITS) begin
+                    fail($sformatf("round %0d: slice %0d granted %0d HBM3 response credits, expected %0d",
+                                   round, slice, hbm_response_credits[slice], HBM_RESPONSE_CREDITS));
+                end
+            end
+            for (int port = 0; port < 2; port++) begin
+                if (slow_response_credits[port] != SLOW_RESPONSE_CREDITS) begin
+                    fail($sformatf("round %0d: the crossbar granted %0d credits on slow%0d_rsp, expected %0d",
+                                   round, slow_response_credits[port], port, SLOW_RESPONSE_CREDITS));
+                end
+            end
+
+            // first miss on every slice
+            for (int slice = 0; slice < SLICES; slice++) begin
+                read_line(slice, line_at(slice, round + 1, 2 * slice + round % 2));
+                write_line(slice, line_at(slice, round + 1, 33));
+            end
+            wait_all_quiet();
+
+            // full rate of hits
+            lines.delete();
+            for (int set = 0; set < 16; set++) begin
+                lines.push_back(line_at(0, 7, 64 + set));
+                read_line(0, lines[set]);
+            end
+            wait_quiet(0);
+            foreach (lines[index]) begin
+                read_line(0, lines[index]);
+            end
+            wait_quiet(0);
+            hbm_latency_min[0] = 12;
+            hbm_latency_max[0] = 12;
+            read_completions[0].delete();
+            record_completions[0] = 1;
+            read_stream(0, lines, 300);
+            wait_quiet(0);
+            record_completions[0] = 0;
+            rate = hit_rate(0, 40);
+            if (rate < 25.6 - 1e-6) begin
+                fail($sformatf("round %0d: hits on slice 0 reached %.2f GB/s after bring-up, below 25.6", round, rate));
+            end
+        end
+        mesh_release = 0;
+        hbm_release = 0;
+        slow_release = 0;
+    endtask
+
+    // PROTOCOL MODEL COUNTEREXAMPLES
+    // CE-1: a read merged behind a write is owed that write's data, even when a second write merges
+    // while the mesh holds back response credits. The entry is kept pending by a held fill, or for a
+    // write miss by a slow HBM3 read of its dirty victim.
+    task automatic case_merged_writes(int slice, bit read_first);
+        line_address_t a;
+        a = line_at(slice, 1, 80);
+        for (int tag = 2; tag <= 5; tag++) begin
+            write_alone(slice, line_at(slice, tag, 80));
+        end
+        for (int set = 84; set < 92; set++) begin
+            read_alone(slice, line_at(slice, 1, set));
+        end
+        mesh_response_hold[slice] = 1;
+        for (int set = 84; set < 92; set++) begin
+            read_line(slice, line_at(slice, 1, set));
+        end
+        settle(60);
+        if (read_first) begin
+            hold_fill(slice, a);
+            read_line(slice, a);
+        end else begin
+            hbm_latency_min[slice] = 150;
+            hbm_latency_max[slice] = 150;
+        end
+        write_line(slice, a);
+        read_line(slice, a);
+        write_line(slice, a);
+        settle(100);
+        release_fill(slice, a);
+        settle(100);
+        mesh_response_hold[slice] = 0;
+        wait_quiet(slice);
+        hbm_latency_min[slice] = 6;
+        hbm_latency_max[slice] = 30;
+        read_alone(slice, a);
+    endtask
+
+    task automatic case_counterexamples();
+        bring_up();
+        fork
+            case_merged_writes(0, 1'b0);
+            case_merged_writes(1, 1'b1);
+        join
+    endtask
