@@ -42,6 +42,17 @@ foreach module $synth_black_boxes {
     }
 }
 
+# KEPT REGISTERS
+# Single-bit flops of these instances are kept, or width reduction would merge equal copies into one.
+if {[llength $synth_keep_registers] > 0} {
+    yosys proc
+    flatten
+    foreach instance $synth_keep_registers {
+        techmap -map +/techmap.v $synth_top/*$instance.* $synth_top/t:\$dff %i
+        setattr -set keep 1 $synth_top/w:*$instance.* %ci1 $synth_top/t:\$_DFF_P_ %i
+    }
+}
+
 # COARSE SYNTHESIS
 synth -flatten -top $synth_top -run :fine
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr

@@ -32,10 +32,6 @@ module miss_crossbar (
     output logic [1:0]          slow_rsp_credit
 );
 
-    // Message length comes from the header's write-back bit, so the request last flag is not needed
-    logic [7:0] unused_req_last;
-    assign unused_req_last = miss_req_last;
-
     logic [7:0]               buffer_valid;
     logic [7:0][63:0]         buffer_data;
     logic [7:0]               buffer_credit;
@@ -66,6 +62,10 @@ module miss_crossbar (
     logic [1:0]               beat_last;
     logic [1:0][7:0]          beat_tag;
     logic [1:0][255:0]        beat_data;
+
+    // Message length comes from the header's write-back bit, so the request last flag is not needed
+    logic [7:0]               unused_req_last;
+    assign unused_req_last = miss_req_last;
 
     // SLICE LANES
     for (genvar slice = 0; slice < 8; slice++) begin : g_lane

@@ -10,8 +10,11 @@ set synth_flop_flavour   LVT
 set synth_logic_flavours {RVT LVT SLVT}  ;# ABC's sizing takes SLVT only where a path needs it
 set synth_abc_driver     BUFx4_ASAP7_75t_R   ;# must be of a flavour in synth_logic_flavours
 set synth_abc_load       3.0             ;# fF, about four cell inputs and their wire
+# The reset tree's leaves are equal flops placed beside their loads, so they are kept apart.
+set synth_keep_registers {u_core_reset_tree}
 
 # FLOORPLAN
+set scan_enable        scan_en
 set slice_count        8
 set die_margin         0.54          ;# keeps the edge rails inside the die
 set end_channel        12.0          ;# west and east of the slice row
@@ -56,3 +59,4 @@ set place_corners  {SS_restricted}
 set place_density  0.60
 set func_sdc       constraints/remap_engine_func.sdc
 set setup_margin   0.0
+set stop_on_unconstrained 0  ;# the top's open endpoints are written to place/check_setup.rpt

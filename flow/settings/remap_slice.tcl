@@ -10,10 +10,12 @@ set synth_flop_flavour   LVT
 set synth_logic_flavours {RVT LVT SLVT}  ;# ABC's sizing takes SLVT only where a path needs it
 set synth_abc_driver     BUFx4_ASAP7_75t_R   ;# must be of a flavour in synth_logic_flavours
 set synth_abc_load       3.0             ;# fF, about four cell inputs and their wire
+set synth_keep_registers {}
 
 # FLOORPLAN
+set scan_enable        scan_en
 set core_utilization   0.53
-set core_height        155.52        ;# 576 rows
+set core_height        171.72        ;# 636 rows, so that the top's strip is seven times as long as tall
 set die_margin         0.54          ;# keeps the edge rails inside the die
 set cell_area_growth   1.10          ;# repair, clock tree and hold padding over the scan netlist
 set grid_x             0.054         ;# site width
@@ -55,3 +57,4 @@ set place_corners  {SS_restricted}
 set place_density  0.62
 set func_sdc       constraints/remap_slice_func.sdc
 set setup_margin   0.0
+set stop_on_unconstrained 1
