@@ -9,11 +9,16 @@ module credit_counter #(
     output logic [WIDTH-1:0] credits
 );
 
+    logic [WIDTH-1:0] credits_spent;
+
+    // The returned credit arrives late, so it only selects between two sums.
+    assign credits_spent = credits - WIDTH'(spend);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credits <= '0;
         end else begin
-            credits <= credits + WIDTH'(credit_return) - WIDTH'(spend);
+            credits <= credit_return ? credits_spent + 1'b1 : credits_spent;
         end
     end
 

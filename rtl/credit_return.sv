@@ -13,9 +13,12 @@ module credit_return #(
     localparam int OWED_BITS = $clog2(DEPTH + 1) + 1;
 
     logic [OWED_BITS-1:0] owed;
+    logic [OWED_BITS-1:0] owed_kept;
     logic                 granted;
     logic                 send;
 
+    // The partner's sender_ready arrives late, so it only selects between two sums.
+    assign owed_kept = owed + ((open && !granted) ? OWED_BITS'(DEPTH) : '0) + OWED_BITS'(freed);
     assign send = (owed != '0) && sender_ready;
 
     always_ff @(posedge clk) begin
@@ -24,7 +27,7 @@ module credit_return #(
             granted <= 1'b0;
             credit <= 1'b0;
         end else begin
-            owed <= owed + ((open && !granted) ? OWED_BITS'(DEPTH) : '0) + OWED_BITS'(freed) - OWED_BITS'(send);
+            owed <= send ? owed_kept - 1'b1 : owed_kept;
             granted <= granted || open;
             credit <= send;
         end

@@ -120,17 +120,31 @@ module hbm_scheduler #(
     logic [4:0]             committed;
     logic                   side_room;
 
-    // Every pipeline request in the check and update stages holds one queue slot.
-    assign committed = 5'(occupancy) + 5'(schedule_reserved);
+    // PUSH REGISTER
+    // Decisions of the update stage enter the queue one cycle later, so its logic stays off the queue.
+    logic                   decided_valid;
+    logic [ENTRY_WIDTH-1:0] decided_entry;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            decided_valid <= 1'b0;
+        end else begin
+            decided_valid <= push_valid;
+        end
+        decided_entry <= {push_kind, push_address, push_info, push_line, push_flag};
+    end
+
+    // Every pipeline request in the check and update stages and the push register holds one queue slot.
+    assign committed = 5'(occupancy) + 5'(schedule_reserved) + 5'(decided_valid);
     assign schedule_room = (committed <= 5'(DEPTH - 2));
     assign side_room = (committed <= 5'(DEPTH - 1));
-    assign install_accept = install_request && !push_valid && side_room;
-    assign clear_accept = clear_request && !push_valid && !install_request && side_room;
-    assign queue_push = push_valid || install_accept || clear_accept;
+    assign install_accept = install_request && !decided_valid && side_room;
+    assign clear_accept = clear_request && !decided_valid && !install_request && side_room;
+    assign queue_push = decided_valid || install_accept || clear_accept;
 
     always_comb begin
-        if (push_valid) begin
-            queue_push_entry = {push_kind, push_address, push_info, push_line, push_flag};
+        if (decided_valid) begin
+            queue_push_entry = decided_entry;
         end else if (install_accept) begin
             queue_push_entry = {KIND_INSTALL, install_address, 8'(install_entry), install_line, 1'b0};
         end else begin
@@ -223,7 +237,7 @@ module hbm_scheduler #(
 
     // A reissue owns the output register in its cycle, and then the queue waits.
     assign start_allowed = (step == STEP_IDLE) && !queue_empty && !spec_reissue;
-    assign spec_ready = (step == STEP_IDLE) && queue_empty && tag_available && (available != 6'd0);
+    assign spec_ready = (step == STEP_IDLE) && queue_empty && !decided_valid && tag_available && (available != 6'd0);
 
     always_comb begin
         next_step = step;
@@ -442,8 +456,10 @@ module hbm_scheduler #(
     end
 
     always_ff @(posedge clk) begin
-        if (tag_allocate) begin
-            mesh_id[free_tag] <= tag_allocate_id;
+        for (int tag = 0; tag < 32; tag++) begin
+            if (tag_allocate && (free_tag == 5'(tag))) begin
+                mesh_id[tag] <= tag_allocate_id;
+            end
         end
         if (spec_load) begin
             spec_tag <= free_tag;
@@ -484,6 +500,6 @@ module hbm_scheduler #(
         hbm_req_data <= load_data_value;
     end
 
-    assign idle = queue_empty && (step == STEP_IDLE) && !hbm_req_valid && !(|tag_used);
+    assign idle = !decided_valid && queue_empty && (step == STEP_IDLE) && !hbm_req_valid && !(|tag_used);
 
 endmodule

@@ -38,10 +38,14 @@ module metadata_fill (
             dirty <= '0;
             transit_valid <= 1'b0;
         end else begin
-            if (displace) begin
-                dirty[update_slot] <= 1'b0;
-            end else if (mark_dirty) begin
-                dirty[update_slot] <= 1'b1;
+            for (int slot = 0; slot < 128; slot++) begin
+                if (update_slot == 7'(slot)) begin
+                    if (displace) begin
+                        dirty[slot] <= 1'b0;
+                    end else if (mark_dirty) begin
+                        dirty[slot] <= 1'b1;
+                    end
+                end
             end
             if (displace) begin
                 transit_valid <= 1'b1;

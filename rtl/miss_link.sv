@@ -264,9 +264,11 @@ module miss_link #(
         if (input_valid && receive_header) begin
             receive_entry <= input_data[40 +: ENTRY_BITS];
         end
-        if (beat_complete) begin
-            pack_entry[pack_active] <= receive_entry;
-            pack_beat[pack_active] <= receive_count[3] ;
+        for (int pack = 0; pack < 2; pack++) begin
+            if (beat_complete && (pack_active == 1'(pack))) begin
+                pack_entry[pack] <= receive_entry;
+                pack_beat[pack] <= receive_count[3];
+            end
         end
     end
 

@@ -103,8 +103,10 @@ module miss_status #(
                                       && (check_line == entry_line[entry]);
             victim_match[entry] = entry_valid[entry] && entry_victim_pending[entry] && set_match[entry]
                                   && (check_tag == entry_victim_tag[entry]);
-            if (entry_valid[entry] && entry_line_pending[entry] && set_match[entry]) begin
-                check_pending_ways[entry_way[entry]] = 1'b1;
+            for (int way = 0; way < 4; way++) begin
+                if (entry_valid[entry] && entry_line_pending[entry] && set_match[entry] && (entry_way[entry] == 2'(way))) begin
+                    check_pending_ways[way] = 1'b1;
+                end
             end
         end
     end
@@ -310,10 +312,11 @@ module miss_status #(
         assign entry_victim_tag[entry] = victim_tag;
 
         always_ff @(posedge clk) begin
-            if (entry_select[entry]) begin
-                entry_read_id[entry][0] <= merge_id;
-            end else if (merge_read && merge_select[entry]) begin
-                entry_read_id[entry][entry_read_count[entry][1:0]] <= merge_id;
+            for (int slot = 0; slot < 4; slot++) begin
+                if (entry_select[entry] ? (slot == 0)
+                                        : (merge_read && merge_select[entry] && (entry_read_count[entry][1:0] == 2'(slot)))) begin
+                    entry_read_id[entry][slot] <= merge_id;
+                end
             end
             if (merge_write && merge_select[entry]) begin
                 entry_second_line[entry] <= second_line_index;
@@ -329,8 +332,10 @@ module miss_status #(
     always_comb begin
         second_release = '0;
         for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-            if (retire[entry] && entry_write_merged[entry]) begin
-                second_release[entry_second_pool[entry]] = 1'b1;
+            for (int line = 0; line < SECOND_LINES; line++) begin
+                if (retire[entry] && entry_write_merged[entry] && (entry_second_pool[entry] == POOL_BITS'(line))) begin
+                    second_release[line] = 1'b1;
+                end
             end
         end
     end

@@ -1,6 +1,6 @@
 // One channel's remap slice: tag cache, way predictor, miss handling and links.
 module remap_slice #(
-    parameter int MISS_ENTRIES = 16
+    parameter int MISS_ENTRIES = 12
 ) (
     input  logic         clk,
     input  logic         rst_n,

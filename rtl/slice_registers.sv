@@ -54,6 +54,24 @@ module slice_registers (
 
     assign clear_busy = (clear_remaining != '0);
 
+    // REQUEST REGISTER
+    // The link arrives late in the cycle, so the access is decoded one cycle after it.
+    logic        request_valid;
+    logic        request_write;
+    logic [5:0]  request_addr;
+    logic [20:0] request_data;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            request_valid <= 1'b0;
+        end else begin
+            request_valid <= cfg_req_valid;
+        end
+        request_write <= cfg_req_write;
+        request_addr <= cfg_req_addr;
+        request_data <= cfg_req_data[20:0];
+    end
+
     // ACCESS DECODE
     logic        configurable;
     logic        write_accept;
@@ -67,17 +85,17 @@ module slice_registers (
 
     always_comb begin
         write_accept = 1'b0;
-        case (cfg_req_addr)
-            CONTROL: write_accept = cfg_req_data[0] ? !clear_busy : !enabled;
-            SETS_LOG2: write_accept = configurable && (cfg_req_data[4:0] >= 5'd15) && (cfg_req_data[4:0] <= 5'd22);
-            CLEAR: write_accept = configurable && (cfg_req_data[20:0] <= clear_limit);
+        case (request_addr)
+            CONTROL: write_accept = request_data[0] ? !clear_busy : !enabled;
+            SETS_LOG2: write_accept = configurable && (request_data[4:0] >= 5'd15) && (request_data[4:0] <= 5'd22);
+            CLEAR: write_accept = configurable && (request_data[20:0] <= clear_limit);
             default: write_accept = 1'b0;
         endcase
     end
 
     always_comb begin
         read_accept = 1'b1;
-        case (cfg_req_addr)
+        case (request_addr)
             CONTROL: read_value = {31'd0, enabled};
             STATUS: read_value = {28'd0, idle, clear_busy, enabled, ready};
             SETS_LOG2: read_value = {27'd0, sets_log2};
@@ -95,7 +113,7 @@ module slice_registers (
     end
 
     // Until the reset sweep is done every access is refused.
-    assign accept = ready && (cfg_req_write ? write_accept : read_accept);
+    assign accept = ready && (request_write ? write_accept : read_accept);
 
     // RESPONSE
     always_ff @(posedge clk) begin
@@ -104,27 +122,27 @@ module slice_registers (
             cfg_rsp_error <= 1'b0;
             cfg_rsp_data <= '0;
         end else begin
-            cfg_rsp_valid <= cfg_req_valid;
-            cfg_rsp_error <= cfg_req_valid && !accept;
-            cfg_rsp_data <= (cfg_req_valid && accept && !cfg_req_write) ? read_value : '0;
+            cfg_rsp_valid <= request_valid;
+            cfg_rsp_error <= request_valid && !accept;
+            cfg_rsp_data <= (request_valid && accept && !request_write) ? read_value : '0;
         end
     end
 
     // CONFIGURATION
     logic write_done;
 
-    assign write_done = cfg_req_valid && cfg_req_write && accept;
+    assign write_done = request_valid && request_write && accept;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             enabled <= 1'b0;
             sets_log2 <= 5'd15;
         end else if (write_done) begin
-            if (cfg_req_addr == CONTROL) begin
-                enabled <= cfg_req_data[0];
+            if (request_addr == CONTROL) begin
+                enabled <= request_data[0];
             end
-            if (cfg_req_addr == SETS_LOG2) begin
-                sets_log2 <= cfg_req_data[4:0];
+            if (request_addr == SETS_LOG2) begin
+                sets_log2 <= request_data[4:0];
             end
         end
     end
@@ -135,9 +153,9 @@ module slice_registers (
             clear_remaining <= '0;
             clear_unqueued <= '0;
             clear_index <= '0;
-        end else if (write_done && (cfg_req_addr == CLEAR)) begin
-            clear_remaining <= cfg_req_data[20:0];
-            clear_unqueued <= cfg_req_data[20:0];
+        end else if (write_done && (request_addr == CLEAR)) begin
+            clear_remaining <= request_data[20:0];
+            clear_unqueued <= request_data[20:0];
             clear_index <= '0;
         end else begin
             if (clear_write_done) begin
@@ -154,19 +172,24 @@ module slice_registers (
     assign clear_address = (25'd4 << sets_log2) | 25'(clear_index);
 
     // COUNTERS
+    // Events are registered first, so the update-stage decision does not share a cycle with the carry.
+    logic [4:0] events;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            events <= '0;
             hits <= '0;
             misses <= '0;
             mispredicts <= '0;
             tag_misses <= '0;
             writebacks <= '0;
         end else begin
-            hits <= hits + 32'(count_hit);
-            misses <= misses + 32'(count_miss);
-            mispredicts <= mispredicts + 32'(count_mispredict);
-            tag_misses <= tag_misses + 32'(count_tag_miss);
-            writebacks <= writebacks + 32'(count_writeback);
+            events <= {count_writeback, count_tag_miss, count_mispredict, count_miss, count_hit};
+            hits <= hits + 32'(events[0]);
+            misses <= misses + 32'(events[1]);
+            mispredicts <= mispredicts + 32'(events[2]);
+            tag_misses <= tag_misses + 32'(events[3]);
+            writebacks <= writebacks + 32'(events[4]);
         end
     end
 

@@ -51,8 +51,10 @@ module sync_fifo #(
 
     // STORAGE
     always_ff @(posedge clk) begin
-        if (do_push) begin
-            storage[write_pointer] <= push_data;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+            if (do_push && (write_pointer == POINTER_BITS'(entry))) begin
+                storage[entry] <= push_data;
+            end
         end
     end
 

@@ -103,35 +103,29 @@ module tag_pipeline #(
 
     // RECENCY ORDER
     // Index of the permutation of the ways, most recent first, in lexicographic order.
-    function automatic logic [7:0] order_decode(input logic [4:0] order);
-        logic [7:0] ways;
-        case (order)
-            5'd1:    ways = {2'd2, 2'd3, 2'd1, 2'd0};
-            5'd2:    ways = {2'd3, 2'd1, 2'd2, 2'd0};
-            5'd3:    ways = {2'd1, 2'd3, 2'd2, 2'd0};
-            5'd4:    ways = {2'd2, 2'd1, 2'd3, 2'd0};
-            5'd5:    ways = {2'd1, 2'd2, 2'd3, 2'd0};
-            5'd6:    ways = {2'd3, 2'd2, 2'd0, 2'd1};
-            5'd7:    ways = {2'd2, 2'd3, 2'd0, 2'd1};
-            5'd8:    ways = {2'd3, 2'd0, 2'd2, 2'd1};
-            5'd9:    ways = {2'd0, 2'd3, 2'd2, 2'd1};
-            5'd10:   ways = {2'd2, 2'd0, 2'd3, 2'd1};
-            5'd11:   ways = {2'd0, 2'd2, 2'd3, 2'd1};
-            5'd12:   ways = {2'd3, 2'd1, 2'd0, 2'd2};
-            5'd13:   ways = {2'd1, 2'd3, 2'd0, 2'd2};
-            5'd14:   ways = {2'd3, 2'd0, 2'd1, 2'd2};
-            5'd15:   ways = {2'd0, 2'd3, 2'd1, 2'd2};
-            5'd16:   ways = {2'd1, 2'd0, 2'd3, 2'd2};
-            5'd17:   ways = {2'd0, 2'd1, 2'd3, 2'd2};
-            5'd18:   ways = {2'd2, 2'd1, 2'd0, 2'd3};
-            5'd19:   ways = {2'd1, 2'd2, 2'd0, 2'd3};
-            5'd20:   ways = {2'd2, 2'd0, 2'd1, 2'd3};
-            5'd21:   ways = {2'd0, 2'd2, 2'd1, 2'd3};
-            5'd22:   ways = {2'd1, 2'd0, 2'd2, 2'd3};
-            5'd23:   ways = {2'd0, 2'd1, 2'd2, 2'd3};
-            default: ways = {2'd3, 2'd2, 2'd1, 2'd0};
-        endcase
-        return ways;
+    // It is decoded as digits 6 * first + 2 * second + third, each counted among the ways left.
+    function automatic logic [7:0] order_decode(input logic [4:0] stored);
+        logic [4:0] order;
+        logic [1:0] first;
+        logic [2:0] rest;
+        logic [1:0] second_rank;
+        logic [1:0] second;
+        logic [3:0] left;
+        logic [1:0] low;
+        logic [1:0] high;
+        logic [1:0] third;
+        logic [1:0] fourth;
+        order = (stored < 5'd24) ? stored : 5'd0;
+        first = 2'(order >= 5'd6) + 2'(order >= 5'd12) + 2'(order >= 5'd18);
+        rest = 3'(order - 5'd6 * 5'(first));
+        second_rank = rest[2:1];
+        second = second_rank + 2'(second_rank >= first);
+        left = ~((4'd1 << first) | (4'd1 << second));
+        low = {!left[0] && !left[1], !left[0] && left[1]};
+        high = {left[3] || left[2], left[3] || (!left[2] && left[1])};
+        third = rest[0] ? high : low;
+        fourth = rest[0] ? low : high;
+        return {fourth, third, second, first};
     endfunction
 
     function automatic logic [4:0] order_encode(input logic [7:0] ways);
@@ -225,6 +219,7 @@ module tag_pipeline #(
     logic [7:0]  lookup_row;
     logic [11:0] lookup_predictor_index;
     logic [1:0]  buffer_full;
+    logic        predictor_full;
     logic        readout_second;
     logic        readout_active;
     logic        readout_half;
@@ -247,9 +242,9 @@ module tag_pipeline #(
     assign readout_active = readout_start || readout_second;
     assign readout_half = readout_second;
 
-    // Install and readout own both banks, and a full write-back buffer keeps lookups off its bank.
+    // Install and readout own both banks, and a full write-back buffer keeps lookups off its macro.
     assign admit = lookup_available && sweep_done && !install_valid && !readout_active
-                   && !buffer_full[lookup_bank] && schedule_room && ack_room;
+                   && !buffer_full[lookup_bank] && !(predictor_full && !lookup_write) && schedule_room && ack_room;
     assign lookup_take = admit;
 
     always_ff @(posedge clk) begin
@@ -289,18 +284,22 @@ module tag_pipeline #(
     assign install_row[0] = {2'b01, transit_upper, install_records[112:0]};
     assign install_row[1] = {2'b01, transit_upper, install_records[225:113]};
 
+    // The bank is read for the request waiting in the lookup stage whether or not it is admitted,
+    // so the macro pins do not wait for the admission decision. A full buffer always drains,
+    // because admission to its bank is refused until it has room.
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         logic       lookup_read;
-        logic       busy;
+        logic       owned;
         logic       chip_enable;
         logic       write_enable;
         logic [7:0] address;
         logic [127:0] write_data;
 
-        assign lookup_read = admit && (lookup_bank == 1'(bank));
-        assign busy = !sweep_done || install_valid || readout_active || lookup_read;
-        assign buffer_drain[bank] = buffer_pending[bank] && !busy;
-        assign chip_enable = busy || buffer_pending[bank];
+        assign owned = !sweep_done || install_valid || readout_active;
+        assign buffer_drain[bank] = buffer_pending[bank] && !owned
+                                    && (buffer_full[bank] || !(lookup_available && (lookup_bank == 1'(bank))));
+        assign lookup_read = !owned && !buffer_drain[bank] && lookup_available && (lookup_bank == 1'(bank));
+        assign chip_enable = owned || buffer_drain[bank] || lookup_read;
         assign write_enable = !sweep_done || install_valid || buffer_drain[bank];
 
         always_comb begin
@@ -371,10 +370,9 @@ module tag_pipeline #(
     logic [31:0] new_predictor_row;
     logic [7:0]  predictor_address;
     logic        predictor_unused_blocked;
-    logic        predictor_unused_full;
 
-    assign predictor_read = admit && !lookup_write;
-    assign predictor_drain = predictor_pending && sweep_done && !predictor_read;
+    assign predictor_drain = predictor_pending && sweep_done && (predictor_full || !(lookup_available && !lookup_write));
+    assign predictor_read = sweep_done && !predictor_drain && lookup_available && !lookup_write;
 
     always_comb begin
         if (!sweep_done) begin
@@ -415,7 +413,7 @@ module tag_pipeline #(
         .pending        (predictor_pending),
         .drain_address  (predictor_drain_address),
         .drain_data     (predictor_drain_data),
-        .full           (predictor_unused_full)
+        .full           (predictor_full)
     );
 
     // CHECK STAGE
@@ -583,15 +581,20 @@ module tag_pipeline #(
     assign target_way = miss ? victim_way : hit_way;
     assign new_order = order_touch(order, target_way);
 
+    // Field writes use constant selects only, because Yosys turns a variable one into a negative shift.
     always_comb begin
         new_row = update_row_data;
         new_row[112:108] = order_encode(new_order);
-        if (miss) begin
-            new_row[25*target_way +: 25] = update_tag;
-            new_row[100 + int'(target_way)] = 1'b1;
-            new_row[104 + int'(target_way)] = update_write;
-        end else if (update_write) begin
-            new_row[104 + int'(target_way)] = 1'b1;
+        for (int way = 0; way < 4; way++) begin
+            if (target_way == 2'(way)) begin
+                if (miss) begin
+                    new_row[25*way +: 25] = update_tag;
+                    new_row[100 + way] = 1'b1;
+                    new_row[104 + way] = update_write;
+                end else if (update_write) begin
+                    new_row[104 + way] = 1'b1;
+                end
+            end
         end
     end
 
@@ -602,7 +605,11 @@ module tag_pipeline #(
     // PREDICTOR UPDATE
     always_comb begin
         new_predictor_row = update_predictor_data;
-        new_predictor_row[2*update_predictor_entry +: 2] = target_way;
+        for (int entry = 0; entry < 16; entry++) begin
+            if (update_predictor_entry == 4'(entry)) begin
+                new_predictor_row[2*entry +: 2] = target_way;
+            end
+        end
     end
 
     assign predictor_write = commit && !update_write && (commit_miss || (commit_hit && !update_predicted_correct));
