@@ -34,6 +34,7 @@ module hbm_scheduler #(
     input  logic [24:0]           spec_address,
     input  logic [7:0]            spec_id,
     input  logic                  spec_reissue,
+    input  logic                  reissue_possible,
     input  logic                  spec_release,
     input  logic [24:0]           reissue_address,
 
@@ -235,8 +236,9 @@ module hbm_scheduler #(
     logic [24:0]           operation_address;
     logic                  start_allowed;
 
-    // A reissue owns the output register in its cycle, and then the queue waits.
-    assign start_allowed = (step == STEP_IDLE) && !queue_empty && !spec_reissue;
+    // A reissue owns the output register in its cycle. The queue waits whenever one may come,
+    // because waiting for the decision itself would put the update stage in front of the macro pins.
+    assign start_allowed = (step == STEP_IDLE) && !queue_empty && !reissue_possible;
     assign spec_ready = (step == STEP_IDLE) && queue_empty && !decided_valid && tag_available && (available != 6'd0);
 
     always_comb begin

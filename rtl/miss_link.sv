@@ -211,6 +211,7 @@ module miss_link #(
 
     // RECEIVER
     // Fill flits are packed into two alternating beat registers, so every flit is taken on arrival.
+    // A fill has two beats, so the first register always holds beat 0 and the second beat 1.
     logic        input_valid;
     logic [63:0] input_data;
 
@@ -229,7 +230,6 @@ module miss_link #(
     logic                  pack_active;
     logic                  pack_drain;
     logic [1:0]            pack_full;
-    logic [1:0]            pack_beat;
     logic [ENTRY_BITS-1:0] pack_entry [2];
     logic [255:0]          pack_data [2];
     logic                  data_flit;
@@ -267,7 +267,6 @@ module miss_link #(
         for (int pack = 0; pack < 2; pack++) begin
             if (beat_complete && (pack_active == 1'(pack))) begin
                 pack_entry[pack] <= receive_entry;
-                pack_beat[pack] <= receive_count[3];
             end
         end
     end
@@ -294,9 +293,9 @@ module miss_link #(
 
     assign fill_write_request = pack_full[pack_drain];
     assign fill_write_line = 5'(pack_entry[pack_drain]);
-    assign fill_write_beat = pack_beat[pack_drain];
+    assign fill_write_beat = pack_drain;
     assign fill_write_data = pack_data[pack_drain];
-    assign fill_done = fill_write_grant && pack_beat[pack_drain];
+    assign fill_done = fill_write_grant && pack_drain;
     assign fill_entry = pack_entry[pack_drain];
 
     credit_return #(

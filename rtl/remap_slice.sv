@@ -96,6 +96,7 @@ module remap_slice #(
     logic [24:0]  spec_address;
     logic [7:0]   spec_id;
     logic         spec_reissue;
+    logic         reissue_possible;
     logic         spec_release;
     logic [24:0]  reissue_address;
     logic         push_valid;
@@ -273,6 +274,7 @@ module remap_slice #(
         .spec_address          (spec_address),
         .spec_id               (spec_id),
         .spec_reissue          (spec_reissue),
+        .reissue_possible      (reissue_possible),
         .spec_release          (spec_release),
         .reissue_address       (reissue_address),
         .push_valid            (push_valid),
@@ -434,6 +436,7 @@ module remap_slice #(
         .spec_address         (spec_address),
         .spec_id              (spec_id),
         .spec_reissue         (spec_reissue),
+        .reissue_possible     (reissue_possible),
         .spec_release         (spec_release),
         .reissue_address      (reissue_address),
         .writeback_needed     (writeback_needed),

@@ -27,6 +27,7 @@ module tag_pipeline #(
     output logic [24:0]             spec_address,
     output logic [7:0]              spec_id,
     output logic                    spec_reissue,
+    output logic                    reissue_possible,
     output logic                    spec_release,
     output logic [24:0]             reissue_address,
     output logic                    push_valid,
@@ -651,6 +652,7 @@ module tag_pipeline #(
     end
 
     assign spec_reissue = commit_hit && !update_write && update_reissue_pending;
+    assign reissue_possible = update_valid && update_reissue_pending;
     assign reissue_address = hit_address;
     assign spec_release = update_valid && update_reissue_pending && !spec_reissue;
     assign schedule_reserved = 2'(check_stage_valid) + 2'(update_valid);
