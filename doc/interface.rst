@@ -62,6 +62,8 @@ A flit is one transfer of one cycle. A credit allows the sender one flit.
 - Flits of one message are sent in consecutive cycles (a write's two beats, a read response's two beats), so the sender waits until it holds credits for the whole message.
 - Every counter is six bits wide. A partner must grant at most 32 credits on each link.
 
+Each partner must enter its own reset within 12 ``clk`` cycles after ``rst_n`` falls at the block's pin. ``sender_ready`` covers only the skew at the end of reset, and a partner that is still out of reset when the block leaves its own keeps a stale grant.
+
 The links from the slice to the top (``miss_``) and back are reset at the same clock edge on both sides, so they have no ``sender_ready``.
 
 
@@ -377,7 +379,7 @@ Configuration link (top to slice)
      - read data, zero for a write or an error
 
 The top sends at most one request to a slice before its response. The slice answers each request exactly once, one to four cycles after it.
-In reset, and until its reset sweep is done, the slice answers every request with ``cfg_rsp_error``.
+Until its reset sweep is done, the slice answers every request with ``cfg_rsp_error``. During reset it answers none, and the bridge gives SLVERR itself.
 
 
 Top-level ports

@@ -35,6 +35,7 @@ Each partner has its own reset, asserted with ``rst_n`` and released at an offse
      - ``axil_*``
      - One read and one write may be in progress at a time. Every answer is checked against the register model. A response that no access waits for is an error.
 
+Tags of the lines that cases use carry a pattern in their upper bits, drawn from the run's seed, so tag compares are exercised on more than small numbers.
 Data of every line names its slice and address in its first word, both for the slow tier's initial contents and for the data the bench writes, so a line seen at any port can be traced to the line it belongs to.
 
 
@@ -76,7 +77,7 @@ Runs
      - what is checked
    * - ``test=workload``
      - sustained read hits on slice 0
-     - 64 lines are filled and read once more, then 1,200 reads cycle over them with every credit returned at once. The rate is taken between the 100th and the 1,100th response, and no read may miss. Eight reads, each alone with all queues empty, give the issue latency.
+     - 64 lines are filled and read once more, then 1,200 reads cycle over them with every credit returned at once. The rate is taken between the 100th and the 1,100th response, and no read may miss or mispredict. Eight reads, each alone with all queues empty, give the issue latency.
    * - ``test=random,seed=1``
      - random traffic, ``sets_log2`` 15
      - 400 reads and writes a slice on all eight slices, over 20 sets and six tags a set. Sets 0 to 7 share tag-cache slots with sets 512 to 519. A quarter of the requests repeat the previous line, which gives hits and merges. Random latencies and credit delays on every partner. Each slice must count hits, misses, tag-cache misses and write-backs.
@@ -87,14 +88,14 @@ Runs
      - DR-1, DR-3, DR-4, DR-6, DR-7, second review cases 1 and 2, one case a slice, with random traffic on slice 7
      - See the review table below.
    * - ``test=review_tags,seed=4,sets_log2=spread``
-     - DR-2, DR-5, DR-8
-     - See the review table below.
+     - DR-2, DR-5, DR-8, miss bursts
+     - See the review table below. Then slices 2 to 5 each take 24 read misses and 24 write misses back to back, more than the miss-status table holds, and read every line again.
    * - ``test=config,seed=5``
      - register map, configuration refusals, counters, ``STATUS.IDLE``, bridge alternation, ``axi_rst_n`` under traffic (DR-10), ``rst_n`` under traffic (DR-9)
-     - Bit 11, unlisted offsets, writes to read-only registers, a partial ``wstrb`` and ``SETS_LOG2`` outside 15 to 22 get SLVERR and change nothing. Every value from 15 to 22 is taken. A clear in progress refuses ``SETS_LOG2``, ``CLEAR`` and ``ENABLE``. Counters over a quiet sequence: two hits, the misses, one write-back when a dirty line leaves its set, two metadata fetches for two sets sharing a slot. With a read and a write always waiting, the bridge alternates.
+     - Bit 11, unlisted offsets, writes to read-only registers, a partial ``wstrb`` and ``SETS_LOG2`` outside 15 to 22 get SLVERR and change nothing. Every value from 15 to 22 is taken. A clear in progress refuses ``SETS_LOG2``, ``CLEAR`` and ``ENABLE``. Counters over a quiet sequence: two hits, the misses, one write-back when a dirty line leaves its set, two metadata fetches for two sets sharing a slot. After hits in a known order, a miss must push out the least recent line and no other. With a read and a write always waiting, the bridge alternates.
    * - ``test=core_reset,seed=6``
      - ``rst_n`` alone
-     - Twice in mid-traffic at a random length of 16 to 48 cycles, with an access in the first ``axi_clk`` cycle after it (SLVERR, and it must complete). Reads during a long core reset get SLVERR. A register read at every ``clk`` offset from 12 cycles before to 23 cycles after its address handshake, and a write at every third offset: each must complete, an OKAY read must carry the value from before the reset, an OKAY later than 24 cycles after ``rst_n`` fell is an error, and some must be refused. Traffic after a final bring-up.
+     - Twice in mid-traffic at a random length of 16 to 48 cycles, with an access in the first ``axi_clk`` cycle after it (SLVERR, and it must complete). Reads during a long core reset get SLVERR. A register read at every ``clk`` offset from 12 cycles before to 23 cycles after its address handshake, and a write at every third offset: each must complete, an OKAY read must carry the value from before the reset, an OKAY later than 24 cycles after ``rst_n`` fell is an error, and some must be refused. A read and a write pending when a core reset of 640 cycles starts must be answered with SLVERR before ``rst_n`` rises. Traffic after a final bring-up.
    * - ``test=axi_reset,seed=7,sets_log2=spread``
      - ``axi_rst_n`` alone
      - In mid-traffic, with register reads before and after, and a read in the first cycle after it ends. Then ``axi_rst_n`` asserted in each ``axi_clk`` cycle of a register read and of a register write, one transfer for each offset, each followed at once by a read of another slice's ``SETS_LOG2``, which must return that slice's value (the slices hold different values, so a stale response shows).
@@ -105,8 +106,8 @@ Runs
      - second review case 3, DR-11
      - Four core resets of 64 cycles in which the mesh, HBM3 and slow-tier models leave reset at different offsets from ``rst_n`` (20 cycles before it, and 5 to 60 cycles after). After each bring-up every partner must hold exactly its credits, a first miss on every slice must complete, and a stream of hits on slice 0 must reach 25.6 GB/s.
    * - ``test=counterexamples,seed=10``
-     - protocol model counterexample CE-1
-     - The mesh holds back response credits while a write, a read and a second write reach one pending miss (a held fill on slice 1, a slow victim read from HBM3 on slice 0). The read must return the first write's data and a later read the second's.
+     - protocol model counterexamples CE-1 to CE-5
+     - One case a slice, then CE-2 on all slices. See the table of counterexamples below.
 
 
 Review coverage
@@ -126,16 +127,16 @@ Review coverage
      - Two lines of one set that share a predictor entry (bits n and n + 12 flipped). Eight alternating quiet reads must count 8 mispredicts. 400 alternating reads must send exactly 400 data reads to HBM3 and reach 25.6 GB/s.
    * - DR-3
      - ``review_ordering``, ``case_dr3``
-     - Four dirty lines in a set, the first least recent. A miss in the set with a read of that line one cycle behind it. At least one write-back must be counted.
+     - Four dirty lines in a set, the first least recent. A miss in the set with a read of that line one cycle behind it. At least one write-back must be counted. A second round uses tags with their upper bits inverted.
    * - DR-4
      - ``review_ordering``, ``case_dr4``
      - Read, write, read of one line back to back during its fill, three misses counted. The line is later pushed out and read back.
    * - DR-5
      - ``review_tags``, ``case_dr5``
-     - A write hit dirties a metadata line, then a set sharing its tag-cache slot is read with a write hit to the first line one cycle behind. Also a read of the first set right after the displacing read, so its metadata is fetched while the old copy may still be leaving.
+     - A clean line of set 48, its metadata line made dirty by a write to set 49, then a read of set 560 (same tag-cache slot) with a write hit to the clean line 1, 3, 6, 10, 20 and 40 cycles behind it. The line is then pushed out of its set and read back from the slow tier. Also a read of set 48 right after the displacing read, so its metadata is fetched while the old copy may still be leaving.
    * - DR-6
      - ``review_ordering``, ``case_dr6``
-     - Fills held in the slow tier while hits move the pending way to least recent, then a second miss in the set, then all four ways pending and a fifth miss, which must wait and complete once the fills are released.
+     - Fills held in the slow tier while hits move the pending way to least recent, then a second miss in the set, then all four ways pending and a fifth miss, which must wait and complete once the fills are released. A write merged into each of the first two misses makes the pending lines dirty, so a victim taken from a pending way would be written back under the wrong line. Every line is read again after the set is emptied.
    * - DR-7
      - ``review_ordering``, ``case_dr7``
      - HBM3 request credits held and used up by eight write hits, then a write hit and a mispredicted read of the same line. The read must return the write's data.
@@ -177,6 +178,32 @@ Review coverage
      - Port timing reference, covered by the constraints and the timing sign-off.
 
 
+Protocol model counterexamples
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - case
+     - what the case does
+   * - CE-1
+     - ``case_merged_writes`` (slices 0 and 1)
+     - The mesh holds back response credits while a write, a read and a second write reach one pending miss (a write miss waiting for a slow HBM3 read of its dirty victim on slice 0, a read miss with its fill held on slice 1). The read must return the first write's data and a later read the second's.
+   * - CE-2
+     - ``case_late_partner_reset`` (all slices)
+     - In mid-traffic, ``rst_n`` at its minimum length with the mesh, HBM3 and slow-tier models entering their resets 2 to 12 cycles after it and leaving 2 cycles before to 30 cycles after it. After bring-up every link holds exactly its credits, first misses complete and hits on slice 0 reach 25.6 GB/s.
+   * - CE-3
+     - ``case_back_to_back_set`` (slice 2)
+     - Two misses to one set on consecutive cycles, then both lines read again, which must add no miss. A write hit and a read hit of another line of the set on the next cycle, then the written line pushed out and read back from the slow tier.
+   * - CE-4
+     - ``case_merge_at_retire`` (slice 3)
+     - With a fixed slow-tier latency, a second read of a missing line sent at each of 13 cycles around the time its first read is answered. Every read is answered once with the line's data.
+   * - CE-5
+     - ``case_displaced_row`` (slice 4)
+     - A line filled, then 0, 1 or 2 cycles after its answer a read of a set sharing its tag-cache slot, then both lines read again. The two reads again must add no miss.
+
+
 Figures
 -------
 
@@ -185,8 +212,9 @@ The workload run prints two figures:
 - ``hit_gbps``: 64 bytes times the read responses completed between the 100th and the 1,100th response of the stream, over that time in ns.
 - ``hit_issue_cycles``: the largest number of ``clk`` cycles, over eight reads of trained lines sent alone, between the cycle a read is at the mesh request pins and the cycle its data read is at the HBM3 request pins.
 
-The workload run does not fail on these figures, so that they are always recorded; the goals of the sign-off configuration judge them.
-The credits and DR-2 cases do fail below 25.6 GB/s, and DR-1 fails above 4 cycles.
+The workload run prints both figures and then fails if the rate is below 25.6 GB/s or the latency above 4 cycles, so a failing run still shows its figures in its log.
+It also fails if a read of the stream misses or mispredicts, since every line was read once after its fill.
+The credits and DR-2 cases also fail below 25.6 GB/s, and DR-1 above 4 cycles.
 
 
 Running it
@@ -200,7 +228,7 @@ What is not checked
 -------------------
 
 - The outcome counters are not compared with a model over random traffic, only for being nonzero there, because a request that waits and replays may count as a hit or a miss depending on timing.
-- The ports cannot show which way a line was placed in, so the replacement order is not checked, only that a line stays readable.
+- The ports cannot show which way a line was placed in. Replacement is checked only through which line a miss pushes out of a full set after quiet hits (least recent first), not under traffic or with ways pending.
 - Merges are caused on purpose (requests repeating a line, fills held), but the ports cannot show that a request merged rather than hit after the fill, except through ``MISSES`` in DR-4.
 - The reset windows start 16 cycles after a reset is asserted, so an output that stays high for up to 16 cycles into a reset is not caught.
 - Scan shift and the four-state check are separate scripts.

@@ -1,0 +1,728 @@
+Memory-tier remap engine specification
+======================================
+
+The remap engine makes each HBM3 channel of a server processor a 4-way set-associative cache of 64-byte lines in front of the DDR5 slow tier.
+One block serves eight channels.
+It is built as eight identical hardened slices, ``remap_slice``, placed in one row, and a top level, ``remap_engine``, that holds a crossbar to two slow-tier ports, the AXI4-Lite register port and the resets.
+The process is ASAP7 with a restricted cell list, and both levels close at 800 MHz at the restricted slow corner.
+
+What is seen at the ports and registers (port lists, message formats, register map, bring-up, ordering and reset outcomes) is fixed in the interface specification.
+This document gives the design behind it: how the slice and the top are built, the rules that keep the interface's outcomes, the clocks, resets, floorplan and power grid, and how the design is verified.
+
+
+Levels, clocks and corners
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - notes
+   * - partition
+     - ``remap_slice``
+     - one abstract, placed eight times as ``u_slice_0`` to ``u_slice_7``, west to east, all in R0
+   * - top level
+     - ``remap_engine``
+     - crossbar, register port, reset distribution, configuration pipeline, port buffers
+   * - core clock
+     - ``clk``
+     - 1.25 ns, input port at both levels
+   * - register clock
+     - ``axi_clk``
+     - 2.5 ns, ``clk`` divided by two outside the block and edge-aligned with it, a generated clock of ``clk`` in the functional SDC
+   * - modes
+     - ``func``, ``shift``
+     - in ``shift`` both clock ports carry in-phase 10 ns clocks and ``scan_en`` is 1
+   * - corners
+     - ``SS_restricted``, ``TT_restricted``, ``FF_restricted``
+     - the project's own Liberty, built from the kit by the restricted-library script
+
+Setup uncertainty is 38 ps and hold uncertainty 8 ps in both modes.
+OCV is 5% early and late on cells and nets, and 10% on the SRAM macros, which have a typical view only.
+The 4% slow-down of the SLVT cells at SS is part of the ``SS_restricted`` Liberty and comes on top of the derate.
+Scan chains never mix the two clock domains.
+
+
+Address map
+-----------
+
+The mesh delivers a 40-bit channel-local line address.
+``SETS_LOG2`` (n, 15 to 22) sets the number of sets, so that smaller HBM3 parts and short simulations use the same RTL.
+The set is ``addr[n-1:0]`` and the tag ``addr[39:n]``, kept in a 25-bit field.
+The HBM3 line address is packed by n, with the data of (set, way) at ``(way << n) | set`` and the metadata of sets 4m to 4m+3 at ``(4 << n) | m``.
+A set's metadata record (four tags, valid and dirty bits and a recency order, 113 bits) takes 16 bytes, so four sets fill one metadata line.
+The record format is in the interface specification.
+
+The tag cache holds 128 metadata lines, one a slot, direct-mapped on metadata-line bits [6:0] (``addr[8:2]``).
+A slot is four rows, row ``{slot, set[1]}`` in bank ``set[0]``.
+Sets s and s + 512 therefore share a slot, which is how the testbench forces tag-cache misses.
+
+
+Slice
+-----
+
+Memories
+~~~~~~~~
+
+Every macro is single-port with a whole-word write, so every read-modify-write is planned in the pipeline.
+Each macro sits behind a wrapper (``tag_ram``, ``predictor_ram``, ``line_ram``), and the RTL uses a macro's output only in the cycle after its read.
+Sizes are from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - macro
+     - count
+     - size (um)
+     - use
+   * - tag cache
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0
+     - 512 sets, one a row, bank = set bit 0; a row adds the metadata line's upper index (13 bits) and a row-valid bit to the 113-bit record
+   * - way predictor
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - 4,096 two-bit predicted ways, 16 a row, indexed by a 12-bit XOR fold of the line address
+   * - fill buffer
+     - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - 32 lines of two beats: line e holds the fill of entry e, lines ``MISS_ENTRIES`` to 31 hold merged writes
+   * - victim buffer
+     - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - line e holds the dirty victim of entry e until its write-back leaves
+
+The five macros take 6,272 um2.
+The slot's dirty state is kept in 128 flops beside the banks, not in the rows.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+Cycle numbers count from the cycle in which a flit is at the mesh request pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - receive
+     - flit captured in the mesh input register
+   * - 1
+     - lookup
+     - request taken from the input register when nothing is queued ahead, else from the request queue; tag bank row and predictor row read
+   * - 2
+     - compare
+     - macro rows merged with the write-back buffers; tag compare, slot check and predicted way; miss-status match against every entry; the speculative read is loaded into the HBM3 output register
+   * - 3
+     - update
+     - wait or commit, victim choice, row and predictor updates into the write-back buffers, miss-status commands; the speculative read is on the HBM3 pins with its valid gated by the registered compare result
+
+The pipeline never stalls once a request is in it.
+It admits a request in the lookup stage only when the sweep is done, no metadata read-out or install uses the banks, the target bank's write-back buffer is not full, and the HBM3 scheduler and acknowledgement queues have room beyond what the requests in compare and update may take.
+
+- Read hit on the predicted way. The read is on the HBM3 pins in cycle 3, within the four-cycle target. Its two beats return through the HBM3 response queue to the mesh. One hit every two cycles fills the mesh response link, which is 25.6 GB/s.
+- Read hit on another way. The speculative read leaves with its valid low and uses no credit. The read is reissued from the update stage with the same tag and is on the pins in cycle 4. The predictor row is updated.
+- Write hit. Never speculative. It commits in the update stage, is acknowledged, and its two beats go to HBM3 in decision order.
+- Miss. The request allocates or merges into a miss-status entry (below).
+- A request that must wait is replayed. The compare and update stages are cleared, the lookup pointer returns to the oldest uncommitted request, which is the one that waited, and it is looked up again. A younger request therefore never passes a waiting one, and hits behind an allocated miss still go ahead because an allocated miss is not waiting.
+
+Non-speculative HBM3 requests pass one register between the update stage and the scheduler queue, so a reissue or a queued read leaves one cycle later than the speculative path.
+
+Write-back buffers
+~~~~~~~~~~~~~~~~~~
+
+Each tag bank and the predictor has a two-row write-back buffer.
+An updated row waits there until a cycle in which its macro is neither read nor written, and is then drained.
+The compare stage merges every buffered row over the macro row read in the lookup cycle.
+An update to a row already in the buffer replaces it in place.
+A recency-only update that finds the buffer full is dropped, because a stale recency order is harmless, and so is a predictor update.
+An essential update (a tag installed or a dirty bit set) that finds the buffer full with no copy of its row makes the request wait.
+Recency changes alone do not mark the slot dirty.
+
+Wait reasons
+~~~~~~~~~~~~
+
+A request waits and replays when:
+
+- the request directly ahead (in update while this one is in compare) is in the same set and changes more than its recency order
+- the slot misses in the tag cache, or was in transit when the row was read
+- the line matched an entry that is no longer line-pending at update
+- it would be the fifth read merged into an entry, a second write merged into one, or a merged write with no free fill line
+- the line is the victim of an entry whose write-back has not left on the miss link
+- it misses with all four ways pending
+- it misses and needs an entry while the table is full
+- it needs an essential row update while the write-back buffer is full
+
+Miss-status table
+~~~~~~~~~~~~~~~~~
+
+The table has ``MISS_ENTRIES`` entries in flops, 12 by default (see the floorplan below), each matched in the compare stage.
+An entry holds the line, the way being filled, the victim's tag, the line-pending and victim-pending flags, up to four merged read ids in arrival order, and the merged write's position and fill-buffer line.
+
+- A read miss allocates an entry. The victim is the least recent way outside the mask of ways with a line-pending entry in the set. The new tag is written into the row at allocation, clean. The slow-tier read and the fill-buffer line use the entry index.
+- A write miss with a clean victim needs no entry. The row takes the new tag, dirty, and the write goes to HBM3 in decision order like a write hit. A write miss with a dirty victim allocates an entry only to track the victim (not line-pending).
+- A dirty victim is read from HBM3 into the victim buffer ahead of any write to its way, and written back on the miss link. Lookups match the victim line until its last flit has left.
+- A read that matches a line-pending entry merges, up to four reads.
+- A write that matches a line-pending entry takes a second fill-buffer line from lines ``MISS_ENTRIES`` to 31 and marks the way dirty in the row at once. Its data is moved into that line in scheduler order. Reads merged ahead of it are served from the fill, reads behind it from the write's line, and the write's line is what is installed. A second write to the same entry waits until the entry has installed.
+- The install (the fill or the write's line, to ``(way << n) | set``) is pushed into the scheduler queue once the fill has arrived and any merged write has moved. Pushing it clears line-pending, so later requests to the line hit behind it in HBM3 order.
+- An entry retires when it is neither line- nor victim-pending, its install has read its data and every merged read has been served.
+
+Tag-cache miss
+~~~~~~~~~~~~~~
+
+Only one slot is ever in transit, because the request that missed holds the lookup stage until its line is installed.
+At update the request displaces the slot when the slot is not in transit, no entry is pending in any of its four sets, and there is no hazard.
+It marks the slot in transit and pushes one metadata operation into the scheduler queue.
+The operation reads the four rows out through the lookup stage (merged with the write-back buffers) and writes them to HBM3 if the slot was dirty, then fetches the new metadata line.
+The response is installed into both banks with priority over lookups, and buffered copies of those rows are dropped.
+Since the write-back and the fetch are one operation in the one scheduler queue, a later fetch of the same metadata line always follows its write-back in HBM3 order.
+Dirty metadata lines do not pass through the victim buffer.
+
+HBM3 scheduler and responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One request queue of depth 8 holds every HBM3 operation in decision order: reads, writes (with a victim read first where needed), victim reads, data moves into the fill buffer, metadata operations, installs and metadata clears.
+The scheduler starts one operation at a time and needs credits for a whole message.
+Every HBM3 request leaves in decision order, with two exceptions that cannot meet an older write to their line: the speculative read, which needs an empty queue and no write or reissue in update, and its reissue, which follows one cycle later.
+Read tags 0x00 to 0x1F are mesh reads, 0x40 + entry victim reads and 0x80 the metadata fetch.
+
+HBM3 read beats pass an input register into an 8-entry response queue, which the 8 response credits cover.
+The head goes to the victim buffer, the tag banks or the mesh.
+The mesh output register is shared round-robin between HBM3 read data, merged reads from the fill buffer and write acknowledgements from a 4-entry queue.
+A write is acknowledged when it commits.
+
+Miss link and buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+The miss-link sender alternates between a read queue (entry indices) and a write-back queue.
+A read is one header flit. A write-back waits for 9 credits and sends its header and eight data flits, and its last flit clears victim-pending and counts ``WRITEBACKS``.
+The receiver packs flits into two alternating 256-bit registers and writes each full beat into the fill buffer within one cycle, so every flit is taken on arrival.
+The fill buffer's port serves, in order, the second beat of a granted pair, fill beats, the scheduler and the response router.
+The victim buffer serves miss-link reads ahead of HBM3 victim beats.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - holds
+   * - ``mesh_ingress``
+     - mesh input register, request queue with replay pointer, write-data queue (8 x 256 bits), mesh request credits
+   * - ``tag_pipeline``
+     - lookup, compare and update stages, both banks and the predictor with their write-back buffers, reset sweep, speculative read
+   * - ``miss_status``
+     - miss-status table and match, merged-read order, installs, second fill-line pool
+   * - ``metadata_fill``
+     - the slot in transit, slot dirty flags, metadata addresses
+   * - ``hbm_scheduler``
+     - the decision-order queue, HBM3 output register, request credits, read-tag pool
+   * - ``response_router``
+     - HBM3 response queue (8 x 265 bits), dispatch, acknowledgement queue, mesh output register
+   * - ``fill_buffer``, ``victim_buffer``
+     - the two line buffers and their port arbiters
+   * - ``miss_link``
+     - miss-link sender and receiver
+   * - ``slice_registers``
+     - ``cfg`` registers, counters, metadata clear engine
+
+``cfg_req_*`` is registered at the slice boundary, so a register access is answered two cycles after its request.
+
+
+Top level
+---------
+
+Crossbar
+~~~~~~~~
+
+Each slice's 64-bit miss link runs east to the crossbar core at the east end, through register stages in channels 1, 3 and 5 (channel k lies between slices k and k+1).
+Flits and credits both pass every stage, and no unregistered run is longer than about two slice pitches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - stages
+     - channels
+   * - 0
+     - 3
+     - 1, 3, 5
+   * - 1, 2
+     - 2
+     - 3, 5
+   * - 3, 4
+     - 1
+     - 5
+   * - 5, 6, 7
+     - 0
+     -
+
+The crossbar grants each slice 9 credits, which cover a write-back and the slowest round trip (about 10 cycles for slice 0).
+Each slice has a nine-flit request buffer and a one-line fill slot.
+A slow-tier read is issued only while its slice's fill slot is free and reserves it until the fill's last flit has been sent, so a slice that is slow to take its fill never holds up another slice.
+The cost is one slow-tier read outstanding per slice, which limits a slice's miss rate to one line per slow-tier round trip.
+Write-backs are not limited by this.
+
+One port engine per slow-tier port takes the messages whose line address bit 0 equals its index, round-robin over the slices.
+Each slice's buffer is served in order from its head, so requests to one line leave one port in arrival order and a write-back always leaves before a later read of its line.
+Both engines share one 256-bit write-back data bus and take turns on it.
+The slow-tier address is ``{slice, line}`` and the tag ``{slice, entry}``.
+Every slow-tier output comes from a flop and every input is registered before use.
+
+Register port
+~~~~~~~~~~~~~
+
+``axil_registers`` is the AXI4-Lite slave on ``axi_clk`` and holds only the handshake and the bridge.
+Configuration and counters live in each slice's ``slice_registers`` in the core domain.
+The crossing is synchronous (``axi_clk`` is ``clk`` divided by two and edge-aligned): each side holds its level until the other side answers, so every crossing signal is stable for at least one ``axi_clk`` cycle.
+The ``cfg`` pipeline has a stage at the east end and one each in channels 5, 3 and 1, each driving the two slices west of it.
+A response takes at most 8 ``clk`` cycles of pipeline plus the slice's answer (two cycles in the RTL, four at most by the interface), and the bridge adds at most four, so the round trip is at most 16 ``clk`` cycles.
+
+Reset distribution and port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` passes a two-flop ``reset_sync`` on ``clk`` and then a tree of one root flop and thirteen leaf flops: eight to the slices, three to the link and ``cfg`` stages in channels 1, 3 and 5, one to the crossbar core and one to the bridge's core side.
+Every leaf is four ``clk`` edges behind the pin, so the whole core domain leaves reset on one edge.
+The leaves are logically identical, so synthesis must keep them apart.
+``axi_rst_n`` passes its own ``reset_sync`` on ``axi_clk`` and resets only ``axil_registers``.
+Every top-level port has a buffer, added by the flow.
+
+
+Ordering rules
+--------------
+
+The interface specification states the outcomes: requests to one line are served in arrival order at the mesh pins, a read returns the last write before it, HBM3 requests to one address leave in decision order, and a write-back leaves before any later read of its line.
+The table gives the rule that keeps each of them and where it is checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hazard
+     - rule
+     - checked by
+   * - same-set requests one apart
+     - the request behind waits when the one ahead changes more than recency; every request two or more ahead is covered by the compare-stage merge with the write-back buffer
+     - pipeline model (CE-3), ``case_back_to_back_set``, ``case_dr1``
+   * - entry retiring between compare and update
+     - the update stage uses a match only if the entry is still line-pending for the line, else the request replays
+     - pipeline model (CE-4), ``case_merge_at_retire``
+   * - displaced slot and buffered rows
+     - read-out merges the buffer, install drops buffered copies; no displacement while an entry is pending in the slot's sets
+     - pipeline model (CE-5), ``case_displaced_row``, ``case_pending_miss_row``
+   * - pending way chosen as victim
+     - victim outside the pending mask, wait when all four are pending
+     - pipeline model, ``case_dr6``
+   * - read of a victim before its write-back
+     - victim match until the last flit has left
+     - pipeline model, ``case_dr3``
+   * - read, write, read merged during a fill
+     - second fill line, reads behind the write served from it, a second merged write waits for the install
+     - message model (CE-1), ``case_dr4``, ``case_merged_writes``
+   * - metadata fetch before the same line's write-back
+     - write-back and fetch are one scheduler operation
+     - message model, ``case_dr5``
+   * - reissue passing a queued write
+     - one decision-order queue; the speculative read and its reissue need an empty queue
+     - ``case_dr7``
+   * - replay overtaken by a younger request
+     - replay returns the lookup pointer to the oldest uncommitted request
+     - pipeline model, ``case_replay_order``
+   * - credits across a reset
+     - counters reset to zero, receivers grant only after their own reset and sweep and with ``sender_ready`` high, partners in reset while the block is
+     - message model (CE-2), ``test=credits``, ``case_late_partner_reset``
+
+
+Decisions
+---------
+
+A second review of the plan left six decisions, which the RTL implements.
+
+1. The new tag is written into the tag-cache row at miss allocation, and a slot is never displaced while a miss-status entry is pending in any of its four sets.
+2. Requests to one line are served in arrival order across replays. A request that must wait holds the lookup stage, and every younger request waits behind it.
+3. Every external credited link has a ``sender_ready`` level. The receiver grants its initial credits only after its own reset and initialization and after it has seen ``sender_ready`` high.
+4. ``rst_n`` alone clears only the core side of the AXI bridge. An accepted access then completes with SLVERR, and only ``axi_rst_n`` drops an access without a response.
+5. ``CONTROL.ENABLE`` is sticky until a core reset. ``SETS_LOG2`` and ``CLEAR`` are refused after the first enable, so a slice can never be reconfigured over valid rows.
+6. Port budgets count from the mean clock arrival at the port registers (the SDC uses ``at_mean_arrival``). The block's clock insertion delay at each corner is therefore part of the port contract, and the integration notes state it.
+
+The protocol models added five rules, one for each counterexample they found (below).
+We also decided how the models treat a reset: every partner is in reset at some time while the block is, so the models enter reset as one event, and the integration notes make this a requirement.
+
+
+Resets and bring-up
+-------------------
+
+Every flop that carries control has a synchronous reset, because the kit's scan flops have none.
+Data registers (queues, stage data, output data) have no reset and are covered by their valid bits.
+During a reset every ``valid``, ``credit`` and ``sender_ready`` output of that domain is low, and so no port accepts a transfer while the logic behind it is in reset.
+
+What each reset clears is in the interface specification.
+The minimum lengths follow from the reset paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - need
+     - ``rst_n`` (``clk`` cycles)
+     - ``axi_rst_n`` (``axi_clk`` cycles)
+   * - capture by the two-flop synchronizer of an asynchronous input
+     - 2
+     - 2
+   * - the other side of the bridge crossing sees the reset for a whole ``axi_clk`` cycle (two ``axi_clk`` cycles)
+     - 4
+     -
+   * - a partner entering its reset up to 12 cycles after ``rst_n`` falls is still in reset with the block (the block is in reset from 4 cycles after the fall to 4 cycles after the rise)
+     - 9
+     -
+   * - a ``cfg`` response in flight (at most 16 ``clk`` cycles) has arrived and been discarded, after the 2-cycle synchronizer
+     -
+     - 10
+   * - largest need
+     - 9
+     - 10
+   * - specified minimum
+     - 16
+     - 32
+
+The specified lengths keep 7 ``clk`` cycles of margin on the partners' reset entry and more than three times the ``cfg`` round trip.
+The bridge also ignores a ``cfg`` response while it has no request out, so a short ``axi_rst_n`` cannot match a stale response to a later access.
+When both resets are asserted, the longer minimum applies.
+
+After a core reset each slice clears its tag banks and predictor in one 256-cycle sweep and then sets ``READY``.
+Until then every register access to it gets SLVERR, and it grants no mesh request credits.
+Software writes ``SETS_LOG2``, clears the metadata lines of the sets it will use with ``CLEAR``, waits for ``CLEAR_BUSY`` to fall and sets ``CONTROL.ENABLE``.
+A core reset discards the fast tier, dirty lines included, because its metadata may be stale after the reset.
+Scan shift leaves arbitrary state, so a core reset must follow it before functional use.
+
+
+Clocking
+--------
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock pins sit at the middle of the south edge.
+The core clock runs as an H-tree in the south strip with equal branches to the eight slices' clock pins, each at the middle of its slice's south edge.
+The channel and crossbar flops hang at matched depth, balanced to the slices' insertion delay, so that every slice and the top's port registers see the same arrival.
+A spine from east to west would put slice 0's clock 400 to 535 ps after slice 7's at SS, far outside the 62.5 ps that sign-off allows between port registers.
+``axi_clk`` runs beside the core clock's east branch to the register block, matched in length.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's insertion delay is the top's tree from the clock pin to a slice's clock pin plus the slice's own tree to its port registers.
+The slice's tree has been built once (after placement, before routing). Its mean arrival at the port registers is 311 ps at SS and 180 ps at FF. TT was not reported, and we take 220 ps, scaled from SS by the buffer delays below.
+The top's tree is not built, so its part is an estimate.
+From the clock pin to the farthest slice clock pin it covers about 590 um of the south strip, which is 7 levels with a buffer every 100 um.
+A BUFx8 driving about 23 fF with a 20 ps input slew takes 54 ps at SS, 38 ps at TT and 29 ps at FF (restricted Liberty, RVT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top tree, estimate (ps)
+     - slice tree (ps)
+     - block insertion delay (ps)
+   * - ``SS_restricted``
+     - 7 x 54 = 380
+     - 311
+     - 690
+   * - ``TT_restricted``
+     - 7 x 38 = 270
+     - 220 (estimate)
+     - 490
+   * - ``FF_restricted``
+     - 7 x 29 = 200
+     - 180
+     - 380
+
+The figures are replaced by the top's mean arrival at the port registers once its tree is built.
+The integration notes carry them with the window that the neighbours' clocks must meet.
+
+Port budgets
+~~~~~~~~~~~~
+
+At the top, each port's budget is the time outside the block, counted from the mean clock arrival at the port registers.
+At the slice, a mesh or HBM3 port also has the top's port buffer (a BUFx4, 51 ps at SS with the late derate) and about 30 um of top wire (3 ps) outside it, so its budget is the top's plus 55 ps.
+The miss and ``cfg`` links, ``rst_n`` and the scan ports meet a register of the top, and the period is split evenly between the two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top budget (ps)
+     - slice budget (ps)
+     - left inside the slice (ps)
+   * - ``mesh_*``
+     - 563
+     - 618
+     - 594
+   * - ``hbm_*``
+     - 500
+     - 555
+     - 657
+   * - ``miss_*``, ``cfg_*``, ``rst_n``, ``scan_*``
+     - internal
+     - 625
+     - 587
+   * - ``slowP_*``
+     - 688
+     -
+     - 524 at the top
+   * - ``axil_*``
+     - 1,250 (of 2,500)
+     -
+     - 1,212 at the top
+
+The last column is the period less the setup uncertainty and the budget.
+For slices 1, 3, 5 and 6 the top's side of the miss and ``cfg`` split holds one or two slice spans of wire instead of a register in the next channel, so those paths must be closed in the top's timing with the slice's Liberty.
+Input delays have a minimum of 0, so the hold check at a port is made against the block's own clock arrival.
+
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is sized from the first synthesis and placement, which replaced the plan's estimate of 25,000 cells.
+Synthesis gives 45,253 cells at 16 miss-status entries and 41,930 at 12.
+The excess over the estimate is not in the miss-status table (about 800 cells an entry): the mesh write-data queue and the HBM3 response queue hold about 4,200 flops behind the 8 credits of their links.
+The default is 12 entries, the value nearest the estimate.
+
+The core area follows from the cells after the scan-flop swap, 10% more for repair, the clock tree and hold padding on the 846 macro inputs (the kit's hold cells are withdrawn), the macros, and 53% utilization.
+Its height is set so that the top's strip is seven times as long as tall.
+For a core of height h and area A, the top is 8 (A/h + 1.08) + 7 x 10 + 2 x 12 um long and h + 1.08 + 2 x 10.8 um tall, and setting the ratio to 7 gives 7 h² + 56.1 h = 8 A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 16 entries (placed)
+     - 12 entries (estimate)
+   * - standard cells after the scan swap (um2)
+     - 7,279
+     - 6,807
+   * - macros (um2)
+     - 6,272
+     - 6,272
+   * - core at 53% (um2)
+     - (1.10 x 7,279 + 6,272) / 0.53 = 26,943
+     - (1.10 x 6,807 + 6,272) / 0.53 = 25,962
+   * - core height
+     - 171.7 um (636 rows)
+     - 168.3 um
+   * - core width
+     - 156.9 um
+     - 154.3 um
+   * - slice die
+     - 158.0 x 172.8 um
+     - 155.4 x 169.4 um
+   * - top die
+     - 1,358.0 x 194.4 um (6.99)
+     - 1,337 x 191 um (7.0)
+
+The placed slice (16 entries) reached 50.99% utilization with WNS +12 ps after repair at ``SS_restricted``.
+After its clock tree and hold repair it holds 59,674 cells, 21,452 of them buffers, with 8,485 um2 of cells, so utilization rose to 55.1%.
+The 10% allowance for repair, the clock tree and hold padding was thus too small (it came to 17%), and the next floorplan run must size the outline from the post-clock-tree area.
+The 12-entry outline above is an estimate until that run.
+
+The macros are placed in R0 or MY only, with a 2 um halo.
+The two tag banks sit in the north-west, ``MY`` against the west edge and ``R0`` beside it, facing a shared logic region of about 14 um where the tag compare and write-back buffers are placed.
+The predictor is in the south-west, facing east.
+The victim and fill buffers are stacked on the east edge, facing west, with the miss-link and ``cfg`` pins on the east edge above them.
+A central column of about 35 um carries the three 256-bit north-south paths (mesh write data to HBM3, HBM3 read data to the mesh, and fill data both ways), with M5 over the macros.
+Mesh pins are on the north edge above the column, HBM3 pins on the south edge below it, and ``clk`` at the middle of the south edge.
+A 12 um band in front of each macro's pin edge has at least 357 um2 free, against 308 um2 for five BUFx2 of hold padding on each of the 846 macro inputs.
+
+Top
+~~~
+
+The eight slices sit in one row with 10 um channels between them, 12 um channels at the west and east ends and 10.8 um strips along the north and south edges, so no channel or strip is wider than 12 um.
+Port buffers sit in the strips over each slice, link and ``cfg`` stages in channels 1, 3 and 5, and the crossbar core and bridge in the east channel and the east 130 um of both strips.
+The slow-tier ports and AXI4-Lite leave by the east edge, clocks and resets at the middle of the south edge, and the scan ports by the west edge.
+
+Synthesis of the top gives 28,774 cells with the slices as black boxes, 11,823 of them flops (nine-flit request buffers and one-line fill slots for eight slices, link stages and the 256-bit slow ports).
+With about 10,400 port buffers still to come, the top will pass its sign-off limit of 32,000 cells unless the flow's buffers and inverters come down or those sizes are reconsidered.
+This is an open risk.
+
+
+Power grid and IR drop
+----------------------
+
+Slices use M1 and M2 rails and M5 straps (0.12 um wide, 5.4 um pitch) with their supply pins on M5, and route signals on M1 to M5.
+The top routes signals on M1 to M7 and carries its grid on M8 (2 um straps every 10.8 um) and M9 (every 21.6 um), joined by stacked vias to the slices' M5 straps and to its own M5 straps in the channels.
+The static IR-drop limit of 3% a rail (19 mV at the slow corner's 0.63 V) is shared out as 2% for the top and 1% inside a slice, because the two drops add.
+The slice's own analysis feeds its straps only where the top's vias land, every 21.6 um along a strap, so the drop along the straps is counted at the slice level.
+
+Macro power for the analysis is 3 mW a tag bank, 2.5 mW a line buffer and 1 mW for the predictor, 12 mW a slice.
+A first-order check of the slice's share, as an estimate:
+
+- An M5 strap 0.12 um wide has about 3.9 ohm/um. A slice has 29 straps per net over 172.8 um, and a segment between feeds is 21.6 um, so a slice current I, spread evenly, drops I x 3.9 x 21.6² / 8 / (29 x 172.8) = 0.045 ohm x I at the middle of a segment.
+- The M1 and M2 rails between straps 5.4 um apart add about 0.001 ohm x I.
+- The slice's 6.3 mV thus allows about 135 mA a slice (about 85 mW), against 19 mA for the macros alone.
+
+The logic's share comes from the workload run's activity at sign-off.
+The top's 2% depends on where its supply feed points are, which the integration notes leave to the chip.
+
+
+Restricted library
+------------------
+
+For the volume ramp the foundry's yield review withdraws the 3- and 4-input NOR families, the AOI211 and OAI211 families, and every fractional drive strength except the fillers.
+These cells show the widest delay spread under gate work-function variation, the dominant source of process variability in FinFET devices (dissertation "Impact of Process Variability on Circuit-Level Radiation-Hardening Techniques", Section 2.2, with the delay spread against work-function fluctuation in Section 5.2; paper "Circuit design using Schmitt Trigger to reliability improvement", Sections 2 and 3, for logic cells).
+The review also scales the SS delay tables of the remaining SLVT cells up 4%, over the common OCV.
+
+``scripts/restricted_lib.py`` builds run-time Liberty for all three threshold flavours at the three corners from the kit.
+It removes the withdrawn cells and multiplies the ``cell_rise`` and ``cell_fall`` tables of the SLVT cells at SS by 1.04.
+The same list is the DONT_USE list of every synthesis, repair, clock-tree and ECO step. Synthesis also leaves alone a few flops that stay in the library but have no scan twin or use an asynchronous set or reset (DFFHQx4 among them).
+The stock adder map is not used, because it names HAxp5 and slips past DONT_USE.
+``scripts/cell_report.py`` writes the banned-cell and SLVT reports of every netlist at both levels. No withdrawn cell is allowed, and SLVT stays at or below 28% of cells (9.8% in the slice and 7.6% at the top after synthesis).
+
+
+Verification
+------------
+
+The testbench
+~~~~~~~~~~~~~
+
+The self-checking testbench holds the whole block and is written from the interface specification by an engineer other than the RTL's authors.
+It drives every port through a model of its partner and checks every read against the reference model, ``model/remap_model.sv``.
+Its runs are listed in the testbench document.
+They cover bring-up on every slice, a directed case for each design-review finding that a bench can show and for each model counterexample, random traffic against the scoreboard, each reset alone and together at their minimum lengths, and the sustained read-hit workload, which prints ``hit_gbps`` and ``hit_issue_cycles``.
+The slice is tested where it stands in the top bench.
+
+Sign-off (``signoff``) checks the testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, timing in both modes at the slow and fast corners, port budgets and skew, electrical rules, layout, the power grid and static IR drop, DRC and LVS.
+Our own scripts cover the scan shift through every chain, a four-state reset check (Icarus), flat timing across the levels, and the floorplan targets.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the protocol at the smallest size at which requests collide.
+``make model`` compiles each with rumur (4 threads, ``cc -O2 -mcx16``) and runs it with a five-minute limit. It is not part of CI.
+Both check every invariant in every reachable state, stuck states, and a liveness property.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - scope
+     - states
+     - time
+   * - ``model/murphi/messages.m``
+     - the messages between mesh, slice, HBM3 controller and slow tier: requests, merges, fills, write-backs, metadata fetches and write-backs, the metadata clear, credits on all six external links across a reset
+     - 5,751,229
+     - 127 s
+   * - ``model/murphi/lookup_pipeline.m``
+     - one tag bank cycle by cycle: lookup, compare and update stages, request queue and replay, bank rows, the two-row write-back buffer, miss-status entries with victim match and pending-way mask, the tag-cache slot in transit
+     - 5,962,933
+     - 191 s
+
+The message model checks that every read returns the last write before it in arrival order (each write toggles its line's value), that no response comes for an id with no request and no message reaches a state that does not expect it, that at most one dirty copy of a line exists, that a slow-tier read never passes the write-back of its line, that credits are conserved on every link, and that from every state all requests can still be answered.
+The pipeline model compares every set's row, wherever it lives (buffer, macro or HBM3), with a reference that applies each decision atomically in order, checks the victim and hit decisions against that reference, checks that requests to one line are decided in arrival order, and that some request is decided again from every state.
+
+The models are smaller than the design, and leave out:
+
+- in the message model, the second way, the second entry and the predictor. With one way and one entry the victim match cannot matter, because a read of the victim always waits for the entry, so DR-3 is checked in the pipeline model. Its HBM3 link holds one request, so the controller's reordering across addresses is not exercised. It holds a write miss's data in the entry as the plan first had it, where the RTL writes it to HBM3 in decision order; both give the same data at the ports, and the RTL's path is covered by the testbench. Lines A and B share set 0, and C (read only) is in set 1, whose metadata line shares the one tag-cache slot.
+- in the pipeline model, the recency order (a miss takes the lowest way outside the pending mask, and a hit still writes back a recency-only update), the predictor and the HBM3 scheduler (DR-2 and DR-7 are left to the testbench), writes to any line but one, more than two requests in flight, and more than one merged read an entry. A read-out and an install each take one cycle, and a miss-side event (victim leaves, install pushed, fetch returns) never falls in the cycle of an arrival.
+- in both, the slow-tier and HBM3 data paths of more than one line at a time, and the top's crossbar.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each counterexample is a testbench case in ``test=counterexamples``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - model
+     - failing case
+     - rule now in the design
+     - case
+   * - CE-1
+     - messages
+     - Write A (miss), read A merged behind it and still waiting for a response credit, write A again: the read returned the second write's data.
+     - A second write to an entry waits until the entry has installed.
+     - ``case_merged_writes``
+   * - CE-2
+     - messages
+     - A partner enters its reset only after the block has left its own. It keeps its old grant, and the block's counter, cleared by its reset, never gets credits back.
+     - Every partner must be in reset at some time while the block is (integration notes). ``rst_n`` is long enough for a partner entry delay of 12 cycles.
+     - ``case_late_partner_reset``
+   * - CE-3
+     - pipeline
+     - Two misses to one set on consecutive cycles. The second reads its row before the first's new tag is in the write-back buffer, and its update erases that tag. A write hit followed by a hit to the same set loses the dirty bit the same way.
+     - The compare stage merges the buffer, and a request waits when the one directly ahead changes its set beyond recency.
+     - ``case_back_to_back_set``
+   * - CE-4
+     - pipeline
+     - A read matches an entry in compare, and the entry retires before the read's update. The read merges into nothing and is never answered.
+     - The update stage uses a match only if the entry is still line-pending for the line, else the request replays.
+     - ``case_merge_at_retire``
+   * - CE-5
+     - pipeline
+     - A displaced slot is read out of the macro while the write-back buffer holds a newer row, so the metadata line goes back without a new tag. The stale buffered row can later drain over the new line's row.
+     - The read-out merges the buffer, and the install drops buffered copies of its rows.
+     - ``case_displaced_row``
+
+The counterexamples came from running the models against the plan as written and again after each rule was added. CE-2 came from a run in which ``rst_n`` could end before a partner had entered its own reset.
+
+Checks of the models
+~~~~~~~~~~~~~~~~~~~~
+
+Each protection was removed from a copy of the model to see that the checker notices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - protection removed
+     - model
+     - result
+   * - ``sender_ready`` before the initial grant
+     - messages
+     - fails: credits not conserved
+   * - metadata fetch waits while its line is in the victim buffer (DR-5)
+     - messages
+     - fails: stale read
+   * - metadata clear before enable (DR-9)
+     - messages
+     - fails: slow-tier read passes a write-back
+   * - victim match (DR-3)
+     - messages
+     - passes (not reachable at one way and one entry)
+   * - victim match (DR-3)
+     - pipeline
+     - fails: slow-tier read would pass the write-back
+   * - pending-way mask (DR-6)
+     - pipeline
+     - fails: a pending line leaves its row
+   * - same-set hazard (CE-3)
+     - pipeline
+     - fails: a miss on a line that the stale row no longer shows
+   * - match revalidated at update (CE-4)
+     - pipeline
+     - fails: read of a retired entry
+   * - read-out merged with the buffer (CE-5)
+     - pipeline
+     - fails: rows differ from the reference
+   * - install drops buffered copies (CE-5)
+     - pipeline
+     - fails: a stale row drains over the new line's row
+   * - head-of-line replay (decision 2)
+     - pipeline
+     - fails: requests to one line decided out of order
+   * - no displacement while an entry is pending (decision 1)
+     - both
+     - passes
+
+With the tag written at allocation, neither model shows a failure when a slot is displaced with a miss pending in one of its sets, because no later step writes the row without a lookup of its own.
+The rule stays in the design as decided, but the models do not show that it is needed.
