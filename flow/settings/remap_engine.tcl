@@ -56,7 +56,9 @@ set mesh_strap_pitch_east_west   21.6   ;# M9
 
 # PLACEMENT
 set place_corners  {SS_restricted}
-set place_density  0.60
+set place_density  0.35          ;# spreads the crossbar core along the strips, whose horizontal layers overflowed at 0.60
 set func_sdc       constraints/remap_engine_func.sdc
 set setup_margin   0.0
+set place_route_repair 0
+set place_route_iterations 10
 set stop_on_unconstrained 0  ;# the top's open endpoints are written to place/check_setup.rpt

@@ -57,4 +57,22 @@ set place_corners  {SS_restricted}
 set place_density  0.62
 set func_sdc       constraints/remap_slice_func.sdc
 set setup_margin   0.0
+set place_route_repair 1
+set place_route_iterations 10
 set stop_on_unconstrained 1
+
+# CLOCK TREE AND ROUTING
+set route_corners      {SS_restricted FF_restricted}
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40     ;# um
+# Sign-off extracts afresh and reads each corner alone, and the slice's hold inside the top reads a
+# few ps worse than alone, so hold is repaired to a margin.
+set hold_margin        20         ;# ps
+set route_setup_margin 10         ;# ps
+set route_adjustment   0.25
+set antenna_iterations 5
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route_wns_limit    25         ;# ps, setup WNS at global route that detailed routing starts from

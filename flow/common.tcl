@@ -1,0 +1,387 @@
+set level $::env(LEVEL)
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/remap_slice/views"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $thread_count
+
+source flow/settings/$level.tcl
+
+# KIT VIEWS
+set kit_macros {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+
+proc read_views {} {
+    global kit_dir kit_macros level slice_views
+    read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavour {R L SL} {
+        read_lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach macro $kit_macros {
+        read_lef $kit_dir/lef/$macro.lef
+    }
+    if {$level eq "remap_engine"} {
+        read_lef $slice_views/remap_slice.lef
+    }
+}
+
+# Corners carry the restricted Liberty; the SRAMs have a typical view only, so it is loaded in every corner.
+proc read_libraries {corners} {
+    global kit_dir kit_macros level slice_views
+    define_corners {*}$corners
+    foreach corner $corners {
+        set process [lindex [split $corner _] 0]
+        set files [lsort [glob build/lib/$process/*.lib]]
+        foreach macro $kit_macros {
+            lappend files $kit_dir/lib/NLDM/$macro.lib
+        }
+        if {$level eq "remap_engine"} {
+            lappend files $slice_views/remap_slice_$corner.lib
+        }
+        foreach file $files {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+# The restricted Liberty already lacks most of the list, so only cells that are loaded are marked.
+proc apply_dont_use {} {
+    source build/lib/dont_use.tcl
+    set loaded {}
+    foreach cell $dont_use_cells {
+        lappend loaded {*}[get_lib_cells -quiet */$cell]
+    }
+    if {[llength $loaded] > 0} {
+        set_dont_use $loaded
+    }
+    puts "dont_use: [llength $loaded] loaded cells of [llength $dont_use_cells] listed"
+}
+
+# CHECKPOINTS
+proc stage_dir {stage} {
+    global build_dir
+    file mkdir $build_dir/$stage
+    return $build_dir/$stage
+}
+
+proc load_checkpoint {stage name} {
+    global build_dir
+    read_db $build_dir/$stage/$name.odb
+}
+
+proc save_checkpoint {stage name} {
+    set dir [stage_dir $stage]
+    write_db $dir/$name.odb
+    write_def $dir/$name.def
+}
+
+# CONSTRAINTS
+# OpenSTA only warns on a pattern that matches nothing, so the warnings are caught and made fatal.
+proc read_constraints {sdc} {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc} message]
+    set log [sta::redirect_string_end]
+    puts -nonewline $log
+    if {$failed} {
+        error "reading $sdc failed: $message"
+    }
+    set unmatched [regexp -all -inline -line {^.*(not found|matches nothing|STA-03[0-9][0-9]).*$} $log]
+    if {[llength $unmatched] > 0} {
+        error "constraint matches nothing in $sdc"
+    }
+}
+
+proc require_constrained {fatal report} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    set log [sta::redirect_string_end]
+    puts -nonewline $log
+    set channel [open $report w]
+    puts -nonewline $channel $log
+    close $channel
+    if {[string trim $log] ne ""} {
+        if {$fatal} {
+            error "check_setup is not clean"
+        }
+        puts "WARNING: check_setup is not clean, see $report"
+    }
+}
+
+# MACROS BY ROLE
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+    string compare [$a getName] [$b getName]
+}
+
+proc only_instance {master_name pattern} {
+    set found {}
+    foreach inst [instances_of $master_name] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master_name matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# GRID HELPERS
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# SUPPLY AND MACRO CHECKS
+proc require_supplies_connected {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+                incr open
+                if {$open <= 10} {
+                    puts "unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$open > 0} {
+        error "$open supply pins are unconnected"
+    }
+}
+
+proc require_legal_macros {allowed_orientations} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults 0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            puts "macro $name is not fixed ([$inst getPlacementStatus])"
+            incr faults
+        }
+        if {[lsearch -exact $allowed_orientations [$inst getOrient]] < 0} {
+            puts "macro $name is in [$inst getOrient]"
+            incr faults
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+                || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "macro $name lies outside the core"
+            incr faults
+        }
+        if {([$box xMin] - [$core xMin]) % $site_width != 0 || ([$box yMin] - [$core yMin]) % $row_height != 0} {
+            puts "macro $name is off the placement grid"
+            incr faults
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                    && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                puts "macro $name overlaps [$other getName]"
+                incr faults
+            }
+        }
+    }
+    if {$faults > 0} {
+        error "$faults macro placement faults"
+    }
+}
+
+# SCAN FLOPS
+# Every DFFHQN becomes the SDFH of the same drive and flavour, with SE on scan_en. Until the chains are
+# stitched, each SI is tied back to its own QN, which gives it the load that a chain will.
+proc swap_scan_flops {scan_enable} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable_net [$block findNet $scan_enable]
+    if {$enable_net eq "NULL"} {
+        error "no net $scan_enable"
+    }
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavour]} {
+            continue
+        }
+        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block $scan_master $name]
+        if {[dict get $nets QN] eq "NULL"} {
+            dict set nets QN [odb::dbNet_create $block ${name}_QN]
+        }
+        dict for {pin net} $nets {
+            [$scan_inst findITerm $pin] connect $net
+        }
+        [$scan_inst findITerm SE] connect $enable_net
+        [$scan_inst findITerm SI] connect [dict get $nets QN]
+        incr swapped
+    }
+    puts "swapped $swapped flops to scan flops"
+    return $swapped
+}
+
+# PIN REGIONS
+proc ports_matching {prefix} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match ${prefix}* [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    return $names
+}
+
+proc bbox_um {inst} {
+    set box [$inst getBBox]
+    set scale [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$box xMin] / double($scale)}] [expr {[$box yMin] / double($scale)}] \
+                 [expr {[$box xMax] / double($scale)}] [expr {[$box yMax] / double($scale)}]]
+}
+
+# The clock pin sits on the M5 track nearest the middle of the south edge.
+proc slice_clock_x {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set middle [expr {([$core xMin] + [$core xMax]) / 2000.0}]
+    return [format %.3f [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]]
+}
+
+proc slice_pin_constraints {} {
+    global macro_halo central_column
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set height [expr {[$core yMax] / 1000.0}]
+    set east_bank [lindex [instances_of fakeram_256x128] 1]
+    set predictor [lindex [instances_of fakeram7_256x32] 0]
+    set fill_buffer [only_instance fakeram7_64x256 *fill*]
+
+    set column_west [expr {[lindex [bbox_um $east_bank] 2] + $macro_halo}]
+    set column_east [expr {$column_west + $central_column}]
+    set middle [slice_clock_x]
+    set scan_west [expr {[lindex [bbox_um $predictor] 2] + $macro_halo}]
+    set east_low [expr {[lindex [bbox_um $fill_buffer] 3] + $macro_halo}]
+
+    set_io_pin_constraint -pin_names [ports_matching mesh_] -region top:$column_west-$column_east
+    set_io_pin_constraint -pin_names [ports_matching hbm_] -region bottom:$column_west-$column_east
+    set_io_pin_constraint -pin_names [concat [ports_matching miss_] [ports_matching cfg_]] \
+        -region right:$east_low-$height
+    set_io_pin_constraint -pin_names rst_n -region bottom:[expr {$middle - 3}]-[expr {$middle + 3}]
+    set_io_pin_constraint -pin_names [ports_matching scan_] \
+        -region bottom:$scan_west-[expr {$scan_west + 8}]
+}
+
+# FIGURES
+proc report_placement_figures {file} {
+    set block [ord::get_db_block]
+    set core [[$block getCoreArea] area]
+    set counts [dict create cells 0 flops 0 buffers 0 taps 0 macros 0]
+    set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight]}]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            set kind macros
+        } elseif {[string match TAPCELL* $name]} {
+            set kind taps
+        } else {
+            set kind cells
+            if {[regexp {^(SDF|DFF|DHL|DLL)} $name]} {
+                dict incr counts flops
+            } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+                dict incr counts buffers
+            }
+        }
+        dict incr counts $kind
+        dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+    }
+    set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+    set lines {}
+    lappend lines [format "core_area_um2 %.1f" [expr {$core / 1e6}]]
+    foreach kind {cells taps macros} {
+        lappend lines [format "%s_area_um2 %.1f" $kind [expr {[dict get $areas $kind] / 1e6}]]
+    }
+    lappend lines [format "utilization_pct %.2f" [expr {100.0 * $used / $core}]]
+    dict for {kind count} $counts {
+        lappend lines "${kind} $count"
+    }
+    lappend lines [format "wns_ps %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    lappend lines [format "tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+    set channel [open $file w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}
+
+proc pin_constraints_remap_slice {} {
+    slice_pin_constraints
+}
+
+proc top_clock_x {} {
+    set die [[ord::get_db_block] getDieArea]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2000.0}]
+    return [format %.3f [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]]
+}
+
+# Span of a slice's pins with this prefix, from the abstract, in um from the slice origin.
+proc slice_pin_span {prefix} {
+    set low 1e9
+    set high -1e9
+    foreach mterm [[[ord::get_db] findMaster remap_slice] getMTerms] {
+        if {[string match ${prefix}* [$mterm getName]]} {
+            set box [$mterm getBBox]
+            set low [expr {min($low, [$box xMin] / 1000.0)}]
+            set high [expr {max($high, [$box xMax] / 1000.0)}]
+        }
+    }
+    return [list $low $high]
+}
+
+proc pin_constraints_remap_engine {} {
+    set die [[ord::get_db_block] getDieArea]
+    set height [expr {[$die yMax] / 1000.0}]
+    set mesh_span [slice_pin_span mesh_]
+    set hbm_span [slice_pin_span hbm_]
+    foreach inst [instances_of remap_slice] {
+        regexp {([0-9]+)$} [$inst getName] -> channel
+        set x [lindex [bbox_um $inst] 0]
+        set_io_pin_constraint -pin_names [ports_matching mesh${channel}_] \
+            -region top:[expr {$x + [lindex $mesh_span 0]}]-[expr {$x + [lindex $mesh_span 1]}]
+        set_io_pin_constraint -pin_names [ports_matching hbm${channel}_] \
+            -region bottom:[expr {$x + [lindex $hbm_span 0]}]-[expr {$x + [lindex $hbm_span 1]}]
+    }
+    set_io_pin_constraint -pin_names [concat [ports_matching slow] [ports_matching axil_]] -region right:0-$height
+    set_io_pin_constraint -pin_names [ports_matching scan_] -region left:0-$height
+    set middle [top_clock_x]
+    set_io_pin_constraint -pin_names {rst_n axi_rst_n} \
+        -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
+}

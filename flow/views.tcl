@@ -1,0 +1,32 @@
+source flow/common.tcl
+
+# One corner a session: with several loaded, every model gets the slow corner's clock-to-output.
+set corner $::env(CORNER)
+set view_dir [stage_dir views]
+
+read_views
+read_libraries [list $corner]
+load_checkpoint place place
+
+# CONSTRAINTS
+# The model is written without the SDC's driving cell, which would otherwise be counted into every arc.
+set source [open $func_sdc]
+set filtered [open $view_dir/views_func.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+        puts $filtered $line
+    }
+}
+close $source
+close $filtered
+read_constraints $view_dir/views_func.sdc
+
+source $kit_dir/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+if {$corner eq [lindex $place_corners 0]} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}

@@ -1,0 +1,352 @@
+#!/usr/bin/env python3
+"""Hold a placed level and the flow's settings to the floorplan and scan targets."""
+import argparse
+import os
+import re
+import sys
+import tomllib
+
+KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+KIT_MACROS = ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"]
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+# The kit's SRAMs have every signal pin on their left edge, so an orientation decides the side they face.
+FACING = {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}
+
+# Placement has neither the clock tree nor hold padding on the 846 SRAM inputs. The core is sized for
+# them, so placed utilization may sit up to 3.5 points under the target and only 1 point above it.
+UTILIZATION_BELOW = 3.5
+UTILIZATION_ABOVE = 1.0
+
+
+def read_settings(path):
+    """The 'set NAME VALUE' lines of a settings file, with braced values kept whole."""
+    text = open(path).read()
+    settings = {}
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+        settings[match[1]] = match[2].strip("{}").strip()
+    return settings
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def sections(text):
+    """Statements of each DEF section, split at semicolons."""
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS)\s+\d+\s*;(.*?)^END \1", text, re.M | re.S):
+        found[match[1]] = [statement.split() for statement in match[2].split(";") if statement.strip()]
+    return found
+
+
+class Design:
+    def __init__(self, def_path, sizes):
+        text = open(def_path).read()
+        self.scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+        die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+        self.die = [value / self.scale for value in die]
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+            x, y, count, step = (int(value) for value in match.groups())
+            self.rows.append((x / self.scale, y / self.scale, (x + count * step) / self.scale, (y + 270) / self.scale))
+        parts = sections(text)
+        self.components = {}
+        for words in parts.get("COMPONENTS", []):
+            name, master = words[1], words[2]
+            place = next((i for i, word in enumerate(words) if word in ("PLACED", "FIXED", "FIRM")), None)
+            halo = next((i for i, word in enumerate(words) if word == "HALO"), None)
+            entry = {"master": master, "placed": place is not None, "halo": None}
+            if place is not None:
+                x, y = int(words[place + 2]) / self.scale, int(words[place + 3]) / self.scale
+                orient = ORIENTATIONS[words[place + 5]]
+                width, height = sizes.get(master, (0.0, 0.0))
+                if orient in ("R90", "R270", "MXR90", "MYR90"):
+                    width, height = height, width
+                entry.update(box=(x, y, x + width, y + height), orient=orient, area=width * height)
+            if halo is not None:
+                entry["halo"] = [int(value) / self.scale for value in words[halo + 1:halo + 5]]
+            self.components[name] = entry
+        self.pins = {}
+        for words in parts.get("PINS", []):
+            name = words[1]
+            use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+            layer = words[words.index("LAYER") + 1] if "LAYER" in words else None
+            place = next((i for i, word in enumerate(words) if word in ("PLACED", "FIXED", "FIRM")), None)
+            point = (int(words[place + 2]) / self.scale, int(words[place + 3]) / self.scale) if place else None
+            self.pins[name] = {"use": use, "layer": layer, "point": point}
+        self.nets = {}
+        for words in parts.get("NETS", []):
+            connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+            self.nets[words[1]] = connections
+        self.net_of = {}
+        for net, connections in self.nets.items():
+            for owner, pin in connections:
+                self.net_of[(owner, pin)] = net
+
+    def core(self):
+        return (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
+                max(row[2] for row in self.rows), max(row[3] for row in self.rows))
+
+    def side(self, point):
+        x, y = point
+        distances = {"west": x - self.die[0], "east": self.die[2] - x, "south": y - self.die[1], "north": self.die[3] - y}
+        return min(distances, key=distances.get)
+
+
+class Report:
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
+        self.used = set()
+        self.failed = 0
+        self.counts = {"PASS": 0, "FAIL": 0, "OPEN": 0}
+
+    def item(self, name, passed, text):
+        key = f"check_floorplan:{self.level}/{name}"
+        status = "PASS" if passed else ("OPEN" if key in self.pending else "FAIL")
+        if key in self.pending:
+            self.used.add(key)
+        self.counts[status] += 1
+        suffix = f" [open: {self.pending[key]}]" if status == "OPEN" else ""
+        print(f"{status} {self.level}/{name}: {text}{suffix}")
+
+    def finish(self):
+        for key in sorted(self.pending):
+            if key.startswith(f"check_floorplan:{self.level}/") and key not in self.used:
+                print(f"FAIL {key}: nothing fails under this pending row, so it must be removed")
+                self.counts["FAIL"] += 1
+        return self.counts
+
+
+def check_utilization(design, settings, report, sizes):
+    if "core_utilization" not in settings:
+        report.item("utilization", True, "no utilization target at this level")
+        return
+    target = 100 * float(settings["core_utilization"])
+    core = design.core()
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum(entry["area"] for entry in design.components.values()
+               if entry["placed"] and not entry["master"].startswith(("FILLER", "DECAP")))
+    missing = sorted({entry["master"] for entry in design.components.values() if entry["master"] not in sizes})
+    utilization = 100 * used / core_area
+    passed = target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE and not missing
+    report.item("utilization", passed, f"{utilization:.2f}% of {core_area:.0f} um2, target {target:.0f}% "
+                f"(-{UTILIZATION_BELOW}/+{UTILIZATION_ABOVE})" + (f", no size for {missing[:3]}" if missing else ""))
+
+
+def check_channels(design, settings, report, blocks):
+    if "max_channel" not in settings:
+        return
+    limit = float(settings["max_channel"])
+    boxes = sorted(design.components[name]["box"] for name in blocks)
+    widths = {"west channel": boxes[0][0] - design.die[0], "east channel": design.die[2] - boxes[-1][2],
+              "south strip": min(box[1] for box in boxes) - design.die[1],
+              "north strip": design.die[3] - max(box[3] for box in boxes)}
+    for index in range(len(boxes) - 1):
+        widths[f"channel {index}-{index + 1}"] = boxes[index + 1][0] - boxes[index][2]
+    wide = {name: width for name, width in widths.items() if width > limit + 1e-6 or width < 0}
+    report.item("channels", not wide and len(boxes) > 0,
+                f"widest {max(widths.values()):.2f} um of {limit} um allowed" + (f", over: {wide}" if wide else ""))
+
+
+def check_halos(design, settings, report, macros):
+    halo = float(settings.get("macro_halo", settings.get("slice_halo", 0)))
+    faults = []
+    for name in macros:
+        entry = design.components[name]
+        if entry["halo"] is None or min(entry["halo"]) < halo - 1e-6:
+            faults.append(f"{name} has halo {entry['halo']}")
+        x0, y0, x1, y1 = entry["box"]
+        for row in design.rows:
+            if row[0] < x1 + halo - 1e-3 and row[2] > x0 - halo + 1e-3 and row[1] < y1 + halo - 1e-3 and row[3] > y0 - halo + 1e-3:
+                faults.append(f"a row at y {row[1]:.2f} enters the keep-out of {name}")
+                break
+    report.item("halos", not faults and len(macros) > 0,
+                f"{len(macros)} macros with a {halo} um keep-out" + (f": {faults[:4]}" if faults else ""))
+
+
+def check_orientations(design, settings, report, macros):
+    allowed = settings.get("macro_orientations", "").split()
+    faults = [f"{name} in {design.components[name]['orient']}" for name in macros
+              if design.components[name]["orient"] not in allowed]
+    for variable in [key for key in settings if key.startswith("orientation_")]:
+        if settings[variable] not in allowed:
+            faults.append(f"settings {variable} is {settings[variable]}")
+    report.item("orientations", not faults and set(allowed) <= {"R0", "MY"},
+                f"macros in {allowed}" + (f": {faults}" if faults else ""))
+
+
+def check_facing(design, report, macros):
+    core = design.core()
+    by_master = {}
+    for name in macros:
+        by_master.setdefault(design.components[name]["master"], []).append(name)
+    faults = []
+
+    def facing(name):
+        return FACING.get(design.components[name]["orient"], "no side")
+
+    banks = sorted(by_master.get("fakeram_256x128", []), key=lambda name: design.components[name]["box"][0])
+    if len(banks) != 2:
+        faults.append(f"{len(banks)} tag banks")
+    else:
+        west, east = banks
+        if facing(west) != "east" or facing(east) != "west":
+            faults.append(f"tag banks face {facing(west)} and {facing(east)}")
+        if abs(design.components[west]["box"][0] - core[0]) > 0.5:
+            faults.append("the west tag bank is not against the west edge")
+        if design.components[west]["box"][3] < core[3] - 3 or design.components[east]["box"][3] < core[3] - 3:
+            faults.append("the tag banks are not in the north")
+    for name in by_master.get("fakeram7_256x32", []):
+        if facing(name) != "east" or design.components[name]["box"][1] > core[1] + 3:
+            faults.append(f"the predictor faces {facing(name)}")
+    for name in by_master.get("fakeram7_64x256", []):
+        if facing(name) != "west" or design.components[name]["box"][2] < core[2] - 0.5:
+            faults.append(f"{name} faces {facing(name)} or is off the east edge")
+    report.item("facing", not faults, "tag banks face each other, the predictor faces east, "
+                "the line buffers face west from the east edge" + (f": {faults}" if faults else ""))
+
+
+def check_pins(design, settings, report):
+    rules = settings.get("pin_sides", "").split()
+    rules = sorted(zip(rules[0::2], rules[1::2]), key=lambda rule: -len(rule[0]))
+    faults = []
+    counted = 0
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        counted += 1
+        base = name.replace("\\", "")
+        rule = next((rule for rule in rules if base == rule[0] or base.startswith(rule[0])), None)
+        if pin["point"] is None:
+            faults.append(f"{base} is not placed")
+        elif rule is None:
+            faults.append(f"{base} has no side in the settings")
+        elif design.side(pin["point"]) != rule[1]:
+            faults.append(f"{base} is on the {design.side(pin['point'])} edge, not {rule[1]}")
+    report.item("pin_sides", not faults and counted > 0,
+                f"{counted} signal pins by prefix" + (f": {len(faults)} misplaced, {faults[:4]}" if faults else ""))
+
+
+def check_layers(design, settings, report, limits):
+    routing = limits.get("routing", {})
+    wanted, supply = routing.get("top_layer"), routing.get("top_supply_layer")
+    top = settings.get("max_routing_layer")
+    faults = []
+    if top != wanted:
+        faults.append(f"settings route to {top}, the limits to {wanted}")
+    for name, pin in design.pins.items():
+        if pin["layer"] is None:
+            continue
+        ceiling = supply if pin["use"] in ("POWER", "GROUND") else wanted
+        if ceiling in LAYERS and LAYERS.index(pin["layer"]) > LAYERS.index(ceiling):
+            faults.append(f"{name} on {pin['layer']}")
+    report.item("routing_layers", not faults, f"signals to {wanted}, supply to {supply}" + (f": {faults[:4]}" if faults else ""))
+
+
+def check_scan(design, report):
+    scan_flops = {name for name, entry in design.components.items() if entry["master"].startswith("SDF")}
+    inputs = sorted(name for name in design.pins if name.replace("\\", "").startswith("scan_in"))
+    on_chain = set()
+    faults = []
+    for port in inputs:
+        net = design.net_of.get(("PIN", port))
+        length = 0
+        seen = set()
+        ended = False
+        while net and net not in seen:
+            seen.add(net)
+            connections = design.nets[net]
+            if any(owner == "PIN" and pin.replace("\\", "").startswith("scan_out") for owner, pin in connections):
+                ended = True
+                break
+            following = None
+            for owner, pin in connections:
+                master = design.components.get(owner, {}).get("master", "")
+                if pin == "SI" and owner in scan_flops and owner not in on_chain:
+                    on_chain.add(owner)
+                    length += 1
+                    following = design.net_of.get((owner, "QN")) or design.net_of.get((owner, "Q"))
+                elif pin == "A" and master.startswith(("BUF", "INV")):
+                    following = design.net_of.get((owner, "Y"))
+                elif pin == "scan_in" and master == "remap_slice":
+                    following = design.net_of.get((owner, "scan_out"))
+                if following:
+                    break
+            net = following
+        if not ended:
+            faults.append(f"{port} stops after {length} flops")
+    stray = len(scan_flops - on_chain)
+    passed = not faults and stray == 0 and len(inputs) > 0
+    report.item("scan_chains", passed, f"{len(inputs)} chains, {len(on_chain)} of {len(scan_flops)} scan flops on them"
+                + (f"; {faults[:3]}" if faults else ""))
+
+
+def newest(paths):
+    found = [path for path in paths if os.path.isfile(path)]
+    return max(found, key=os.path.getmtime) if found else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=["remap_slice", "remap_engine"])
+    parser.add_argument("--def", dest="def_file", help="default: the newest placed DEF of the level")
+    parser.add_argument("--settings", help="default: flow/settings/LEVEL.tcl")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    build = os.path.join("build", args.level, "place")
+    def_file = args.def_file or newest([os.path.join(build, "place.def"), os.path.join(build, "global_place.def")])
+    settings_file = args.settings or os.path.join("flow", "settings", args.level + ".tcl")
+    pending = {}
+    if os.path.isfile(args.pending):
+        for line in open(args.pending):
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+    report = Report(args.level, pending)
+    if not def_file or not os.path.isfile(def_file) or not os.path.isfile(settings_file):
+        report.item("inputs", False, f"placed DEF {def_file} or settings {settings_file} missing")
+        return 1
+
+    lefs = ([os.path.join(KIT, "asap7_tech_1x_201209.lef")]
+            + [os.path.join(KIT, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
+            + [os.path.join(KIT, f"{macro}.lef") for macro in KIT_MACROS])
+    blocks = KIT_MACROS
+    if args.level == "remap_engine":
+        lefs.append(os.path.join("build", "remap_slice", "views", "remap_slice.lef"))
+        blocks = ["remap_slice"]
+    sizes = lef_sizes(lefs)
+    settings = read_settings(settings_file)
+    limits = tomllib.load(open(os.path.join("signoff", args.level + ".limits.toml"), "rb"))
+    design = Design(def_file, sizes)
+    print(f"{def_file} against {settings_file}")
+
+    macros = sorted(name for name, entry in design.components.items() if entry["master"] in blocks and entry["placed"])
+    check_utilization(design, settings, report, sizes)
+    check_channels(design, settings, report, macros)
+    check_halos(design, settings, report, macros)
+    check_orientations(design, settings, report, macros)
+    if args.level == "remap_slice":
+        check_facing(design, report, macros)
+    check_pins(design, settings, report)
+    check_layers(design, settings, report, limits)
+    check_scan(design, report)
+
+    counts = report.finish()
+    print(f"check_floorplan {args.level}: {counts['PASS']} passed, {counts['FAIL']} failed, {counts['OPEN']} open")
+    return 1 if counts["FAIL"] else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
