@@ -25,13 +25,15 @@ step() {
     grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$out/$name.log" | tail -n 1 | sed 's/^/    /' || true
 }
 
+# RESTRICTED LIBRARY
+# Every sign-off configuration names its corners' Liberty, so the library comes first.
+step library make lib
+
 # FUNCTION
-step lock signoff lock
 step function_slice signoff run signoff/remap_slice.toml -j 4 --only lock,design,bench --out "$out/function_slice"
 step function_top signoff run signoff/remap_engine.toml -j 4 --only lock,design,bench --out "$out/function_top"
 
 # FLOW THROUGH GLOBAL PLACEMENT
-step library make lib
 step synthesis make synth
 step slice_flow make ci-flow
 
