@@ -1,0 +1,102 @@
+source flow/common.tcl
+
+read_views
+read_libraries $route_corners
+set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "global"}]
+if {$stage eq "global"} {
+    load_checkpoint cts cts
+} else {
+    load_checkpoint route global_route
+}
+set report_dir [stage_dir route]
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+apply_dont_use
+
+proc overflow_count {file} {
+    set channel [open $file]
+    set count [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+proc report_route_figures {file overflow} {
+    report_placement_figures $file
+    set channel [open $file a]
+    puts $channel [format "hold_wns_ps %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    puts $channel "overflow $overflow"
+    close $channel
+}
+
+if {$stage eq "global"} {
+    # GLOBAL ROUTE
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+    pin_access
+    global_route -verbose -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+    estimate_parasitics -global_routing
+    report_route_figures $report_dir/global_route_before_repair.txt [overflow_count $report_dir/congestion.rpt]
+
+    # REPAIR ON ROUTED LENGTHS
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_design.rpt
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_timing.rpt
+    estimate_parasitics -global_routing
+    check_placement -verbose
+
+    # REPORTS
+    global_connect
+    require_supplies_connected
+    set overflow [overflow_count $report_dir/congestion_timing.rpt]
+    report_route_figures $report_dir/global_route.txt $overflow
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew cap input_pins fanout} -digits 1 > $report_dir/global_route_setup.rpt
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+        > $report_dir/global_route_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.rpt
+
+    # Detailed routing takes most of an hour here, so it starts only from a clean global route that
+    # nearly meets setup. A rejected route is kept under another name, so make cannot go on from it.
+    set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {$overflow > 0 || $setup_wns < -$route_wns_limit} {
+        save_checkpoint route global_route_rejected
+        error [format "global route rejected: %d overflowing edges, setup WNS %.1f ps (limit -%s ps)" \
+            $overflow $setup_wns $route_wns_limit]
+    }
+    save_checkpoint route global_route
+    exit
+}
+
+# ANTENNAS BEFORE DETAILED ROUTE
+if {[check_antennas -report_file $report_dir/antenna_global.rpt] > 0} {
+    repair_antennas -iterations $antenna_iterations
+    check_placement -verbose
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/maze.log \
+    -drc_report_iter_step 10 -verbose 1
+
+# ANTENNAS AFTER DETAILED ROUTE
+set round 0
+while {[check_antennas -report_file $report_dir/antenna.rpt] > 0 && $round < $antenna_iterations} {
+    repair_antennas
+    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+    incr round
+}
+
+# REPORTS
+global_connect
+require_supplies_connected
+save_checkpoint route route

@@ -1,0 +1,106 @@
+Runs
+====
+
+Every run below was made with ``make place-slice`` or ``make place-top`` (flow/place.tcl and the floorplan and grid scripts of its level), four threads, at SS_restricted with ideal clocks.
+The slice netlist is build/remap_slice/synth/synth.v as synthesized from the RTL of the first full slice (``MISS_ENTRIES`` 16, 45,253 cells), and the top netlist the one with the slices as black boxes.
+WNS and TNS are setup figures on placement parasitics, and, where a global route was run after the checkpoint, on global-route parasitics as well.
+Area is the placed standard-cell area with the taps left out, and utilization counts cells, taps and macros over the core.
+No run reached the clock tree, so hold and DRC were not measured, and every figure of a level that contains the SRAM macros rests on their typical-only model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - stage reached
+     - WNS placed (ps)
+     - WNS routed estimate (ps)
+     - TNS placed (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2), utilization
+   * - slice 1
+     - slice_01_scan_enable
+     - placed
+     - +5.9
+     - not run
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,360, 50.91%
+   * - slice 2
+     - slice_01_scan_enable
+     - placed
+     - +2.7
+     - not run
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,377, 50.98%
+   * - slice 3
+     - slice_02_core_shape
+     - placed
+     - +12.0
+     - -460.9 (route run afterwards)
+     - 0
+     - not run
+     - 470
+     - not run
+     - 7,375, 50.99%
+   * - slice 4
+     - slice_03_routing_estimate
+     - placed, global route
+     - +12.0
+     - -724.9
+     - 0
+     - not run
+     - 740
+     - not run
+     - 7,375, 50.99%
+   * - slice 5
+     - slice_03_routing_estimate
+     - placed, global route
+     - +18.1
+     - -6.9
+     - 0
+     - not run
+     - 649
+     - not run
+     - 7,390, 51.04%
+   * - top 1
+     - top_01_unconstrained
+     - failed in place (check_setup)
+     - none
+     - none
+     - none
+     - not run
+     - not run
+     - not run
+     - none
+   * - top 2
+     - top_02_first_placement
+     - placed
+     - +1.9
+     - not run
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,764, 86.38%
+   * - top 3
+     - top_02_first_placement
+     - placed, global route stopped
+     - -21.7
+     - -352.3 (route run afterwards)
+     - -77.3
+     - not run
+     - 126,476
+     - not run
+     - 8,165, 86.53%
+
+The top's utilization includes the eight slices, which take 83% of its core.
+The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show the last placed run of each level, drawn by scripts/layout_picture.py from its DEF.
+Cells with a unit name are coloured by unit, and gates without one are grey.
