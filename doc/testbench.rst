@@ -80,19 +80,19 @@ Runs
      - 64 lines are filled and read once more, then 1,200 reads cycle over them with every credit returned at once. The rate is taken between the 100th and the 1,100th response, and no read may miss or mispredict. Eight reads, each alone with all queues empty, give the issue latency.
    * - ``test=random,seed=1``
      - random traffic, ``sets_log2`` 15
-     - 400 reads and writes a slice on all eight slices, over 20 sets and six tags a set. Sets 0 to 7 share tag-cache slots with sets 512 to 519. A quarter of the requests repeat the previous line, which gives hits and merges. Random latencies and credit delays on every partner. Each slice must count hits, misses, tag-cache misses and write-backs.
+     - 400 reads and writes a slice on all eight slices, over 20 sets and six tags a set. Sets 0 to 7 share tag-cache slots with sets 512 to 519. A quarter of the requests repeat the previous line, which gives hits and merges. Random latencies and credit delays on every partner, HBM3 request credits held now and then, and the HBM3 models and the mesh granting a random depth (4 to 16 and 2 to 16 credits). Each slice must count hits, misses, tag-cache misses and write-backs.
    * - ``test=random,seed=2,sets_log2=spread``
      - random traffic, slice c at ``sets_log2`` 15 + c
      - As above, at every ``sets_log2`` from 15 to 22.
    * - ``test=review_ordering,seed=3``
-     - DR-1, DR-3, DR-4, DR-6, DR-7, second review cases 1 and 2, one case a slice, with random traffic on slice 7
-     - See the review table below.
+     - DR-1, DR-3, DR-4, DR-6, DR-7, second review cases 1 and 2
+     - Every slice runs all seven cases, each slice starting at another. See the review table below.
    * - ``test=review_tags,seed=4,sets_log2=spread``
      - DR-2, DR-5, DR-8, miss bursts
-     - See the review table below. Then slices 2 to 5 each take 24 read misses and 24 write misses back to back, more than the miss-status table holds, and read every line again.
+     - Every slice runs DR-2, DR-5 and DR-8, then takes 24 read misses and 24 write misses back to back, more than the miss-status table holds, and reads every line again. See the review table below.
    * - ``test=config,seed=5``
      - register map, configuration refusals, counters, ``STATUS.IDLE``, bridge alternation, ``axi_rst_n`` under traffic (DR-10), ``rst_n`` under traffic (DR-9)
-     - Bit 11, unlisted offsets, writes to read-only registers, a partial ``wstrb`` and ``SETS_LOG2`` outside 15 to 22 get SLVERR and change nothing. Every value from 15 to 22 is taken. A clear in progress refuses ``SETS_LOG2``, ``CLEAR`` and ``ENABLE``. Counters over a quiet sequence: two hits, the misses, one write-back when a dirty line leaves its set, two metadata fetches for two sets sharing a slot. After hits in a known order, a miss must push out the least recent line and no other. With a read and a write always waiting, the bridge alternates.
+     - Bit 11, unlisted offsets, writes to read-only registers, a partial ``wstrb`` and ``SETS_LOG2`` outside 15 to 22 get SLVERR and change nothing. Every value from 15 to 22 is taken. A clear in progress refuses ``SETS_LOG2``, ``CLEAR`` and ``ENABLE``. On every slice, counters over a quiet sequence: two hits, the misses, one write-back when a dirty line leaves its set, two metadata fetches for two sets sharing a slot. After hits in a known order, a miss must push out the least recent line and no other. A metadata line fetched again and then only hit must not be written back when it is displaced once more. With a read and a write always waiting, the bridge alternates.
    * - ``test=core_reset,seed=6``
      - ``rst_n`` alone
      - Twice in mid-traffic at a random length of 16 to 48 cycles, with an access in the first ``axi_clk`` cycle after it (SLVERR, and it must complete). Reads during a long core reset get SLVERR. A register read at every ``clk`` offset from 12 cycles before to 23 cycles after its address handshake, and a write at every third offset: each must complete, an OKAY read must carry the value from before the reset, an OKAY later than 24 cycles after ``rst_n`` fell is an error, and some must be refused. A read and a write pending when a core reset of 640 cycles starts must be answered with SLVERR before ``rst_n`` rises. Traffic after a final bring-up.
@@ -107,7 +107,7 @@ Runs
      - Four core resets of 64 cycles in which the mesh, HBM3 and slow-tier models leave reset at different offsets from ``rst_n`` (20 cycles before it, and 5 to 60 cycles after). After each bring-up every partner must hold exactly its credits, a first miss on every slice must complete, and a stream of hits on slice 0 must reach 25.6 GB/s.
    * - ``test=counterexamples,seed=10``
      - protocol model counterexamples CE-1 to CE-5
-     - One case a slice, then CE-2 on all slices. See the table of counterexamples below.
+     - Every slice runs the cases of CE-1, CE-3, CE-4 and CE-5, each slice starting at another, with the slow-tier latency fixed at 40 cycles. Each also takes twelve missing lines read twice each while the mesh holds back response credits until long after the fills. Then CE-2 on all slices. See the table of counterexamples below.
 
 
 Review coverage
@@ -188,19 +188,19 @@ Protocol model counterexamples
      - case
      - what the case does
    * - CE-1
-     - ``case_merged_writes`` (slices 0 and 1)
-     - The mesh holds back response credits while a write, a read and a second write reach one pending miss (a write miss waiting for a slow HBM3 read of its dirty victim on slice 0, a read miss with its fill held on slice 1). The read must return the first write's data and a later read the second's.
+     - ``case_merged_writes``
+     - The mesh holds back response credits while a write, a read and a second write reach one pending miss (a write miss waiting for a slow HBM3 read of its dirty victim, and a read miss with its fill held). The read must return the first write's data and a later read the second's.
    * - CE-2
      - ``case_late_partner_reset`` (all slices)
      - In mid-traffic, ``rst_n`` at its minimum length with the mesh, HBM3 and slow-tier models entering their resets 2 to 12 cycles after it and leaving 2 cycles before to 30 cycles after it. After bring-up every link holds exactly its credits, first misses complete and hits on slice 0 reach 25.6 GB/s.
    * - CE-3
-     - ``case_back_to_back_set`` (slice 2)
+     - ``case_back_to_back_set``
      - Two misses to one set on consecutive cycles, then both lines read again, which must add no miss. A write hit and a read hit of another line of the set on the next cycle, then the written line pushed out and read back from the slow tier.
    * - CE-4
-     - ``case_merge_at_retire`` (slice 3)
+     - ``case_merge_at_retire``
      - With a fixed slow-tier latency, a second read of a missing line sent at each of 13 cycles around the time its first read is answered. Every read is answered once with the line's data.
    * - CE-5
-     - ``case_displaced_row`` (slice 4)
+     - ``case_displaced_row``
      - A line filled, then 0, 1 or 2 cycles after its answer a read of a set sharing its tag-cache slot, then both lines read again. The two reads again must add no miss.
 
 

@@ -69,7 +69,7 @@ module hbm_agent
                         fail($sformatf("%s: metadata record of set %h: %s", where(address), set, fault));
                     end
                     for (int way = 0; way < WAYS; way++) begin
-                        if (record_valid(record_of(line, lane), way)
+                        if (block_reset_n && record_valid(record_of(line, lane), way)
                             && !touched[CHANNEL].exists(longint'(line_of(record_tag(record_of(line, lane), way), set, n)))) begin
                             fail($sformatf("%s: metadata of set %h way %0d names line %h, which was never requested",
                                            where(address), set, way, line_of(record_tag(record_of(line, lane), way), set, n)));
@@ -153,8 +153,11 @@ module hbm_agent
             fail($sformatf("hbm%0d_req_sender_ready fell without a reset", CHANNEL));
         end
 
+        // A message cut short by the block's own reset is dropped.
         if (write_beat_zero && !req_valid) begin
-            fail($sformatf("%s: write beat 1 did not follow beat 0", where(write_address)));
+            if (block_reset_n) begin
+                fail($sformatf("%s: write beat 1 did not follow beat 0", where(write_address)));
+            end
             write_beat_zero = 0;
         end
         if (req_valid) begin

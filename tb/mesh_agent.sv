@@ -112,8 +112,11 @@ module mesh_agent
             fail($sformatf("mesh%0d_rsp_sender_ready fell without a reset", CHANNEL));
         end
 
+        // A message cut short by the block's own reset is dropped.
         if (beat_zero_seen && !rsp_valid) begin
-            fail($sformatf("mesh%0d read response id %0d: beat 1 did not follow beat 0", CHANNEL, beat_zero_id));
+            if (block_reset_n) begin
+                fail($sformatf("mesh%0d read response id %0d: beat 1 did not follow beat 0", CHANNEL, beat_zero_id));
+            end
             beat_zero_seen = 0;
         end
         if (rsp_valid) begin
@@ -146,6 +149,7 @@ module mesh_agent
         if (!reset_n) begin
             if (!in_reset) begin
                 discard_slice(CHANNEL);
+                enable_sent[CHANNEL] = 0;
             end
             in_reset = 1;
             req_sender_ready <= 1'b0;

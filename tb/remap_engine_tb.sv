@@ -302,7 +302,13 @@ module remap_engine_tb;
                 sets_log2[slice] = spread == "spread" ? FIRST_SETS_LOG2 + slice : spread.atoi();
             end
         end
-        $display("test %s, seed %0d, sets_log2 %p", test_name, seed, sets_log2);
+        tag_pattern = 25'($urandom);
+        if (test_name == "random") begin
+            hbm_request_depth = random_between(4, 16);
+            mesh_response_depth = random_between(2, 16);
+        end
+        $display("test %s, seed %0d, sets_log2 %p, tag pattern %h, partner depths %0d and %0d",
+                 test_name, seed, sets_log2, tag_pattern, hbm_request_depth, mesh_response_depth);
 
         first_reset();
         case (test_name)

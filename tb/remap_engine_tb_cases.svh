@@ -1,6 +1,11 @@
     // LINES
+    // Tags carry a pattern in their upper bits, drawn once a run, so tag compares see more than small numbers.
+    logic [24:0] tag_pattern = '0;
+
     function automatic line_address_t line_at(int slice, int tag, int set);
-        return line_of(25'(tag), 22'(set), sets_log2[slice]);
+        logic [24:0] mask;
+        mask = 25'((40'd1 << (40 - sets_log2[slice])) - 40'd1) & ~25'h3F;
+        return line_of(25'(tag) ^ (tag_pattern & mask), 22'(set), sets_log2[slice]);
     endfunction
 
     // Same set, and the same index of the way predictor: bits n and n + 12 cancel in the
@@ -59,6 +64,7 @@
 
     // WORKLOAD
     task automatic case_workload();
+        logic [31:0] mispredicts;
         line_address_t lines[$];
         int latency;
         int worst;
@@ -87,6 +93,7 @@
         // sustained hits, every credit returned at once
         hbm_latency_min[0] = 12;
         hbm_latency_max[0] = 12;
+        counter_read(0, MISPREDICTS, mispredicts);
         fills = slow_reads[0];
         read_completions[0].delete();
         record_completions[0] = 1;
@@ -97,8 +104,12 @@
         if (slow_reads[0] != fills) begin
             fail($sformatf("slice 0 missed %0d times in a stream of hits", slow_reads[0] - fills));
         end
+        expect_counter(0, MISPREDICTS, mispredicts, "stream of hits to trained lines");
         $display("FIGURE hit_gbps %.2f", rate);
         $display("FIGURE hit_issue_cycles %0d", worst);
+        if (rate < 25.6 - 1e-6 || worst > 4) begin
+            fail($sformatf("read hits at %.2f GB/s (at least 25.6) and %0d cycles to the HBM3 pins (at most 4)", rate, worst));
+        end
     endtask
 
     // RANDOM TRAFFIC
@@ -164,10 +175,25 @@
         end
     endtask
 
+    // HBM3 request credits held now and then, so a slice runs out of them in every state.
+    task automatic squeeze_hbm_credits(int rounds);
+        int slice;
+        for (int round = 0; round < rounds; round++) begin
+            settle(random_between(50, 300));
+            slice = random_between(0, SLICES - 1);
+            hbm_credit_hold[slice] = 1;
+            settle(random_between(20, 80));
+            hbm_credit_hold[slice] = 0;
+        end
+    endtask
+
     task automatic case_random();
         bring_up();
         random_partners();
-        traffic_on_all(400);
+        fork
+            traffic_on_all(400);
+            squeeze_hbm_credits(30);
+        join
         wait_all_quiet();
         for (int slice = 0; slice < SLICES; slice++) begin
             expect_every_outcome(slice);
@@ -207,22 +233,27 @@
         end
     endtask
 
-    // DR-3: a read of the dirty victim one cycle behind the miss that evicts it.
+    // DR-3: a read of the dirty victim one cycle behind the miss that evicts it. The second round
+    // inverts the upper tag bits, so the victim match sees every tag bit both ways.
     task automatic case_dr3(int slice);
         logic [31:0] written_back;
-        for (int tag = 1; tag <= 4; tag++) begin
-            write_alone(slice, line_at(slice, tag, 16));
-        end
-        for (int tag = 2; tag <= 4; tag++) begin
-            read_alone(slice, line_at(slice, tag, 16));
-        end
-        counter_read(slice, WRITEBACKS, written_back);
-        read_line(slice, line_at(slice, 5, 16));
-        read_line(slice, line_at(slice, 1, 16));
-        wait_quiet(slice);
-        expect_counter_above(slice, WRITEBACKS, written_back, "DR-3: a miss into a set of four dirty lines");
-        for (int tag = 1; tag <= 5; tag++) begin
-            read_alone(slice, line_at(slice, tag, 16));
+        logic [24:0] flip;
+        for (int round = 0; round < 2; round++) begin
+            flip = round == 0 ? '0 : 25'h1FF_FFC0;
+            for (int tag = 1; tag <= 4; tag++) begin
+                write_alone(slice, line_at(slice, tag ^ flip, 16 + round));
+            end
+            for (int tag = 2; tag <= 4; tag++) begin
+                read_alone(slice, line_at(slice, tag ^ flip, 16 + round));
+            end
+            counter_read(slice, WRITEBACKS, written_back);
+            read_line(slice, line_at(slice, 5 ^ flip, 16 + round));
+            read_line(slice, line_at(slice, 1 ^ flip, 16 + round));
+            wait_quiet(slice);
+            expect_counter_above(slice, WRITEBACKS, written_back, "DR-3: a miss into a set of four dirty lines");
+            for (int tag = 1; tag <= 5; tag++) begin
+                read_alone(slice, line_at(slice, tag ^ flip, 16 + round));
+            end
         end
     endtask
 
@@ -243,6 +274,7 @@
     endtask
 
     // DR-6: a new miss must not take a way whose fill is pending, and a miss waits while all four are.
+    // The pending line is made dirty by a merged write, so a wrong victim would be written back.
     task automatic case_dr6(int slice);
         int id;
         for (int tag = 1; tag <= 4; tag++) begin
@@ -255,12 +287,14 @@
             hold_fill(slice, line_at(slice, tag, 24));
         end
         read_line(slice, line_at(slice, 5, 24));
+        write_line(slice, line_at(slice, 5, 24));
         settle(30);
         for (int tag = 2; tag <= 4; tag++) begin
             send_id(slice, 1'b0, line_at(slice, tag, 24), id);
             wait_done(slice, id);
         end
         read_line(slice, line_at(slice, 6, 24));
+        write_line(slice, line_at(slice, 6, 24));
         settle(30);
         read_line(slice, line_at(slice, 7, 24));
         read_line(slice, line_at(slice, 8, 24));
@@ -271,6 +305,10 @@
             release_fill(slice, line_at(slice, tag, 24));
         end
         wait_quiet(slice);
+        for (int tag = 1; tag <= 9; tag++) begin
+            read_alone(slice, line_at(slice, tag, 24));
+        end
+        evict_set(slice, 24, 10);
         for (int tag = 1; tag <= 9; tag++) begin
             read_alone(slice, line_at(slice, tag, 24));
         end
@@ -307,17 +345,17 @@
         line_address_t a;
         line_address_t victim;
         for (int tag = 1; tag <= 4; tag++) begin
-            write_alone(slice, line_at(slice, tag, 36));
+            write_alone(slice, line_at(slice, tag, 64));
         end
         for (int tag = 2; tag <= 4; tag++) begin
-            read_alone(slice, line_at(slice, tag, 36));
+            read_alone(slice, line_at(slice, tag, 64));
         end
-        a = line_at(slice, 5, 36);
-        victim = line_at(slice, 1, 36);
+        a = line_at(slice, 5, 64);
+        victim = line_at(slice, 1, 64);
         hold_fill(slice, a);
         read_line(slice, a);
         settle(10);
-        read_line(slice, line_at(slice, 1, 36 + SLOT_STRIDE));
+        read_line(slice, line_at(slice, 1, 64 + SLOT_STRIDE));
         write_line(slice, a);
         read_line(slice, victim);
         read_line(slice, a);
@@ -326,7 +364,7 @@
         wait_quiet(slice);
         read_alone(slice, a);
         read_alone(slice, victim);
-        evict_set(slice, 36, 6);
+        evict_set(slice, 64, 6);
         read_alone(slice, a);
     endtask
 
@@ -364,17 +402,32 @@
         read_alone(slice, c);
     endtask
 
+    // Every slice runs every case, each slice starting at another one.
+    task automatic ordering_cases(int slice);
+        for (int step = 0; step < 7; step++) begin
+            case ((slice + step) % 7)
+                0: case_dr1(slice);
+                1: case_dr3(slice);
+                2: case_dr4(slice);
+                3: case_dr6(slice);
+                4: case_dr7(slice);
+                5: case_pending_miss_row(slice);
+                default: case_replay_order(slice);
+            endcase
+        end
+    endtask
+
     task automatic case_review_ordering();
         bring_up();
         fork
-            case_dr1(0);
-            case_dr3(1);
-            case_dr4(2);
-            case_dr6(3);
-            case_dr7(4);
-            case_pending_miss_row(5);
-            case_replay_order(6);
-            random_traffic(7, 200);
+            ordering_cases(0);
+            ordering_cases(1);
+            ordering_cases(2);
+            ordering_cases(3);
+            ordering_cases(4);
+            ordering_cases(5);
+            ordering_cases(6);
+            ordering_cases(7);
         join
     endtask
 
@@ -423,37 +476,43 @@
         end
     endtask
 
-    // DR-5: a write hit while its dirty metadata line is displaced from the tag cache.
+    // DR-5: a write hit to a clean line while its dirty metadata line leaves the tag cache. The write
+    // lands at several distances behind the displacing read, and must survive the line's eviction.
     task automatic case_dr5(int slice);
         logic [31:0] fetched;
         line_address_t a;
         line_address_t b;
-        a = line_at(slice, 1, 48);
+        int gaps[6] = '{1, 3, 6, 10, 20, 40};
         b = line_at(slice, 1, 48 + SLOT_STRIDE);
         counter_read(slice, TAG_MISSES, fetched);
-        read_alone(slice, a);
-        write_alone(slice, a);
-        read_line(slice, b);
-        write_line(slice, a);
-        wait_quiet(slice);
-        read_alone(slice, a);
+        foreach (gaps[round]) begin
+            a = line_at(slice, round + 1, 48);
+            read_alone(slice, a);
+            write_alone(slice, line_at(slice, round + 1, 49));
+            read_line(slice, b);
+            settle(gaps[round]);
+            write_line(slice, a);
+            wait_quiet(slice);
+            read_alone(slice, a);
+            evict_set(slice, 48, 10 + 4 * round);
+            read_alone(slice, a);
+        end
+        expect_counter_above(slice, TAG_MISSES, fetched + 6, "DR-5: sets 48 and 560 taking turns in one tag-cache slot");
 
-        read_alone(slice, b);
-        read_alone(slice, a);
+        // a fetch right behind the displacement of the same metadata line
+        a = line_at(slice, 1, 48);
         write_alone(slice, a);
         read_line(slice, b);
         read_line(slice, a);
         wait_quiet(slice);
-
-        expect_counter_above(slice, TAG_MISSES, fetched + 3, "DR-5: sets 48 and 560 taking turns in one tag-cache slot");
-        evict_set(slice, 48, 2);
+        evict_set(slice, 48, 40);
         read_alone(slice, a);
     endtask
 
     // DR-8: lines that differ only above the set bits stay apart at every sets_log2.
     task automatic case_dr8(int slice);
         line_address_t lines[$];
-        lines = '{line_at(slice, 0, 0), line_at(slice, 1, 0), 40'd1 << 39, (40'd1 << 39) | line_at(slice, 1, 0)};
+        lines = '{40'd0, 40'd1 << sets_log2[slice], 40'd1 << 39, (40'd1 << 39) | (40'd1 << sets_log2[slice])};
         foreach (lines[index]) begin
             write_alone(slice, lines[index]);
         end
@@ -466,21 +525,40 @@
         end
     endtask
 
+    // More misses at once than the miss-status table holds, reads and then writes, to lines in many sets.
+    task automatic miss_burst(int slice);
+        for (int line = 0; line < 24; line++) begin
+            read_line(slice, line_at(slice, 20 + line % 3, 128 + 5 * line));
+        end
+        for (int line = 0; line < 24; line++) begin
+            write_line(slice, line_at(slice, 30 + line % 3, 130 + 5 * line));
+        end
+        wait_quiet(slice);
+        for (int line = 0; line < 24; line++) begin
+            read_line(slice, line_at(slice, 20 + line % 3, 128 + 5 * line));
+            read_line(slice, line_at(slice, 30 + line % 3, 130 + 5 * line));
+        end
+        wait_quiet(slice);
+    endtask
+
+    task automatic tag_cases(int slice);
+        case_dr2(slice);
+        case_dr5(slice);
+        case_dr8(slice);
+        miss_burst(slice);
+    endtask
+
     task automatic case_review_tags();
         bring_up();
         fork
-            case_dr2(0);
-            case_dr5(1);
-        join
-        fork
-            case_dr8(0);
-            case_dr8(1);
-            case_dr8(2);
-            case_dr8(3);
-            case_dr8(4);
-            case_dr8(5);
-            case_dr8(6);
-            case_dr8(7);
+            tag_cases(0);
+            tag_cases(1);
+            tag_cases(2);
+            tag_cases(3);
+            tag_cases(4);
+            tag_cases(5);
+            tag_cases(6);
+            tag_cases(7);
         join
     endtask
 
@@ -584,6 +662,56 @@
         expect_counter(slice, TAG_MISSES, tag_misses + 2, "two sets that share a tag-cache slot");
     endtask
 
+    // The victim is the least recent way: after hits in a known order, a miss pushes out exactly that line.
+    task automatic lru_order(int slice);
+        int orders[2][4] = '{'{3, 1, 4, 2}, '{2, 4, 1, 3}};
+        int fills;
+        for (int round = 0; round < 2; round++) begin
+            for (int tag = 1; tag <= 4; tag++) begin
+                read_alone(slice, line_at(slice, 10 * round + tag, 120 + round));
+            end
+            for (int step = 0; step < 4; step++) begin
+                if (step % 2 == 0) begin
+                    read_alone(slice, line_at(slice, 10 * round + orders[round][step], 120 + round));
+                end else begin
+                    write_alone(slice, line_at(slice, 10 * round + orders[round][step], 120 + round));
+                end
+            end
+            read_alone(slice, line_at(slice, 10 * round + 5, 120 + round));
+            fills = slow_reads[slice];
+            for (int step = 1; step < 4; step++) begin
+                read_alone(slice, line_at(slice, 10 * round + orders[round][step], 120 + round));
+            end
+            read_alone(slice, line_at(slice, 10 * round + 5, 120 + round));
+            if (slow_reads[slice] != fills) begin
+                fail($sformatf("slice %0d set %0d: a line more recent than the victim was pushed out", slice, 120 + round));
+            end
+            read_alone(slice, line_at(slice, 10 * round + orders[round][0], 120 + round));
+            if (slow_reads[slice] != fills + 1) begin
+                fail($sformatf("slice %0d set %0d: the least recent line stayed in its set", slice, 120 + round));
+            end
+        end
+    endtask
+
+    // Hits change only the recency order, which does not make a metadata line dirty, so a metadata
+    // line fetched again and only hit is not written back when it is displaced once more.
+    task automatic clean_metadata(int slice);
+        int written;
+        line_address_t a;
+        a = line_at(slice, 1, 124);
+        write_alone(slice, a);
+        read_alone(slice, line_at(slice, 1, 124 + SLOT_STRIDE));
+        read_alone(slice, a);
+        read_alone(slice, a);
+        written = hbm_metadata_writes[slice];
+        read_alone(slice, line_at(slice, 1, 124 + SLOT_STRIDE));
+        if (hbm_metadata_writes[slice] != written) begin
+            fail($sformatf("slice %0d: a metadata line that only saw hits was written back when displaced", slice));
+        end
+        evict_set(slice, 124, 2);
+        read_alone(slice, a);
+    endtask
+
     // STATUS.IDLE falls while a fill is outstanding.
     task automatic idle_status(int slice);
         logic [31:0] value;
@@ -645,6 +773,13 @@
         end
     endtask
 
+    task automatic slice_outcomes(int slice);
+        counter_sequence(slice);
+        lru_order(slice);
+        clean_metadata(slice);
+        idle_status(slice);
+    endtask
+
     task automatic case_config();
         logic [31:0] value[SLICES];
         logic [31:0] hits;
@@ -657,8 +792,16 @@
         for (int slice = 0; slice < SLICES; slice++) begin
             enabled_refusals(slice);
         end
-        counter_sequence(2);
-        idle_status(2);
+        fork
+            slice_outcomes(0);
+            slice_outcomes(1);
+            slice_outcomes(2);
+            slice_outcomes(3);
+            slice_outcomes(4);
+            slice_outcomes(5);
+            slice_outcomes(6);
+            slice_outcomes(7);
+        join
         bridge_alternation();
 
         // DR-10: axi_rst_n alone under traffic leaves configuration and counters
@@ -757,6 +900,38 @@
         checked_read(slice, SETS_LOG2, value);
     endtask
 
+    // A long core reset: the bridge must answer a pending access while rst_n is still low,
+    // because nothing is left in the core to wait for.
+    task automatic long_reset_pending(bit write);
+        logic [31:0] value;
+        logic [1:0]  response;
+        bit          dropped;
+        longint      released;
+        longint      answered;
+        wait_ready(2);
+        fork
+            begin
+                if (write) begin
+                    axi_write(register_address(2, SETS_LOG2), 32'd17, 4'b1111, response, dropped);
+                end else begin
+                    axi_read(register_address(2, SETS_LOG2), value, response, dropped);
+                end
+                answered = cycle;
+            end
+            begin
+                while (!(write ? axil_awvalid && axil_awready : axil_arvalid && axil_arready)) begin
+                    @(posedge axi_clk);
+                end
+                core_reset(40 * CORE_RESET_CYCLES);
+                released = cycle;
+            end
+        join
+        if (dropped || response != SLVERR || answered > released) begin
+            fail($sformatf("%s pending at a long core reset: response %0d, %s", write ? "write" : "read", response,
+                           answered > released ? "given only after rst_n rose" : "given during the reset"));
+        end
+    endtask
+
     task automatic case_core_reset();
         logic [31:0] value;
         logic [1:0]  response;
@@ -809,6 +984,8 @@
         if (refused_reads == 0 || refused_writes == 0) begin
             fail($sformatf("no pending access was refused by rst_n (%0d reads, %0d writes)", refused_reads, refused_writes));
         end
+        long_reset_pending(1'b0);
+        long_reset_pending(1'b1);
         bring_up();
         traffic_on_all(50);
     endtask
@@ -953,60 +1130,63 @@
     endtask
 
     // LINK CREDITS
+    // After bring-up every partner holds exactly its credits, a first miss on every slice completes,
+    // and hits on slice 0 run at full rate.
+    task automatic check_links_after_reset(string what, int tag);
+        line_address_t lines[$];
+        real rate;
+        settle(100);
+        for (int slice = 0; slice < SLICES; slice++) begin
+            if (hbm_response_credits[slice] != HBM_RESPONSE_CREDITS) begin
+                fail($sformatf("%s: slice %0d granted %0d HBM3 response credits, expected %0d",
+                               what, slice, hbm_response_credits[slice], HBM_RESPONSE_CREDITS));
+            end
+        end
+        for (int port = 0; port < 2; port++) begin
+            if (slow_response_credits[port] != SLOW_RESPONSE_CREDITS) begin
+                fail($sformatf("%s: the crossbar granted %0d credits on slow%0d_rsp, expected %0d",
+                               what, slow_response_credits[port], port, SLOW_RESPONSE_CREDITS));
+            end
+        end
+
+        for (int slice = 0; slice < SLICES; slice++) begin
+            read_line(slice, line_at(slice, tag, 2 * slice + tag % 2));
+            write_line(slice, line_at(slice, tag, 33));
+        end
+        wait_all_quiet();
+
+        for (int set = 0; set < 16; set++) begin
+            lines.push_back(line_at(0, tag, 64 + set));
+            read_line(0, lines[set]);
+        end
+        wait_quiet(0);
+        foreach (lines[index]) begin
+            read_line(0, lines[index]);
+        end
+        wait_quiet(0);
+        hbm_latency_min[0] = 12;
+        hbm_latency_max[0] = 12;
+        read_completions[0].delete();
+        record_completions[0] = 1;
+        read_stream(0, lines, 300);
+        wait_quiet(0);
+        record_completions[0] = 0;
+        rate = hit_rate(0, 40);
+        if (rate < 25.6 - 1e-6) begin
+            fail($sformatf("%s: hits on slice 0 reached %.2f GB/s after bring-up, below 25.6", what, rate));
+        end
+    endtask
+
     // Second review, case 3, and DR-11: partners leave reset before and after the block.
     task automatic case_credits();
         int offsets[4][3] = '{'{-20, -20, -20}, '{40, 40, 40}, '{-20, 60, 25}, '{60, -20, 5}};
-        line_address_t lines[$];
-        real rate;
         for (int round = 0; round < 4; round++) begin
             mesh_release = offsets[round][0];
             hbm_release = offsets[round][1];
             slow_release = offsets[round][2];
             core_reset(4 * CORE_RESET_CYCLES);
             bring_up();
-            settle(100);
-            for (int slice = 0; slice < SLICES; slice++) begin
-                if (hbm_response_credits[slice] != HBM_RESPONSE_CREDITS) begin
-                    fail($sformatf("round %0d: slice %0d granted %0d HBM3 response credits, expected %0d",
-                                   round, slice, hbm_response_credits[slice], HBM_RESPONSE_CREDITS));
-                end
-            end
-            for (int port = 0; port < 2; port++) begin
-                if (slow_response_credits[port] != SLOW_RESPONSE_CREDITS) begin
-                    fail($sformatf("round %0d: the crossbar granted %0d credits on slow%0d_rsp, expected %0d",
-                                   round, slow_response_credits[port], port, SLOW_RESPONSE_CREDITS));
-                end
-            end
-
-            // first miss on every slice
-            for (int slice = 0; slice < SLICES; slice++) begin
-                read_line(slice, line_at(slice, round + 1, 2 * slice + round % 2));
-                write_line(slice, line_at(slice, round + 1, 33));
-            end
-            wait_all_quiet();
-
-            // full rate of hits
-            lines.delete();
-            for (int set = 0; set < 16; set++) begin
-                lines.push_back(line_at(0, 7, 64 + set));
-                read_line(0, lines[set]);
-            end
-            wait_quiet(0);
-            foreach (lines[index]) begin
-                read_line(0, lines[index]);
-            end
-            wait_quiet(0);
-            hbm_latency_min[0] = 12;
-            hbm_latency_max[0] = 12;
-            read_completions[0].delete();
-            record_completions[0] = 1;
-            read_stream(0, lines, 300);
-            wait_quiet(0);
-            record_completions[0] = 0;
-            rate = hit_rate(0, 40);
-            if (rate < 25.6 - 1e-6) begin
-                fail($sformatf("round %0d: hits on slice 0 reached %.2f GB/s after bring-up, below 25.6", round, rate));
-            end
+            check_links_after_reset($sformatf("round %0d", round), round + 1);
         end
         mesh_release = 0;
         hbm_release = 0;
@@ -1019,15 +1199,17 @@
     // write miss by a slow HBM3 read of its dirty victim.
     task automatic case_merged_writes(int slice, bit read_first);
         line_address_t a;
-        a = line_at(slice, 1, 80);
+        int fillers;
+        fillers = read_first ? 92 : 84;
+        a = line_at(slice, 1, 80 + int'(read_first));
         for (int tag = 2; tag <= 5; tag++) begin
-            write_alone(slice, line_at(slice, tag, 80));
+            write_alone(slice, line_at(slice, tag, 80 + int'(read_first)));
         end
-        for (int set = 84; set < 92; set++) begin
+        for (int set = fillers; set < fillers + 8; set++) begin
             read_alone(slice, line_at(slice, 1, set));
         end
         mesh_response_hold[slice] = 1;
-        for (int set = 84; set < 92; set++) begin
+        for (int set = fillers; set < fillers + 8; set++) begin
             read_line(slice, line_at(slice, 1, set));
         end
         settle(60);
@@ -1051,10 +1233,147 @@
         read_alone(slice, a);
     endtask
 
+    // CE-2: partners enter reset some cycles after the block, within its minimum reset, in mid-traffic,
+    // and leave it before and after the block.
+    task automatic case_late_partner_reset();
+        int entries[2][3] = '{'{4, 8, 12}, '{2, 6, 10}};
+        int releases[2][3] = '{'{0, 6, 30}, '{-2, 20, 3}};
+        for (int round = 0; round < 2; round++) begin
+            mesh_entry = entries[round][0];
+            hbm_entry = entries[round][1];
+            slow_entry = entries[round][2];
+            mesh_release = releases[round][0];
+            hbm_release = releases[round][1];
+            slow_release = releases[round][2];
+            fork
+                traffic_on_all(60);
+                begin
+                    settle(random_between(200, 500));
+                    core_reset(CORE_RESET_CYCLES);
+                    bring_up();
+                end
+            join
+            wait_all_quiet();
+            check_links_after_reset($sformatf("CE-2 round %0d", round), 8 + round);
+        end
+        mesh_entry = 0;
+        hbm_entry = 0;
+        slow_entry = 0;
+        mesh_release = 0;
+        hbm_release = 0;
+        slow_release = 0;
+    endtask
+
+    // CE-3: a request one cycle behind another to the same set must see the row update ahead of it.
+    task automatic case_back_to_back_set(int slice);
+        logic [31:0] misses;
+        line_address_t a;
+        line_address_t b;
+        b = line_at(slice, 1, 100);
+        a = line_at(slice, 2, 100);
+        read_alone(slice, line_at(slice, 3, 100));
+        read_line(slice, b);
+        read_line(slice, a);
+        wait_quiet(slice);
+        counter_read(slice, MISSES, misses);
+        read_alone(slice, b);
+        read_alone(slice, a);
+        expect_counter(slice, MISSES, misses, "CE-3: two lines filled back to back, read again");
+
+        write_line(slice, a);
+        read_line(slice, b);
+        wait_quiet(slice);
+        evict_set(slice, 100, 4);
+        read_alone(slice, a);
+    endtask
+
+    // CE-4: a second read of a line arriving around the cycle its fill completes. The run holds the
+    // slow-tier latency fixed, so the first read gives the time.
+    task automatic case_merge_at_retire(int slice);
+        int id;
+        int fill_time;
+        line_address_t b;
+        b = line_at(slice, 1, 104);
+        send_id(slice, 1'b0, b, id);
+        wait_done(slice, id);
+        fill_time = int'(cycle - mesh_outstanding[slice][id].arrival);
+        for (int offset = -6; offset <= 6; offset++) begin
+            b = line_at(slice, 2 + (offset + 6) / 2, 104 + 4 * ((offset + 6) % 2));
+            read_line(slice, b);
+            settle(fill_time + offset - 2);
+            read_line(slice, b);
+            wait_quiet(slice);
+            read_alone(slice, b);
+        end
+    endtask
+
+    // CE-5: a displaced slot must be read out with the row update still in the write-back buffer.
+    task automatic case_displaced_row(int slice);
+        logic [31:0] misses;
+        line_address_t b;
+        line_address_t e;
+        int id;
+        for (int gap = 0; gap < 3; gap++) begin
+            b = line_at(slice, 1 + gap, 112);
+            e = line_at(slice, 1 + gap, 112 + SLOT_STRIDE);
+            read_alone(slice, line_at(slice, 9, 112));
+            counter_read(slice, MISSES, misses);
+            send_id(slice, 1'b0, b, id);
+            wait_done(slice, id);
+            settle(gap);
+            read_line(slice, e);
+            wait_quiet(slice);
+            read_alone(slice, b);
+            read_alone(slice, e);
+            expect_counter(slice, MISSES, misses + 2, "CE-5: a line filled just before its tag-cache slot is displaced");
+        end
+    endtask
+
+    // Twelve lines missing at once, each read twice, with the mesh holding back response credits
+    // until well after their fills, so every miss-status entry retires with merged reads owed.
+    task automatic held_merges(int slice);
+        mesh_response_hold[slice] = 1;
+        for (int line = 0; line < 12; line++) begin
+            read_line(slice, line_at(slice, 40, 200 + line));
+            read_line(slice, line_at(slice, 40, 200 + line));
+        end
+        settle(300);
+        mesh_response_hold[slice] = 0;
+        wait_quiet(slice);
+        for (int line = 0; line < 12; line++) begin
+            read_line(slice, line_at(slice, 40, 200 + line));
+        end
+        wait_quiet(slice);
+    endtask
+
+    task automatic counterexample_cases(int slice);
+        for (int step = 0; step < 6; step++) begin
+            case ((slice + step) % 6)
+                0: case_merged_writes(slice, 1'b0);
+                1: case_merged_writes(slice, 1'b1);
+                2: case_back_to_back_set(slice);
+                3: case_merge_at_retire(slice);
+                4: case_displaced_row(slice);
+                default: held_merges(slice);
+            endcase
+        end
+    endtask
+
     task automatic case_counterexamples();
         bring_up();
+        slow_latency_min = 40;
+        slow_latency_max = 40;
         fork
-            case_merged_writes(0, 1'b0);
-            case_merged_writes(1, 1'b1);
+            counterexample_cases(0);
+            counterexample_cases(1);
+            counterexample_cases(2);
+            counterexample_cases(3);
+            counterexample_cases(4);
+            counterexample_cases(5);
+            counterexample_cases(6);
+            counterexample_cases(7);
         join
+        slow_latency_min = 20;
+        slow_latency_max = 60;
+        case_late_partner_reset();
     endtask

@@ -6,11 +6,13 @@
     int mesh_release = 0;      // partner release, in clk cycles after rst_n rises (negative is earlier)
     int hbm_release = 0;
     int slow_release = 0;
+    int mesh_entry = 0;        // partner reset entry, in clk cycles after rst_n falls
+    int hbm_entry = 0;
+    int slow_entry = 0;
 
     task automatic forget_core_state();
         for (int slice = 0; slice < SLICES; slice++) begin
             registers[slice] = reset_state();
-            enable_sent[slice] = 0;
         end
     endtask
 
@@ -27,9 +29,9 @@
         for (int step = 0; step <= last; step++) begin
             @(negedge clk);
             rst_n = step >= cycles;
-            mesh_reset_n = step >= cycles + mesh_release;
-            hbm_reset_n = step >= cycles + hbm_release;
-            slow_reset_n = step >= cycles + slow_release;
+            mesh_reset_n = step < mesh_entry ? mesh_reset_n : step >= cycles + mesh_release;
+            hbm_reset_n = step < hbm_entry ? hbm_reset_n : step >= cycles + hbm_release;
+            slow_reset_n = step < slow_entry ? slow_reset_n : step >= cycles + slow_release;
             if (step == 0) begin
                 forget_core_state();
             end
@@ -50,11 +52,25 @@
     endtask
 
     // Both resets are low from time zero, held together for the longer minimum.
+    // The fork counts its branches instead of using join: a coverage build of Verilator 5.046 splits
+    // the run's initial block here and loses the sync variable of a join.
+    int branches_running = 0;
+
     task automatic first_reset();
+        branches_running = 2;
         fork
-            core_reset(2 * AXI_RESET_CYCLES);
-            axi_reset(AXI_RESET_CYCLES);
-        join
+            begin
+                core_reset(2 * AXI_RESET_CYCLES);
+                branches_running--;
+            end
+            begin
+                axi_reset(AXI_RESET_CYCLES);
+                branches_running--;
+            end
+        join_none
+        while (branches_running > 0) begin
+            @(negedge clk);
+        end
     endtask
 
     // AXI4-LITE MASTER

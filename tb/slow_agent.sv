@@ -57,7 +57,8 @@ module slow_agent
             fail($sformatf("%s: the line belongs on port %0d", where(address), address[0]));
             return 1;
         end
-        if (!touched[address[42:40]].exists(longint'(address[39:0]))) begin
+        // While rst_n is low the block may still send what it held before its own reset started.
+        if (block_reset_n && !touched[address[42:40]].exists(longint'(address[39:0]))) begin
             fail($sformatf("%s: the slice was never asked for this line", where(address)));
             return 1;
         end
@@ -130,8 +131,11 @@ module slow_agent
             fail($sformatf("slow%0d_req_sender_ready fell without a reset", PORT));
         end
 
+        // A message cut short by the block's own reset is dropped.
         if (write_beat_zero && !req_valid) begin
-            fail($sformatf("%s: write-back beat 1 did not follow beat 0", where(write_address)));
+            if (block_reset_n) begin
+                fail($sformatf("%s: write-back beat 1 did not follow beat 0", where(write_address)));
+            end
             write_beat_zero = 0;
         end
         if (req_valid) begin
