@@ -30,8 +30,8 @@ step() {
 step library make lib
 
 # FUNCTION
-step function_slice signoff run signoff/remap_slice.toml -j 4 --only lock,design,bench --out "$out/function_slice"
-step function_top signoff run signoff/remap_engine.toml -j 4 --only lock,design,bench --out "$out/function_top"
+step function_slice signoff run signoff/remap_slice.toml -j 4 --only lock,design,bench,mutants --out "$out/function_slice"
+step function_top signoff run signoff/remap_engine.toml -j 4 --only lock,design,bench,mutants --out "$out/function_top"
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step synthesis make synth
