@@ -45,20 +45,22 @@ if {$stage eq "global"} {
     repair_design
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_design.rpt
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_timing.rpt
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     check_placement -verbose
 
     # REPORTS
     global_connect
     require_supplies_connected
-    set overflow [overflow_count $report_dir/congestion_timing.rpt]
+
+    # Each incremental route rewrites the full route's congestion report.
+    set overflow [overflow_count $report_dir/congestion.rpt]
     report_route_figures $report_dir/global_route.txt $overflow
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
         -fields {slew cap input_pins fanout} -digits 1 > $report_dir/global_route_setup.rpt

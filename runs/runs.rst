@@ -100,6 +100,56 @@ No run reached the clock tree, so hold and DRC were not measured, and every figu
      - 126,476
      - not run
      - 8,165, 86.53%
+   * - slice clock tree 1
+     - slice_route_01_clock_tree
+     - clock tree
+     - 0.0
+     - not run
+     - 0
+     - -29.6
+     - not run
+     - not run
+     - 8,485, 55.10%
+   * - slice clock tree 2
+     - slice_route_01_clock_tree
+     - failed in clock tree (repair_design)
+     - none
+     - none
+     - none
+     - none
+     - not run
+     - not run
+     - none
+   * - slice clock tree 3
+     - slice_route_01_clock_tree
+     - clock tree
+     - +0.1
+     - not run
+     - 0
+     - +17.8
+     - not run
+     - not run
+     - 8,892, 56.62%
+   * - slice route 1
+     - slice_route_02_global_route
+     - global route, stopped in repair
+     - 0.0
+     - -477.7
+     - 0
+     - -36.3 (routed estimate)
+     - 1,475
+     - not run
+     - 8,485, 55.10%
+   * - slice route 2
+     - slice_route_02_global_route
+     - global route, rejected (overflow)
+     - +0.1
+     - -160.9
+     - 0
+     - +18.5 (routed estimate)
+     - 1,465
+     - not run
+     - 8,945, 56.81%
 
 The top's utilization includes the eight slices, which take 83% of its core.
 The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show the last placed run of each level, drawn by scripts/layout_picture.py from its DEF.

@@ -53,6 +53,29 @@ Run 2 took clock tree run 3 (65,116 cells).
    Total          2320464        921854           39.73%             7 / 15 / 1465
 
 Setup on the routed lengths improved from -432.9 ps to -128.8 ps, but the overflow did not change.
+After ``repair_design`` and an incremental route the WNS was -172.2 ps on 1,170 endpoints, and this time ``repair_timing`` met setup, mostly by threshold swaps:
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -172.247 |   -20761.7 |   -23486.4 |   1170 | u_fill_buffer.u_ram.u_macro/wd_in[119]
+    final |       6 |     251 |        2 |      1 |     5 |    +0.0% |   10.270 |   -13444.2 |        0.0 |      0 | u_slice_registers.clear_unqueued\[17\]$_SDFFE_PN0P_/D
+   [INFO RSZ-0051] Resized 251 instances: 58 up, 0 up match, 0 down, 193 VT
+
+Hold repair then added 121 buffers (-12.7 ps on 391 endpoints to +18.5 ps), and the last incremental route lost setup again:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 121 hold buffers.
+   wns_ps -160.9
+   tns_ps -1069.0
+   Error: route.tcl, 80 global route has 1009 overflowing edges
+
+The worst path ends at the fill buffer's ``wd_in[69]`` through a hold buffer that drives 69.6 fF and reaches the pin with a 1,250 ps slew, and 46 pins exceed the 320 ps slew limit, most of them on the nets that cross the east bank.
+The congestion report of the last incremental route has 1,167 overflowing edges, 881 of them at capacity 0.
+The figure of 1,009 in the error and in global_route.txt was read from a copy of the report after ``repair_design``, because the incremental routes rewrite the first report and not the file named to them; route.tcl now reads the first report.
+The checkpoint was kept as global_route_rejected.odb.
+
+Setup was within reach at global route (+10.3 ps after ``repair_timing``), and the overflow over the banks, with the slews and detours that come with it, keeps the slice from detailed routing.
 Of its 1,018 overflowing edges, 883 have a capacity of 0 (668 over the east bank and 168 over the west bank), from 62 nets, 12 of them scan nets.
 The rest lie at the south mouth of the region between the banks, along the HBM3 pins at the south edge and in the 1.3 um strip above the banks.
 
@@ -83,6 +106,12 @@ The rest lie at the south mouth of the region between the banks, along the HBM3 
    * - hold WNS before repair
      - -36.3 ps
      - -12.7 ps
+   * - setup WNS after repair
+     - not reached
+     - +10.3 ps, then -160.9 ps after hold repair
+   * - hold WNS after repair
+     - not reached
+     - +18.5 ps
 
 Fix needed
 ----------
