@@ -49,11 +49,14 @@ set_output_delay {*}$outside -max 688 [get_ports -filter "direction == output" s
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" slow*]
 
 # SCAN PORTS
-# The chains do not shift in this mode. The budget keeps every scan input and output constrained.
-set_input_delay {*}$outside -max 625 [get_ports -filter "direction == input" scan_*]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" scan_*]
-set_output_delay {*}$outside -max 625 [get_ports -filter "direction == output" scan_*]
-set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" scan_*]
+# The chains do not shift in this mode. Half of each chain's own clock period keeps its ends constrained,
+# so chain 9, which holds the register block's flops, counts from axi_clk as it does in shift mode.
+set core_scan_ports [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay {*}$outside -max 625 $core_scan_ports
+set_input_delay {*}$outside -min 0 $core_scan_ports
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_output_delay {*}$outside -max 625 $core_scan_outputs
+set_output_delay {*}$outside -min 0 $core_scan_outputs
 
 # AXI4-LITE PORT
 set register_side [at_mean_arrival axi_clk]
@@ -61,6 +64,12 @@ set_input_delay {*}$register_side -max 1250 [get_ports -filter "direction == inp
 set_input_delay {*}$register_side -min 0 [get_ports -filter "direction == input" axil_*]
 set_output_delay {*}$register_side -max 1250 [get_ports -filter "direction == output" axil_*]
 set_output_delay {*}$register_side -min 0 [get_ports -filter "direction == output" axil_*]
+
+# REGISTER SCAN CHAIN
+set_input_delay {*}$register_side -max 1250 [get_ports {scan_in[9]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$register_side -max 1250 [get_ports {scan_out[9]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[9]}]
 
 # RESETS
 # rst_n and axi_rst_n are asynchronous and enter only the reset synchronizers. The wire to the first

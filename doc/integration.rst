@@ -141,9 +141,13 @@ Port budgets
      - ``axi_clk``
      - 1,250
      - 0
-   * - ``scan_*`` (functional mode)
+   * - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]`` (functional mode)
      - ``clk``
      - 625
+     - 0
+   * - ``scan_in[9]``, ``scan_out[9]`` (functional mode)
+     - ``axi_clk``
+     - 1,250
      - 0
 
 The budgets assume that a BUFx4 drives every input and that every output sees 5 fF.

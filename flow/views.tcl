@@ -20,7 +20,9 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $filtered
-if {$view_stage eq "final"} {
+# Views from the clock tree stage on carry the built tree's latency.
+set tree_built [expr {$view_stage in {cts final}}]
+if {$tree_built} {
     set ::clock_tree_built 1
 }
 read_constraints $view_dir/views_func.sdc
@@ -29,6 +31,9 @@ source $kit_dir/setRC.tcl
 if {$view_stage eq "final"} {
     set_propagated_clock [all_clocks]
     read_spef [stage_dir final]/final.spef
+} elseif {$tree_built} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
 } else {
     estimate_parasitics -placement
 }

@@ -1,5 +1,8 @@
 # CLOCK TREE, ROUTING AND FINISH
 ROUTE_OPENROAD = openroad -threads $(THREADS) -exit -no_init
+# Detailed routing is the longest stage; it runs at its own fixed thread count.
+DR_THREADS ?= 8
+DR_OPENROAD = openroad -threads $(DR_THREADS) -exit -no_init
 SLICE_SCAN := $(SLICE_DIR)/cts/scan.odb
 
 .PHONY: cts-slice route-slice final-slice
@@ -22,7 +25,7 @@ $(SLICE_DIR)/route/global_route.odb: $(SLICE_DIR)/cts/cts.odb flow/route.tcl $(S
 	set -o pipefail; LEVEL=remap_slice ROUTE_STAGE=global $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/global_route.log
 
 $(SLICE_DIR)/route/route.odb: $(SLICE_DIR)/route/global_route.odb
-	set -o pipefail; LEVEL=remap_slice ROUTE_STAGE=detailed $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
+	set -o pipefail; LEVEL=remap_slice ROUTE_STAGE=detailed $(DR_OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
 $(SLICE_DIR)/final/final.gds $(SLICE_DIR)/final/final.odb &: $(SLICE_DIR)/route/route.odb flow/finish.tcl $(SLICE_COMMON)
 	mkdir -p $(@D)

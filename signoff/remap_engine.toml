@@ -62,8 +62,15 @@ name = "shift"
 sdc = ["constraints/remap_engine_shift.sdc"]
 
 # PORT DRIVERS, LOADS AND THE OTHER BUDGETS
-# Scan ports are dead in functional mode and get half the period. The resets are asynchronous and
-# are bounded by set_max_delay instead.
+# Scan ports are dead in functional mode and get half the period of their chain's clock. Chain 9 holds
+# the register block's flops on axi_clk. The resets are asynchronous and are bounded by set_max_delay instead.
+[[timing.port]]
+name = ["scan_in[9]", "scan_out[9]"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
