@@ -23,12 +23,12 @@ MACRO_MODELS := tb/macros/*.sv
 scan-slice: $(DFT_DIR)/remap_slice/scan.odb
 scan-top: $(DFT_DIR)/remap_engine/scan.odb
 
-$(DFT_DIR)/remap_slice/scan.odb: $(SCAN_SLICE_INPUT) flow/scan.tcl flow/common.tcl flow/settings/remap_slice.tcl
+$(DFT_DIR)/remap_slice/scan.odb: $(SCAN_SLICE_INPUT) $(call content,flow/scan.tcl flow/common.tcl flow/settings/remap_slice.tcl)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_slice SCAN_INPUT=$< SCAN_OUTPUT=$@ SCAN_CHAINS="$(SCAN_SLICE_CHAINS)" \
 	    $(DFT_OPENROAD) flow/scan.tcl 2>&1 | tee $(@D)/scan.log
 
-$(DFT_DIR)/remap_engine/scan.odb: $(SCAN_TOP_INPUT) flow/scan.tcl flow/common.tcl flow/settings/remap_engine.tcl
+$(DFT_DIR)/remap_engine/scan.odb: $(SCAN_TOP_INPUT) $(call content,flow/scan.tcl flow/common.tcl flow/settings/remap_engine.tcl)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_engine SCAN_INPUT=$< SCAN_OUTPUT=$@ SCAN_CHAINS="$(SCAN_TOP_CHAINS)" \
 	    $(DFT_OPENROAD) flow/scan.tcl 2>&1 | tee $(@D)/scan.log

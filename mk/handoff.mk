@@ -2,7 +2,7 @@
 # Extracted afresh from each level's final database, for flat timing and the hand-off.
 SPEF_DIR := $(BUILD)/scripts/spef
 
-$(SPEF_DIR)/%.spef: $(BUILD)/%/final/final.odb scripts/extract_spef.tcl
+$(SPEF_DIR)/%.spef: $(BUILD)/%/final/final.odb $(call content,scripts/extract_spef.tcl)
 	mkdir -p $(@D)
 	set -o pipefail; SPEF_DATABASE=$< SPEF_OUTPUT=$@ openroad -threads $(THREADS) -exit -no_init \
 	    scripts/extract_spef.tcl 2>&1 | tee $(SPEF_DIR)/$*.log
@@ -13,7 +13,7 @@ $(SPEF_DIR)/%.spef: $(BUILD)/%/final/final.odb scripts/extract_spef.tcl
 $(BUILD)/remap_engine/views/remap_engine.lef: $(BUILD)/remap_engine/views/remap_engine_SS_restricted.lib
 
 $(BUILD)/remap_engine/views/remap_engine_%.lib: $(BUILD)/remap_engine/final/final.odb \
-        $(BUILD)/remap_slice/views/remap_slice_%.lib flow/views.tcl flow/common.tcl flow/settings/remap_engine.tcl
+        $(BUILD)/remap_slice/views/remap_slice_%.lib $(call content,flow/views.tcl flow/common.tcl flow/settings/remap_engine.tcl)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_engine CORNER=$* VIEW_STAGE=final openroad -threads $(THREADS) -exit -no_init \
 	    flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
@@ -41,7 +41,7 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final/final.gds
 $(HANDOFF_DIR)/$(1)/$(1).odb: $(BUILD)/$(1)/final/final.gds
 	mkdir -p $$(@D) && cp $(BUILD)/$(1)/final/final.odb $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_cells.txt: $(BUILD)/$(1)/final/final.gds scripts/cell_report.py
+$(HANDOFF_DIR)/$(1)/$(1)_cells.txt: $(BUILD)/$(1)/final/final.gds $(call content,scripts/cell_report.py)
 	mkdir -p $$(@D)
 	python3 scripts/cell_report.py $$(sort $$(wildcard $(BUILD)/$(1)/*/*.v $(BUILD)/$(1)/*/*.def)) --out $$@
 
@@ -57,7 +57,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
 $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(SPEF_DIR)/$(1).spef
 	$$(HANDOFF_COPY)
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
-	$$(HANDOFF_COPY)
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(call content,constraints/$(1)_%.sdc)
+	mkdir -p $$(@D) && cp constraints/$(1)_$$*.sdc $$@
 endef
 $(foreach level,remap_slice remap_engine,$(eval $(call handoff_rules,$(level))))

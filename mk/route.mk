@@ -12,21 +12,21 @@ route-slice: $(SLICE_DIR)/route/route.odb
 final-slice: $(SLICE_DIR)/final/final.gds
 
 # Chains are stitched on a copy of the placed slice, so the placement checkpoint stays as placed.
-$(SLICE_SCAN): $(SLICE_DIR)/place/place.odb flow/scan.tcl flow/settings/remap_slice.tcl
+$(SLICE_SCAN): $(SLICE_DIR)/place/place.odb $(call content,flow/scan.tcl flow/settings/remap_slice.tcl)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_slice SCAN_INPUT=$< SCAN_OUTPUT=$@ SCAN_CHAINS="scan_in:scan_out:clk" \
 	    $(ROUTE_OPENROAD) flow/scan.tcl 2>&1 | tee $(@D)/scan.log
 
-$(SLICE_DIR)/cts/cts.odb: $(SLICE_SCAN) flow/cts.tcl $(SLICE_COMMON)
+$(SLICE_DIR)/cts/cts.odb: $(SLICE_SCAN) $(call content,flow/cts.tcl) $(SLICE_COMMON)
 	set -o pipefail; LEVEL=remap_slice CTS_INPUT=$< $(ROUTE_OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
 
-$(SLICE_DIR)/route/global_route.odb: $(SLICE_DIR)/cts/cts.odb flow/route.tcl $(SLICE_COMMON)
+$(SLICE_DIR)/route/global_route.odb: $(SLICE_DIR)/cts/cts.odb $(call content,flow/route.tcl) $(SLICE_COMMON)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_slice ROUTE_STAGE=global $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/global_route.log
 
 $(SLICE_DIR)/route/route.odb: $(SLICE_DIR)/route/global_route.odb
 	set -o pipefail; LEVEL=remap_slice ROUTE_STAGE=detailed $(DR_OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
-$(SLICE_DIR)/final/final.gds $(SLICE_DIR)/final/final.odb &: $(SLICE_DIR)/route/route.odb flow/finish.tcl $(SLICE_COMMON)
+$(SLICE_DIR)/final/final.gds $(SLICE_DIR)/final/final.odb &: $(SLICE_DIR)/route/route.odb $(call content,flow/finish.tcl) $(SLICE_COMMON)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_slice $(ROUTE_OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log

@@ -1,13 +1,13 @@
 # SYNTHESIS
 
-SYNTH_INPUTS := flow/synth.tcl $(wildcard rtl/*.sv) $(LIB_OUTPUTS)
+SYNTH_INPUTS := $(call content,flow/synth.tcl $(wildcard rtl/*.sv)) $(LIB_OUTPUTS)
 
 .PHONY: synth synth-slice synth-top cell-report
 synth: synth-slice synth-top
 synth-slice: $(BUILD)/remap_slice/synth/synth.v
 synth-top: $(BUILD)/remap_engine/synth/synth.v
 
-$(BUILD)/%/synth/synth.v: $(SYNTH_INPUTS) flow/settings/%.tcl
+$(BUILD)/%/synth/synth.v: $(SYNTH_INPUTS) $(call content,flow/settings/%.tcl)
 	mkdir -p $(@D)
 	LEVEL=$* yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	python3 scripts/cell_report.py $@ --out $(@D)/cell_report.txt

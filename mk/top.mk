@@ -12,20 +12,20 @@ clock-report-top: $(TOP_DIR)/final/clock_report.txt
 picture-top: runs/remap_engine_route.png
 
 # Chains 8 and 9 are stitched on a copy of the placed top, so the placement checkpoint stays as placed.
-$(TOP_SCAN): $(TOP_DIR)/place/place.odb flow/scan.tcl flow/settings/remap_engine.tcl
+$(TOP_SCAN): $(TOP_DIR)/place/place.odb $(call content,flow/scan.tcl flow/settings/remap_engine.tcl)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_engine SCAN_INPUT=$< SCAN_OUTPUT=$@ SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
 	    $(ROUTE_OPENROAD) flow/scan.tcl 2>&1 | tee $(@D)/scan.log
 
-$(TOP_DIR)/cts/tree.odb: $(TOP_SCAN) $(SLICE_VIEWS) flow/top/cts.tcl flow/top/slice_view.tcl \
-        constraints/remap_engine_func.sdc $(TOP_COMMON)
+$(TOP_DIR)/cts/tree.odb: $(TOP_SCAN) $(SLICE_VIEWS) $(call content,flow/top/cts.tcl flow/top/slice_view.tcl \
+        constraints/remap_engine_func.sdc) $(TOP_COMMON)
 	set -o pipefail; LEVEL=remap_engine CTS_INPUT=$< $(ROUTE_OPENROAD) flow/top/cts.tcl 2>&1 | tee $(@D)/tree.log
 
-$(TOP_DIR)/cts/cts.odb: $(TOP_DIR)/cts/tree.odb flow/top/cts_repair.tcl
+$(TOP_DIR)/cts/cts.odb: $(TOP_DIR)/cts/tree.odb $(call content,flow/top/cts_repair.tcl)
 	set -o pipefail; LEVEL=remap_engine $(ROUTE_OPENROAD) flow/top/cts_repair.tcl 2>&1 | tee $(@D)/cts.log
 
 # ACCEPT_GLOBAL_ROUTE=1 lets detailed routing start from a global route that overflows or misses setup.
-$(TOP_DIR)/route/global_route.odb: $(TOP_DIR)/cts/cts.odb flow/top/route.tcl $(TOP_COMMON)
+$(TOP_DIR)/route/global_route.odb: $(TOP_DIR)/cts/cts.odb $(call content,flow/top/route.tcl) $(TOP_COMMON)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_engine ROUTE_STAGE=global ACCEPT_GLOBAL_ROUTE=$(ACCEPT_GLOBAL_ROUTE) \
 	    $(ROUTE_OPENROAD) flow/top/route.tcl 2>&1 | tee $(@D)/global_route.log
@@ -36,15 +36,15 @@ $(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/global_route.odb
 
 $(TOP_DIR)/final/final.odb: $(TOP_DIR)/final/final.gds
 
-$(TOP_DIR)/final/final.gds: $(TOP_DIR)/route/route.odb $(SLICE_GDS) flow/top/finish.tcl $(TOP_COMMON)
+$(TOP_DIR)/final/final.gds: $(TOP_DIR)/route/route.odb $(SLICE_GDS) $(call content,flow/top/finish.tcl) $(TOP_COMMON)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_engine SLICE_GDS=$(SLICE_GDS) $(ROUTE_OPENROAD) flow/top/finish.tcl 2>&1 \
 	    | tee $(@D)/finish.log
 
 # CLOCK REPORT AND PICTURE
-$(TOP_DIR)/final/clock_report.txt: $(TOP_DIR)/final/final.odb scripts/clock_report.py
+$(TOP_DIR)/final/clock_report.txt: $(TOP_DIR)/final/final.odb $(call content,scripts/clock_report.py)
 	$(PYTHON_EXE) scripts/clock_report.py --odb $< --spef $(TOP_DIR)/final/final.spef --out $@
 
-runs/remap_engine_route.png: $(TOP_DIR)/final/final.odb scripts/layout_picture.py
+runs/remap_engine_route.png: $(TOP_DIR)/final/final.odb $(call content,scripts/layout_picture.py)
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_DIR)/final/final.def $@ \
 	    --lef $(SLICE_DIR)/views/remap_slice.lef --width 1600

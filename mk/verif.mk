@@ -5,7 +5,7 @@
 WORKLOAD_DIR := $(BUILD)/verif/workload
 WORKLOAD_RUN ?=
 WORKLOAD_LIMITS := signoff/remap_engine.limits.toml signoff/remap_slice.limits.toml
-BENCH_SOURCES := design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh tb/macros/*.sv)
+BENCH_SOURCES := $(call content,design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh tb/macros/*.sv))
 
 .PHONY: workload-figures
 workload-figures: $(if $(WORKLOAD_RUN),,$(WORKLOAD_DIR)/report.json)
