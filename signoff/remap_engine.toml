@@ -1,5 +1,7 @@
 include = "signoff/remap_engine.limits.toml"
 design = "design.json"
+# The flat top holds eight routed slices, about eight times the slice, so every tool gets four times its time.
+patience = 4
 
 [files]
 synth = "build/remap_engine/synth/synth.v"

@@ -244,6 +244,26 @@ puts "cts: trees on [llength $tree_nets] nets, [llength $gates] of them behind c
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# CLONED CLOCK GATES
+# Where a gate's own clock net is built in the same call, the tree builder can clone the gate and leave
+# the clone's clock pin open (top clock tree 5). Each clone is joined to its original's clock net.
+set rejoined 0
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+        continue
+    }
+    if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
+        error "clock gate [$inst getName] has no clock and is not a clone"
+    }
+    set original [$block findInst $original_name]
+    if {$original eq "NULL" || [[$original findITerm CLK] getNet] eq "NULL"} {
+        error "clone [$inst getName] has no original with a clock"
+    }
+    [$inst findITerm CLK] connect [[$original findITerm CLK] getNet]
+    incr rejoined
+}
+puts "cts: $rejoined cloned clock gates joined to their originals' clock nets"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
