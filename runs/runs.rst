@@ -5,7 +5,7 @@ Placement runs were made with ``make place-slice`` or ``make place-top`` (flow/p
 Slice runs 1 to 5 used the 16-entry slice netlist (``MISS_ENTRIES`` 16, 45,253 cells) and later runs the 12-entry one (37,706 cells); the top netlist has the slices as black boxes.
 WNS and TNS are setup figures on placement parasitics, and, where a global route was run after the checkpoint, on global-route parasitics as well.
 Area is the placed standard-cell area with the taps left out, and utilization counts cells, taps and macros over the core.
-No run has reached extraction, so every timing figure is an estimate, and every figure of a level that contains the SRAM macros rests on their typical-only model.
+Slice route 4 and top route 2 reached extraction; their extracted figures come from the finish stage's own timing on the extracted SPEF. Every figure of a level that contains the SRAM macros rests on their typical-only model, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -300,10 +300,71 @@ No run has reached extraction, so every timing figure is an estimate, and every 
      - not run
      - not run
      - 6,558, 51.20%
+   * - slice 8
+     - slice_route_05_first_gds
+     - placed, global route estimate
+     - +55.0
+     - -11.7
+     - -28.7 (routed estimate)
+     - not run
+     - 0
+     - not run
+     - 6,554, 51.18%
+   * - slice clock tree 6
+     - slice_route_05_first_gds
+     - clock tree
+     - +11.0
+     - not run
+     - 0
+     - +7.3
+     - not run
+     - not run
+     - 7,551, 55.14%
+   * - slice route 4
+     - slice_route_05_first_gds
+     - detailed route, fill, extraction, GDS; full sign-off run
+     - +7.4 (global route)
+     - -26.9 (extracted)
+     - -288.0 (extracted)
+     - -1.5 (extracted, FF)
+     - 0
+     - 0 (router, iteration 29)
+     - 7,623, 55.42%
+   * - top 9
+     - top_07_first_gds
+     - placed, global route estimate
+     - -438.3
+     - -639.9
+     - -1,441.0
+     - not run
+     - 22,009
+     - not run
+     - 7,596, 86.10%
+   * - top clock tree 5
+     - top_07_first_gds
+     - clock tree
+     - -435.9
+     - not run
+     - -5,929.0
+     - -144.8
+     - not run
+     - not run
+     - 9,136, 86.72%
+   * - top route 2
+     - top_07_first_gds
+     - global route taken with overflow, detailed route first pass, fill, extraction, GDS; full sign-off run
+     - -532.8 (global route)
+     - -722.0 (extracted)
+     - -380,653.4 (extracted)
+     - -481.7 (extracted, FF)
+     - 28,740 (10,005 edges)
+     - 156,746 (router, first pass)
+     - 9,136, 86.72%
 
-From the top's clock tree on, hold is the FF figure with the slice inputs left out (top_05), and every top figure rests on the placed slice's ideal-clock view.
+For top clock trees 1 to 4 and top route 1, hold is the FF figure with the slice inputs left out (top_05), and every top figure rests on the placed slice's ideal-clock view. Top 9, top clock tree 5 and top route 2 were built against the views of slice clock tree 6 (``SLICE_VIEW_STAGE=cts``), and top route 2 was finished with the views and GDS of slice route 4.
+Slice 8, clock tree 6 and route 4 ran the flow scripts of commit ``873d714`` (the views written from them used ``flow/views.tcl`` of ``5fd7b76``), and top 9, clock tree 5 and route 2 those of ``5fd7b76``. The top's finish was run with its recipe's command directly, so that make would not rebuild the top against the slice's newer views.
 
 Slice run 5 was made twice from the floorplan on, and gave the same figures both times.
 The top's utilization includes the eight slices, which take 83% of its core.
-The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show the last placed run of each level, drawn by scripts/layout_picture.py from its DEF.
+The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show the last placed run of each level before this one, and runs/remap_slice_route.png and runs/remap_engine_route.png the finished slice route 4 and top route 2, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

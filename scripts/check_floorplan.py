@@ -270,6 +270,33 @@ def check_layers(design, settings, report, limits):
     report.item("routing_layers", not faults, f"signals to {wanted}, supply to {supply}" + (f": {faults[:4]}" if faults else ""))
 
 
+def next_on_chain(design, net, scan_flops, on_chain):
+    # A flop's output also feeds functional logic, and hold buffers may sit before the next scan input,
+    # so the search goes breadth first through buffers and inverters to the nearest chain element.
+    queue = [net]
+    visited = set()
+    while queue:
+        current = queue.pop(0)
+        if current in visited:
+            continue
+        visited.add(current)
+        branches = []
+        for owner, pin in design.nets[current]:
+            master = design.components.get(owner, {}).get("master", "")
+            if owner == "PIN" and pin.replace("\\", "").startswith("scan_out"):
+                return "end", None
+            if pin == "SI" and owner in scan_flops and owner not in on_chain:
+                return "flop", owner
+            if pin == "scan_in" and master == "remap_slice":
+                return "slice", owner
+            if pin == "A" and master.startswith(("BUF", "INV")):
+                output = design.net_of.get((owner, "Y"))
+                if output:
+                    branches.append(output)
+        queue.extend(branches)
+    return None, None
+
+
 def check_scan(design, report):
     scan_flops = {name for name, entry in design.components.items() if entry["master"].startswith("SDF")}
     inputs = sorted(name for name in design.pins if name.replace("\\", "").startswith("scan_in"))
@@ -282,24 +309,18 @@ def check_scan(design, report):
         ended = False
         while net and net not in seen:
             seen.add(net)
-            connections = design.nets[net]
-            if any(owner == "PIN" and pin.replace("\\", "").startswith("scan_out") for owner, pin in connections):
+            kind, owner = next_on_chain(design, net, scan_flops, on_chain)
+            if kind == "end":
                 ended = True
                 break
-            following = None
-            for owner, pin in connections:
-                master = design.components.get(owner, {}).get("master", "")
-                if pin == "SI" and owner in scan_flops and owner not in on_chain:
-                    on_chain.add(owner)
-                    length += 1
-                    following = design.net_of.get((owner, "QN")) or design.net_of.get((owner, "Q"))
-                elif pin == "A" and master.startswith(("BUF", "INV")):
-                    following = design.net_of.get((owner, "Y"))
-                elif pin == "scan_in" and master == "remap_slice":
-                    following = design.net_of.get((owner, "scan_out"))
-                if following:
-                    break
-            net = following
+            if kind == "flop":
+                on_chain.add(owner)
+                length += 1
+                net = design.net_of.get((owner, "QN")) or design.net_of.get((owner, "Q"))
+            elif kind == "slice":
+                net = design.net_of.get((owner, "scan_out"))
+            else:
+                net = None
         if not ended:
             faults.append(f"{port} stops after {length} flops")
     stray = len(scan_flops - on_chain)

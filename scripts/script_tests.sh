@@ -48,6 +48,10 @@ expect fail floorplan_short_final "^FAIL remap_slice/utilization: 51.75%" "${sli
 expect pass floorplan_narrow "^PASS remap_engine/channels: widest 10.00 um" "${top_check[@]}" --def $floorplan/top_narrow.def
 expect fail floorplan_wide "^FAIL remap_engine/channels: widest 15.00 um" "${top_check[@]}" --def $floorplan/top_wide.def
 expect fail floorplan_absent "^FAIL remap_slice/inputs" "${slice_check[@]}" --def $floorplan/absent.def
+scan_check=(python3 scripts/check_floorplan.py --level remap_slice --settings $floorplan/slice_settings.tcl
+            --pending /dev/null --checks scan_chains)
+expect pass floorplan_scan_buffered "^PASS remap_slice/scan_chains: 1 chains, 2 of 2" "${scan_check[@]}" --def $floorplan/scan_buffered.def
+expect fail floorplan_scan_broken "stops after 2 flops" "${scan_check[@]}" --def $floorplan/scan_broken.def
 
 # FLAT TIMING
 flat=tests/cases/flat_timing
