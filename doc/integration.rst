@@ -92,28 +92,29 @@ Insertion delay and the neighbours' clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets below count from the mean clock arrival at the block's own port registers, so the block's clock insertion delay is part of the port contract.
-The slice's clock tree has been built once, the top's has not, so the figures are estimates (the top's tree plus the slice's measured tree, see the specification, Clocking).
+Both trees have been built and routed once, but the top's route is not closed, so the figures below are not final.
+They are the mean ``clk`` arrival at the top's registers as the flow reports it, after the top's clock tree (top clock tree 5, placement parasitics) and on the extracted top (top route 2), where the clock nets detour round the routing overflow.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - block insertion delay at the port registers, estimate (ps)
-     - neighbours' clock at their port registers (ps)
+     - after the top's clock tree (ps)
+     - extracted top route 2 (ps)
    * - ``SS_restricted``
-     - 690
-     - 690 ± 31
+     - 881
+     - 1,194
    * - ``TT_restricted``
-     - 490
-     - 490 ± 31
+     - not measured
+     - not measured
    * - ``FF_restricted``
-     - 380
-     - 380 ± 31
+     - 537
+     - 796
 
 Every neighbour (mesh stops, HBM3 controllers, slow-tier ports, the register master) must clock its registers on these ports within 31 ps of the block's insertion delay at each corner, measured from the same point of the chip's clock tree that feeds the block's ``clk`` pin.
 The window is half the 62.5 ps within which sign-off holds the block's own port registers, so a neighbour's register is never further from the block's mean arrival than the block's own registers are allowed to be.
 A neighbour whose clock is late eats into the budget for setup one for one, and one whose clock is early takes the same amount from hold, because every input has a minimum delay of zero.
-The figures are replaced by the built clock tree's mean arrival at each corner, and the chip's clock tree must then be balanced to those figures.
+The chip's clock tree must be balanced to the signed-off block's mean arrival at each corner, which replaces these figures.
 
 Port budgets
 ~~~~~~~~~~~~
