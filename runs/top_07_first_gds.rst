@@ -70,6 +70,18 @@ Detailed routing made its one pass at four threads, and the finish stage filled,
    insertion_delay_ps clk FF_restricted 795.6
 
 Insertion grew from 881 ps after the tree to 1,194 ps at SS, because the clock nets detour round the overflow as the data nets do.
+The clock report on the finished top (``scripts/clock_report.py``, extracted SPEF) shows where:
+
+.. code-block:: text
+
+  clock     trunk level 1        2    156.4    243.5     87.1
+  clock     trunk level 2        4    242.5    460.8    218.3
+  registers of clk: 11611, mean 1193.4 ps, 508.9 to 1602.2 ps, skew 1093.3 ps
+    u_slice_0                pin   508.9 ps, registers   782.4 ps, -411.0 ps from the top's clk mean
+    u_slice_7                pin   789.7 ps, registers  1063.1 ps, -130.3 ps from the top's clk mean
+  slice register arrival 782.4 to 1072.7 ps, spread 290.3 ps, mean -264.0 ps from the top's clk mean
+
+The trunk's east branch, which crosses the overflow, arrives 87 ps after the west one at the first level and up to 218 ps at the second, so slices 4 to 7 are clocked about 270 ps after slices 0 to 3, although the trunk's branches are drawn equal (clock tree 4 had them within 1.9 ps on placement parasitics).
 
 Cloned clock gates without a clock
 ----------------------------------
@@ -77,6 +89,11 @@ Cloned clock gates without a clock
 The sign-off run found six clock gates (``clone_1_u_crossbar.g_lane[0].g_stage[0].u_stage.u_rsp_gate.u_icg`` and five more) with an open clock pin, which leave 142 link-stage registers without a clock.
 They are clones that the tree builder made while it built a gate's own clock net in the same call, and the clone's clock pin was left unconnected in ``cts/tree.odb``.
 ``flow/top/cts.tcl`` now joins every clone to its original's clock net right after the tree and stops on any other gate without a clock. The joining loop was run on this tree's database (6 joined, none left open), but the top has not been rebuilt with it.
+
+Not kept
+--------
+
+A later ``make clock-report-top`` found ``flow/top/cts.tcl`` changed and started to rebuild the tree with the clone fix. It was stopped during the repair after the tree, so ``cts/tree.log`` and ``cts/tree.odb`` in the build folder now belong to that partial rebuild, not to clock tree 5. That tree joined the six clones (``cts: 6 cloned clock gates joined to their originals' clock nets``), and, against the finished slice's views (273.5 ps of slice insertion at SS), set a latency target of 1,014.3 ps.
 
 What is open
 ------------
