@@ -8,7 +8,7 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 The picture is the routed slice of run slice route 4 in `runs/runs.rst` (cells coloured by unit, macros grey, M5 wires in yellow). The routed top is in `runs/remap_engine_route.png`.
 
-**Status: not signed off.** Both levels have been taken to GDS once and have had a whole sign-off run. The slice routes clean and misses setup by 26.9 ps, hold by 1.5 ps, two slews and one DRC rule. The top is a dirty first pass: its global route overflows over the crossbar core, its detailed route is one pass with 156,746 violations, and six cloned clock gates were left without a clock, which also breaks its logic checks against the RTL. The fix for the clones is in the tree script and has not been rebuilt.
+**Status: not signed off.** Both levels have been taken to GDS once. The slice has had a whole sign-off run (SIGNOFF FAIL on drc, slack, electrical and record, all now listed as pending); the top's run was stopped before its DRC and timing audit had finished. The slice routes clean and misses setup by 26.9 ps, hold by 1.5 ps, two slews and one DRC rule. The top is a dirty first pass: its global route overflows over the crossbar core, its detailed route is one pass with 156,746 violations, and six cloned clock gates were left without a clock, which also breaks its logic checks against the RTL. The fix for the clones is in the tree script and has not been rebuilt.
 
 **RTL freeze** is declared at commit `e8abfa0`, the last commit that changed `rtl/`. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -46,12 +46,13 @@ Closed:
 - Two Murphi models (`make model`, outside CI), which found CE-1 to CE-5; each is a rule in the specification and a bench case.
 - Full-size RTL of both levels, frozen; the self-checking testbench with the reference model, every run passing at both levels, mutants and coverage over their bars, all in CI.
 - Restricted library script, synthesis, SDC by level and mode, floorplan, power grid, placement, scan stitching, clock trees, routing, fill, extraction and GDS of both levels, and the views of the slice for the top, written one corner a session.
-- A whole sign-off run of each level (runs/signoff_01_first_full_runs.rst), with every miss in `signoff/pending`.
-- The project's own scripts on the finished databases: cell reports (0 withdrawn cells, SLVT 3.2% and 1.4%), floorplan check at final, flat timing across the hierarchy (fails, as the top's timing does), the four-state reset check (passes); each is seen to fail on a bad input in `make script-tests`.
+- A whole sign-off run of the slice (runs/signoff_01_first_full_runs.rst), with every miss in `signoff/pending`.
+- The project's own scripts, run this session: cell reports on every netlist and DEF (0 withdrawn cells, SLVT 3.2% and 1.4% finished), the floorplan check at final (the slice fails on utilization only), flat timing across the hierarchy on the finished netlists and SPEFs (fails, as the top's timing does), the scan shift check through the slice's chain and the top's ten chains (passes, on stitched copies of the placed databases), the four-state reset check (passes), the workload figures (25.6 GB/s, 3 cycles, pass) and the clock report of the finished top. Each is seen to fail on a bad input in `make script-tests`.
 - Make stages rerun when the content of their sources changes, not their dates (`mk/content.mk`).
 
 Open:
 
+- A whole sign-off run of the top. The first one judged 24 checks and was stopped with about 100 of its 512 DRC windows read and its functional timing audit unfinished; each miss it reported is in `signoff/pending`.
 - The slice's setup (-26.9 ps), hold (-1.5 ps), two clock-gate enable slews (327.6 ps against 320 ps) and 12 M5 spacing markers near the north edge need an ECO stage on the routed database, which does not exist yet.
 - The top's crossbar core does not fit the east channel and strips, and its wiring over slices 5 to 7 overflows the global route (runs/top_03_crossbar_congestion.rst). Moving each lane's request and unpack buffers next to its slice is an RTL and architecture change that needs its own review; a draft is being evaluated and is not in the RTL.
 - The top must be rebuilt from its clock tree with the clone fix, and against the finished slice's views; its sign-off figures of logic, gate-level bench, power and IR rest on a database with 142 unclocked registers.
