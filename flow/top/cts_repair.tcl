@@ -47,7 +47,9 @@ set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 # Every scan input takes the previous flop's QN directly, so most of the padding goes there. A pass that
 # reaches the buffer limit (RSZ-0060) keeps what it inserted, and the remaining misses are reported.
-for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < $hold_margin * 1e-12} {incr round} {
+# The limit holds for each pass, and a second pass of 14,836 buffers could not be placed (DPL-0036).
+set hold_repair_rounds 1
+for {set round 0} {$round < $hold_repair_rounds && [sta::worst_slack_cmd min] < $hold_margin * 1e-12} {incr round} {
     if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent} message]} {
         puts "WARNING: hold repair stopped: $message"
         break
