@@ -30,12 +30,20 @@ def read_summary(path):
     return figures, paths
 
 
-def read_annotation(path):
-    text = path.read_text()
+def read_annotation(out):
+    text = (out / "annotation.rpt").read_text()
     counts = re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers", text, re.M)
     if len(counts) != 2:
         raise ValueError("no driver counts")
-    return sum(int(number) for number, _ in counts)
+    loads = []
+    for line in (out / "unannotated.txt").read_text().splitlines():
+        words = line.split()
+        if len(words) != 2 or not words[0].isdigit():
+            raise ValueError(f"unexpected line '{line}' in unannotated.txt")
+        loads.append(int(words[0]))
+    if len(loads) != sum(int(number) for number, _ in counts):
+        raise ValueError(f"{len(loads)} drivers listed in unannotated.txt against the report's counts")
+    return sum(1 for count in loads if count > 0), sum(1 for count in loads if count == 0)
 
 
 def session(arguments, mode, sdc, corner):
@@ -53,7 +61,7 @@ def session(arguments, mode, sdc, corner):
                        FLAT_NETLISTS=f"{arguments.slice_netlist} {arguments.top_netlist}",
                        FLAT_TOP="remap_engine", FLAT_BLOCK="remap_slice", FLAT_TOP_SPEF=str(arguments.top_spef),
                        FLAT_BLOCK_SPEF=str(arguments.slice_spef), FLAT_SDC=sdc)
-    for old in ("summary.txt", "annotation.rpt"):
+    for old in ("summary.txt", "annotation.rpt", "unannotated.txt"):
         (out / old).unlink(missing_ok=True)
     command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
                str(Path(__file__).with_name("flat_timing.tcl"))]
@@ -68,7 +76,7 @@ def session(arguments, mode, sdc, corner):
 
     try:
         figures, paths = read_summary(out / "summary.txt")
-        unannotated = read_annotation(out / "annotation.rpt")
+        unannotated, unloaded = read_annotation(out)
     except (OSError, ValueError) as error:
         return [f"unparsed result in {out}: {error}"], {}, []
     faults = []
@@ -79,7 +87,8 @@ def session(arguments, mode, sdc, corner):
     if figures["spef_warnings"] > 0:
         faults.append(f"{figures['spef_warnings']:.0f} SPEF warnings, see {out / 'sta.log'}")
     if unannotated > 0:
-        faults.append(f"{unannotated} drivers without full parasitics, see {out / 'annotation.rpt'}")
+        faults.append(f"{unannotated} drivers with loads without full parasitics, see {out / 'unannotated.txt'}")
+    figures["unloaded_drivers"] = unloaded
     for check in ("setup", "hold"):
         wns = figures[f"{check}_wns_ps"]
         if abs(wns) >= UNTIMED_PS:
@@ -124,6 +133,9 @@ def main():
             rows.append(f"{mode:6} {corner:14} " + " ".join(f"{number:>10}" for number in numbers)
                         + ("  FAIL" if faults else "  PASS"))
             details += [f"{mode} {corner}: FAIL {fault}" for fault in faults]
+            if figures.get("unloaded_drivers"):
+                details.append(f"{mode} {corner}: note {figures['unloaded_drivers']} drivers without loads have no "
+                               "parasitics, listed with 0 loads in unannotated.txt")
             details += [f"{mode} {corner}: {path}" for path in paths]
 
     lines = ["mode   corner           setup_wns  setup_tns   hold_wns   hold_tns  (ps)"] + rows + [""] + details

@@ -64,6 +64,34 @@ incr spef_warnings [read_parasitics $block_paths]
 
 # REPORTS
 report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
+
+# A driver whose net has no load (an unread input, the tree builder's dummy loads) has no wire to
+# annotate, so each unannotated driver is listed with its load count.
+proc load_count {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
+        error "unannotated driver $name is neither a pin nor a port"
+    }
+    if {$net eq ""} {
+        return 0
+    }
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    return $loads
+}
+set channel [open $out_dir/unannotated.txt w]
+set annotation [open $out_dir/annotation.rpt]
+foreach line [split [read $annotation] "\n"] {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+        puts $channel "[load_count $name] $name"
+    }
+}
+close $annotation
+close $channel
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap input_pins fanout} -digits 1 > $out_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \

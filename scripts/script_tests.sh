@@ -58,11 +58,14 @@ flat=tests/cases/flat_timing
 flat_check=(python3 scripts/flat_timing.py --top-netlist $flat/top.v --top-spef $flat/top.spef --slices 2)
 expect pass flat_good "^flat_timing: PASS" "${flat_check[@]}" --slice-netlist $flat/slice.v --slice-spef $flat/slice.spef \
     --mode func=$flat/timing.sdc --out $out/flat_good
+expect pass flat_unread "note 1 drivers without loads" "${flat_check[@]}" --top-netlist $flat/top_unread.v \
+    --slice-netlist $flat/slice.v --slice-spef $flat/slice.spef --mode func=$flat/timing.sdc --corner SS_restricted \
+    --out $out/flat_unread
 expect fail flat_absent_spef "absent.spef missing" "${flat_check[@]}" --slice-netlist $flat/slice.v \
     --slice-spef $flat/absent.spef --mode func=$flat/timing.sdc --corner SS_restricted --out $out/flat_absent_spef
 expect fail flat_unresolved "1 link warnings" "${flat_check[@]}" --slice-netlist $flat/slice_withdrawn.v \
     --slice-spef $flat/slice.spef --mode func=$flat/timing.sdc --corner SS_restricted --out $out/flat_unresolved
-expect fail flat_partial "2 drivers without full parasitics" "${flat_check[@]}" --slice-netlist $flat/slice.v \
+expect fail flat_partial "2 drivers with loads without full parasitics" "${flat_check[@]}" --slice-netlist $flat/slice.v \
     --slice-spef $flat/slice_partial.spef --mode func=$flat/timing.sdc --corner SS_restricted --out $out/flat_partial
 expect fail flat_setup "FAIL setup WNS -117.6 ps" "${flat_check[@]}" --slice-netlist $flat/slice.v \
     --slice-spef $flat/slice.spef --mode func=$flat/tight.sdc --corner SS_restricted --out $out/flat_setup
