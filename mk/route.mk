@@ -5,10 +5,11 @@ DR_THREADS ?= 8
 DR_OPENROAD = openroad -threads $(DR_THREADS) -exit -no_init
 SLICE_SCAN := $(SLICE_DIR)/cts/scan.odb
 
-.PHONY: cts-slice route-slice final-slice
+.PHONY: cts-slice route-slice eco-slice final-slice
 
 cts-slice: $(SLICE_DIR)/cts/cts.odb
 route-slice: $(SLICE_DIR)/route/route.odb
+eco-slice: $(SLICE_DIR)/eco/eco.odb
 final-slice: $(SLICE_DIR)/final/final.gds
 
 # Chains are stitched on a copy of the placed slice, so the placement checkpoint stays as placed.
@@ -26,6 +27,15 @@ $(SLICE_DIR)/route/global_route.odb: $(SLICE_DIR)/cts/cts.odb $(call content,flo
 
 $(SLICE_DIR)/route/route.odb: $(SLICE_DIR)/route/global_route.odb
 	set -o pipefail; LEVEL=remap_slice ROUTE_STAGE=detailed $(DR_OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+# ECO ON THE ROUTED SLICE
+# Three sessions: extraction of the routed slice, the edits, and detailed routing. Finish still reads
+# the routed database, because the ECO's detailed route has not yet been run to the end.
+$(SLICE_DIR)/eco/eco.odb: $(SLICE_DIR)/route/route.odb $(call content,flow/eco.tcl constraints/remap_slice_func.sdc) $(SLICE_COMMON)
+	mkdir -p $(@D)
+	set -o pipefail; LEVEL=remap_slice ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/extract.log
+	set -o pipefail; LEVEL=remap_slice ECO_STEP=edit $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	set -o pipefail; LEVEL=remap_slice ECO_STEP=route $(DR_OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco_route.log
 
 $(SLICE_DIR)/final/final.gds $(SLICE_DIR)/final/final.odb &: $(SLICE_DIR)/route/route.odb $(call content,flow/finish.tcl) $(SLICE_COMMON)
 	mkdir -p $(@D)
