@@ -360,11 +360,52 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 28,740 (10,005 edges)
      - 156,746 (router, first pass)
      - 9,136, 86.72%
+   * - top clock tree 6
+     - top_08_clone_fix_route
+     - failed in the repair after the tree (DPL-0036 after two hold passes)
+     - -432.9
+     - not run
+     - not reported
+     - -147.3
+     - not run
+     - not run
+     - not reported
+   * - top clock tree 7
+     - top_08_clone_fix_route
+     - clock tree
+     - -437.8
+     - not run
+     - -10,933.8
+     - -215.8
+     - not run
+     - not run
+     - 9,101, 86.71%
+   * - top route 3
+     - top_08_clone_fix_route
+     - global route taken with overflow, detailed route first pass, fill, extraction, GDS; full sign-off run
+     - -654.0 (global route)
+     - -691.4 (extracted)
+     - -318,018.5 (extracted)
+     - -739.1 (extracted, SS)
+     - 28,657 (10,005 edges)
+     - 140,049 (router, first pass)
+     - 9,101, 86.71%
+   * - slice ECO 1
+     - slice_route_06_eco
+     - edits on slice route 4; detailed route stopped in its first iteration
+     - +6.6 (ECO's timing after the edits)
+     - not run
+     - 0
+     - +5.0
+     - not run
+     - 8,160 (router, 60% of the first iteration)
+     - not measured
 
 For top clock trees 1 to 4 and top route 1, hold is the FF figure with the slice inputs left out (top_05), and every top figure rests on the placed slice's ideal-clock view. Top 9, top clock tree 5 and top route 2 were built against the views of slice clock tree 6 (``SLICE_VIEW_STAGE=cts``), and top route 2 was finished with the views and GDS of slice route 4.
 Slice 8, clock tree 6 and route 4 ran the flow scripts of commit ``873d714`` (the views written from them used ``flow/views.tcl`` of ``5fd7b76``), and top 9, clock tree 5 and route 2 those of ``5fd7b76``. The top's finish was run with its recipe's command directly, so that make would not rebuild the top against the slice's newer views.
+Top clock trees 6 and 7 and top route 3 started from the stitched top 9 with the tree scripts of ``bed7058`` (one hold pass) against the views and GDS of slice route 4, at eight threads; make ran them with the slice's views and the lost placement checkpoint marked old (``-o``).
 
 Slice run 5 was made twice from the floorplan on, and gave the same figures both times.
 The top's utilization includes the eight slices, which take 83% of its core.
-The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show the last placed run of each level before this one, and runs/remap_slice_route.png and runs/remap_engine_route.png the finished slice route 4 and top route 2, drawn by scripts/layout_picture.py from their DEFs.
+The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show the last placed run of each level before this one, and runs/remap_slice_route.png and runs/remap_engine_route.png the finished slice route 4 and top route 3, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.
