@@ -1,4 +1,19 @@
 name,figure,value
+remap_engine,bench_hit_gbps,25.6
+remap_engine,bench_hit_issue_cycles,3
+remap_engine,cell_area_um2,9100.92
+remap_engine,core_area_um2,246941
+remap_engine,die_area_um2,248531
+remap_engine,excepted_endpoints,8
+remap_engine,exceptions,8
+remap_engine,hold_slack_ns,-0.7391
+remap_engine,max_delays_ns,1.25
+remap_engine,period_ns,1.25
+remap_engine,power_mw,245.882
+remap_engine,setup_slack_ns,-0.676636
+remap_engine,synth_cells,28725
+remap_engine,timed_endpoints,68684
+remap_engine,wire_length_um,1.73241e+06
 remap_slice,bench_hit_gbps,25.6
 remap_slice,bench_hit_issue_cycles,3
 remap_slice,cell_area_um2,7623.31
