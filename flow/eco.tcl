@@ -160,56 +160,101 @@ foreach net [$block getNets] {
     }
 }
 
-# On a routed database the router finds access points only for the pins of nets without wires, and
-# stops (DRT-1231) when it rips up a routed neighbour of a new wire. Every signal net of a cell
-# beside a cell on a rerouted net, within half a micron and one row, is therefore rerouted too.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        dict lappend rows [expr {[[$inst getBBox] yMin] / $row_height}] $inst
-    }
+# PINS MET ON A GCELL EDGE
+# On a routed database the router finds the pins of a routed net from its wire ends and vias. Where
+# these meet a pin exactly on a gcell edge, the worker on the far side of that edge takes the pin
+# without any of its access points and stops (DRT-1231). Those nets are rerouted as well.
+set grid [$block getGCellGrid]
+set grid_lines [dict create]
+foreach x [$grid getGridX] {
+    dict set grid_lines x$x 1
 }
-set reach [um 0.5]
-set neighbours {}
-foreach net $rerouted {
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        set row [expr {[$box yMin] / $row_height}]
-        foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-            if {![dict exists $rows $near_row]} {
-                continue
-            }
-            foreach other [dict get $rows $near_row] {
-                set other_box [$other getBBox]
-                if {[$other_box xMin] < [$box xMax] + $reach && [$other_box xMax] > [$box xMin] - $reach} {
-                    lappend neighbours $other
-                }
-            }
-        }
-    }
+foreach y [$grid getGridY] {
+    dict set grid_lines y$y 1
 }
 set listed [dict create]
 foreach net $rerouted {
     dict set listed $net 1
 }
-set extra 0
-foreach inst [lsort -unique $neighbours] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $listed $net]} {
-            dict set listed $net 1
-            lappend rerouted $net
-            incr extra
+set path_ops [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]
+set point_ops [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+set edge_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL" || [dict exists $listed $net]} {
+        continue
+    }
+
+    # wire ends and vias on a gcell edge
+    set on_edge {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layers {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op in $path_ops} {
+            set layers [list [[$decoder getLayer] getName]]
+        } elseif {$op in $point_ops} {
+            lassign [$decoder getPoint] x y
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+            set via [$decoder getTechVia]
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } elseif {$op == $::odb::dbWireDecoder_VIA} {
+            set via [$decoder getVia]
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+            continue
+        }
+        if {$op ni $path_ops && ([dict exists $grid_lines x$x] || [dict exists $grid_lines y$y])} {
+            foreach layer $layers {
+                lappend on_edge [list $x $y $layer]
+            }
+        }
+        if {$op != $::odb::dbWireDecoder_VIA && $op != $::odb::dbWireDecoder_TECH_VIA} {
+            continue
+        }
+        set layers [list [[$decoder getLayer] getName]]
+    }
+    if {[llength $on_edge] == 0} {
+        continue
+    }
+
+    # pin shapes under them
+    set shapes {}
+    foreach iterm [$net getITerms] {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            lappend shapes [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$layer getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [$bterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach shape $shapes {
+        lassign $shape pin pin_layer x_min y_min x_max y_max
+        foreach point $on_edge {
+            lassign $point x y layer
+            if {$layer eq $pin_layer && $x_min <= $x && $x <= $x_max && $y_min <= $y && $y <= $y_max} {
+                lappend edge_pins $pin
+                dict set listed $net 1
+            }
+        }
+    }
+    if {[dict exists $listed $net]} {
+        lappend rerouted $net
+    }
 }
+puts "eco: [llength [lsort -unique $edge_pins]] pins met on a gcell edge"
+
 foreach net $rerouted {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: $extra neighbouring nets rerouted as well"
 set channel [open $eco_dir/changes.txt w]
 foreach name [lsort $changed] {
     set inst [$block findInst $name]

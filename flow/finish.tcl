@@ -2,7 +2,7 @@ source flow/common.tcl
 
 read_views
 read_libraries $route_corners
-load_checkpoint route route
+load_checkpoint eco eco
 set final_dir [stage_dir final]
 set ::clock_tree_built 1
 read_constraints $func_sdc

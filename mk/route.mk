@@ -29,14 +29,14 @@ $(SLICE_DIR)/route/route.odb: $(SLICE_DIR)/route/global_route.odb
 	set -o pipefail; LEVEL=remap_slice ROUTE_STAGE=detailed $(DR_OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
 # ECO ON THE ROUTED SLICE
-# Three sessions: extraction of the routed slice, the edits, and detailed routing. Finish still reads
-# the routed database, because the ECO's detailed route has not yet been run to the end.
+# Three sessions: extraction of the routed slice, the edits, and detailed routing. Finish reads the
+# ECO's database.
 $(SLICE_DIR)/eco/eco.odb: $(SLICE_DIR)/route/route.odb $(call content,flow/eco.tcl constraints/remap_slice_func.sdc) $(SLICE_COMMON)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_slice ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/extract.log
 	set -o pipefail; LEVEL=remap_slice ECO_STEP=edit $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 	set -o pipefail; LEVEL=remap_slice ECO_STEP=route $(DR_OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco_route.log
 
-$(SLICE_DIR)/final/final.gds $(SLICE_DIR)/final/final.odb &: $(SLICE_DIR)/route/route.odb $(call content,flow/finish.tcl) $(SLICE_COMMON)
+$(SLICE_DIR)/final/final.gds $(SLICE_DIR)/final/final.odb &: $(SLICE_DIR)/eco/eco.odb $(call content,flow/finish.tcl) $(SLICE_COMMON)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_slice $(ROUTE_OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
