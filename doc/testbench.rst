@@ -61,10 +61,15 @@ Checks in every run
 - A credit pulsed while the partner shows ``sender_ready`` low, with the block out of reset, is an error.
 - ``sender_ready`` never falls without a reset.
 - Once ``rst_n`` has been low for 16 cycles, every ``valid``, ``credit`` and ``sender_ready`` output of the core domain is low until ``rst_n`` rises. Once ``axi_rst_n`` has been low for 16 ``axi_clk`` cycles, every AXI4-Lite ``ready`` and ``valid`` output is low.
+- In the same window of ``rst_n``, the headers of ``meshC_rsp`` (``write``, ``last``, ``id``), ``hbmC_req`` and ``slowP_req`` (``write``, ``last``, address and tag) are zero.
+- With ``rst_n`` high, the ``meshC_rsp`` header and the ``slowP_req`` address and tag change only in a cycle with ``valid`` high. The ``hbmC_req`` header also changes when a speculative read is loaded and then killed, which needs a mesh read in the slice, so it is held to the same rule only while its slice has no mesh request open.
 - After a core reset, ``STATUS`` answers SLVERR until ``READY``, and ``READY`` comes no earlier than 256 cycles after ``rst_n`` rises.
 - Bring-up follows the interface specification on all eight slices: ``SETS_LOG2``, ``CLEAR`` of 256 metadata lines (sets 0 to 1023, so every tag-cache slot can be displaced), wait for ``CLEAR_BUSY`` to fall, then ``CONTROL.ENABLE``. The HBM3 model must hold the 256 zero lines, and each slice must then grant its 8 mesh request credits.
 - At the end, once idle, the mesh holds 8 request credits on each enabled slice, each HBM3 model 8 response credits and each slow-tier port 4.
 - At the end, ``STATUS.IDLE`` is set on every ready slice. A miss-status entry, write-back or metadata transfer left behind shows nowhere else at the ports.
+
+The interface specification leaves a header free while its ``valid`` is low.
+The header checks above hold the block to what its output registers do, so that a lost reset or a wrong load enable on them shows at the pins.
 
 
 Runs
@@ -78,7 +83,7 @@ Runs
      - what is checked
    * - ``test=workload``
      - sustained read hits on slice 0
-     - 64 lines are filled and read once more, then 1,200 reads cycle over them with every credit returned at once. The rate is taken between the 100th and the 1,100th response, and no read may miss or mispredict. Eight reads, each alone with all queues empty, give the issue latency.
+     - 64 lines are filled and read once more, then 1,200 reads cycle over them with every credit returned at once. The rate is taken between the 100th and the 1,100th response, and no read may miss or mispredict. Eight reads, each alone with all queues empty, give the issue latency. Then every slice takes a write hit in a stream of 48 read hits (below).
    * - ``test=random,seed=1``
      - random traffic, ``sets_log2`` 15
      - 400 reads and writes a slice on all eight slices, over 20 sets and six tags a set. Sets 0 to 7 share tag-cache slots with sets 512 to 519. A quarter of the requests repeat the previous line, which gives hits and merges. Random latencies and credit delays on every partner, HBM3 and slow-tier request credits held now and then, and the HBM3 models and the mesh granting a random depth (4 to 16 and 2 to 16 credits). Each slice must count hits, misses, tag-cache misses and write-backs.
@@ -119,6 +124,7 @@ Write misses that evict dirty lines keep them busy, because the HBM3 model answe
 Held fills cannot do this, since a slice has one slow-tier read outstanding and a held fill stops every later read of the slice.
 In each entry the sweep runs:
 
+- a read miss whose install must wait, because write hits to another set of its tag-cache slot have used up the HBM3 request credits, and then a read miss in a third set of the slot. The entry keeps its fill line until the install has read it, so the second miss must take another entry and another line. Both lines are read back after the sweep;
 - four merged reads of a missing line, a merged write and a read behind it, which must return the write's data;
 - a miss that evicts a dirty line, with a read of that line one cycle behind, which must wait for the write-back;
 - 21 rounds of a read miss with a merged write and a read, one more than the 20 second fill lines, so a line not returned to the pool ends in a write that waits for ever.
@@ -127,6 +133,18 @@ The write-back backlog holds the slow tier's request credits while every slice e
 The first write-backs stop in the crossbar, the rest wait in the slice until the credits return 250 cycles later, and ``WRITEBACKS`` must then count all 17.
 The queue and the table hold 12, and each round moves the queue's pointers on by 17, that is five places, so in 12 rounds the queue is full once at each of its 12 places.
 The lines evicted in the first and last rounds are read back from the slow tier.
+
+
+Write acknowledgement in a stream of hits
+-----------------------------------------
+
+The mesh response register is shared round-robin between HBM3 read data, merged reads from the fill buffer and write acknowledgements.
+At the end of the workload run every slice fills 16 lines and reads them once more, with a 17th line written once.
+It then reads the 16 lines in a stream of 48, with a write hit to the 17th line after the 16th read.
+The HBM3 latency is fixed at 12 cycles and every credit is returned at once, so read data is always waiting for the response register.
+The write is acknowledged when it commits, before any later read can have its data back from HBM3.
+Its acknowledgement must therefore leave before the data of every read that reached the pins after the write.
+With a fixed priority for read data, the rest of the stream would pass it.
 
 
 Review coverage
@@ -247,14 +265,14 @@ Running it
 ``signoff run signoff/remap_engine.toml --only design,bench`` builds and runs the bench for the top, and ``signoff run signoff/remap_slice.toml --only design,bench`` for the slice.
 One run can be repeated with the command in the ``.cmd`` file beside its log.
 CI runs ``--only lock,design,bench,mutants,coverage`` at both levels side by side with ``-j 7`` each.
-In the runs below, on a 15-core machine shared with placement runs, the slice took 1,604 s and the top 1,544 s, so the function checks need about 27 minutes against the 20 that CI aims at.
-Most of it is Verilator elaborating the RTL, once for the bench and once for coverage at each level, while the eleven runs simulate in 19 s (slice) and 23 s (top) together.
+In the runs below (``--only bench,mutants,coverage``, ``-j 4`` each, side by side on a 15-core machine shared with other jobs), the slice took about 29 minutes and the top about 18 minutes.
+Most of it is Verilator elaborating the RTL, once for the bench, once for coverage and once for the mutants at each level, while the runs simulate in 26.1 s (slice, eleven runs) and 32.0 s (top, twelve runs) together, against the 40 s that the sign-off command allows.
 
 
 Mutants and coverage
 --------------------
 
-The figures come from ``signoff run signoff/remap_slice.toml -j 7 --only lock,design,bench,mutants,coverage --out build/verif/function_slice`` and the same run of ``signoff/remap_engine.toml`` into ``build/verif/function_top``.
+The figures come from ``signoff run signoff/remap_slice.toml -j 4 --only bench,mutants,coverage --out build/verif/function_slice`` and the same run of ``signoff/remap_engine.toml`` into ``build/verif/function_top``.
 
 .. list-table::
    :header-rows: 1
@@ -265,18 +283,41 @@ The figures come from ``signoff run signoff/remap_slice.toml -j 7 --only lock,de
      - lines
      - branches
    * - ``remap_slice``
-     - 29 of 30
-     - 17 of 20
+     - 30 of 30
+     - 19 of 20
      - 898 of 898
      - 359 of 359
    * - ``remap_engine``
-     - 28 of 30
-     - 17 of 20
-     - 1,194 of 1,194
-     - 481 of 481
+     - 29 of 30
+     - 18 of 20
+     - 1,195 of 1,195
+     - 479 of 479
 
-Before the cases of the entry sweep, the predictor pair, the bank burst, the second displacement in the slot sweep, the write-back backlog and the ``STATUS.IDLE`` check were added, the top caught 24 of 30 (``build/verif/mutants_top``) and the slice 27 of 30 (``build/verif/mutants_slice``).
-The survivors left change nothing that the interface specifies, or need more than the block holds:
+With the same draw and before the header checks, the held install and the write hit in a stream of hits were added, the top caught 29 of 30 and 17 of 20 (``build/mut_top0``) and the slice 29 of 30 and 17 of 20 (``build/mut_slice0``).
+These mutants were caught by the new cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - caught by
+   * - top 103 (control)
+     - slice 6's response turn held at its reset value, so HBM3 read data always goes first
+     - the write hit in a stream of hits (``workload``)
+   * - slice 31
+     - ``install_done`` of entry 6 inverted where it is stored and read, so it toggles and the entry can retire before its install has read the fill line
+     - the held install in the entry sweep (``review_ordering``), where the next miss overwrites the line and the install writes another set's data to HBM3
+   * - slice 101 (control)
+     - ``hbm_req_tag`` loaded in every cycle
+     - the HBM3 header check (first in ``workload``)
+   * - slice 105 (control)
+     - ``mesh_rsp_last`` keeps its value through a core reset
+     - the reset value of the mesh response header (first in ``workload``)
+
+A copy of ``rtl/slow_port_engine.sv`` with the reset value of ``req_tag`` changed to 2, a survivor of an earlier draw, fails every run on the slow-tier header check.
+
+The survivors left change no output, or need more than the block holds:
 
 .. list-table::
    :header-rows: 1
@@ -286,31 +327,20 @@ The survivors left change nothing that the interface specifies, or need more tha
      - why no case catches it
    * - top 1
      - entry 2 of slice 7 never returns second fill line 13
-     - Lines are taken lowest free first, and at most 12 merged writes are pending at once, so lines 12 to 19 are never taken.
-   * - top 8
-     - ``slow0_req_tag`` resets to 2
-     - The tag is free while ``valid`` is low.
-   * - top 92 (control)
-     - in slice 4 every lookup during a metadata fetch is taken as one of the slot in transit
-     - By the specification the request that missed holds the lookup stage until the install, so no other lookup takes place then.
+     - An entry holds at most one second line, and lines are taken lowest free first. With 12 entries at most 12 lines are taken at once, so lines 12 to 19 are never used.
    * - top 93 (control)
+     - in slice 4 every lookup made while a slot is in transit is taken as one of that slot
+     - The request that displaced the slot is the oldest uncommitted one and replays until the install, and the slot in transit is its own. A younger lookup is cancelled by that replay in the update stage, and no speculative read is loaded while the update stage holds a request that must wait, so its result reaches nothing.
+   * - top 94 (control)
      - bit 31 of slice 1's ``WRITEBACKS`` never sets
      - It needs 2^31 write-backs.
-   * - top 102 (control)
-     - slice 6's mesh response arbiter starts from the turn it had before the core reset
-     - The interface leaves the order of responses free.
-   * - slice 31
-     - the miss-status flag ``install_done`` of entry 6 inverted as stored
-     - A copy of the RTL with the flag inverted where retirement reads it fails the workload, ``review_ordering`` and ``review_tags`` runs on ``STATUS.IDLE``, so the drawn change is not that one. We found no input that shows it.
    * - slice 96 (control)
      - word 3 of the miss-link receiver's first beat register also taken from the last flit of beat 1
-     - Beat 0 has left for the fill buffer by then, because fill beats come first at its port.
-   * - slice 101 (control)
-     - ``hbm_req_tag`` loaded while ``valid`` is low
-     - The tag is free while ``valid`` is low.
-   * - slice 105 (control)
-     - ``mesh_rsp_last`` keeps its value through a core reset
-     - ``last`` is free while ``valid`` is low.
+     - Beat 0 has left for the fill buffer by then, because fill beats come second at its port, and the next fill writes word 3 again before that register is full.
+
+For top 1, top 93 and slice 96 we also ran every run on the drawn mutant with a scratch copy of the bench that folds every output in every cycle into one hash.
+The hashes were those of the unmutated design in every run, so the bench's traffic does not reach these changes either.
+Under the bench as it was before the new cases, top 103 changed the hash of six runs and slice 31 of two.
 
 
 Four-state check

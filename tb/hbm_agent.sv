@@ -228,9 +228,44 @@ module hbm_agent
         end
     endfunction
 
+    // The request header changes with a flit, or when a speculative read is loaded and killed. That
+    // read has a mesh tag and the data line of a way in the set of a mesh read in the slice, so with
+    // no mesh request open the header changes only with a flit.
+    logic [34:0] header_before;
+    bit          header_known = 0;
+    int          quiet_cycles = 0;
+
+    function automatic bit killed_read_header();
+        if (req_write || !req_last || req_tag[7:5] != 3'd0 || hbm_kind(req_addr, sets_log2[CHANNEL]) != DATA_LINE) begin
+            return 0;
+        end
+        for (int id = 0; id < 256; id++) begin
+            if (id_busy[CHANNEL][id] && mesh_outstanding[CHANNEL][id].arrived && !mesh_outstanding[CHANNEL][id].write
+                && set_of(mesh_outstanding[CHANNEL][id].address, sets_log2[CHANNEL]) == hbm_set(req_addr, sets_log2[CHANNEL])) begin
+                return 1;
+            end
+        end
+        return 0;
+    endfunction
+
+    always @(posedge clk) begin
+        if (block_reset_n && header_known && !req_valid && {req_write, req_last, req_addr, req_tag} != header_before
+            && (quiet_cycles >= 2 || !killed_read_header())) begin
+            fail($sformatf("hbm%0d request header changed from %h to %h with valid low, and not to a read of a set that a mesh read is in",
+                           CHANNEL, header_before, {req_write, req_last, req_addr, req_tag}));
+        end
+        header_known = block_reset_n;
+        header_before = {req_write, req_last, req_addr, req_tag};
+        quiet_cycles = requests_open[CHANNEL] == 0 && mesh_waiting[CHANNEL].size() == 0 ? quiet_cycles + 1 : 0;
+    end
+
     always @(posedge clk) begin
         if (core_reset_settled && (req_sender_ready || req_valid || rsp_credit)) begin
             fail($sformatf("hbm%0d: a credit, valid or sender_ready output is high during the core reset", CHANNEL));
+        end
+        if (core_reset_settled && (req_write || req_last || req_addr != '0 || req_tag != '0)) begin
+            fail($sformatf("hbm%0d request header not at its reset value (write %0b, last %0b, address %h, tag %h) during the core reset",
+                           CHANNEL, req_write, req_last, req_addr, req_tag));
         end
 
         if (!reset_n) begin

@@ -141,9 +141,26 @@ module mesh_agent
         end
     endfunction
 
+    // The response header changes only with a flit.
+    logic [9:0] header_before;
+    bit         header_known = 0;
+
+    always @(posedge clk) begin
+        if (block_reset_n && header_known && !rsp_valid && {rsp_write, rsp_last, rsp_id} != header_before) begin
+            fail($sformatf("mesh%0d response header changed from %h to %h with valid low", CHANNEL,
+                           header_before, {rsp_write, rsp_last, rsp_id}));
+        end
+        header_known = block_reset_n;
+        header_before = {rsp_write, rsp_last, rsp_id};
+    end
+
     always @(posedge clk) begin
         if (core_reset_settled && (req_credit || rsp_valid || rsp_sender_ready)) begin
             fail($sformatf("mesh%0d: a credit, valid or sender_ready output is high during the core reset", CHANNEL));
+        end
+        if (core_reset_settled && (rsp_write || rsp_last || rsp_id != '0)) begin
+            fail($sformatf("mesh%0d response header not at its reset value (write %0b, last %0b, id %0d) during the core reset",
+                           CHANNEL, rsp_write, rsp_last, rsp_id));
         end
 
         if (!reset_n) begin

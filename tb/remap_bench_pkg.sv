@@ -6,7 +6,7 @@ package remap_bench;
 
     longint cycle = 0;                  // clk rising edges since time zero
     int     errors = 0;
-    bit     core_reset_settled = 0;     // every core-domain output of the block must be low
+    bit     core_reset_settled = 0;     // every core-domain output of the block but data must be zero
     bit     axi_reset_settled = 0;      // every AXI4-Lite ready and valid output must be low
     int     sets_log2[SLICES];
     bit     enable_sent[SLICES];
@@ -52,6 +52,7 @@ package remap_bench;
     int                writes_done[SLICES];
     bit                record_completions[SLICES];
     longint            read_completions[SLICES][$];
+    longint            answered[SLICES][256];      // cycle of the last response flit, by id
 
     // mesh partner settings
     int mesh_response_depth = 16;
@@ -120,6 +121,7 @@ package remap_bench;
                            slice, id, entry.address, owner, owner_address, data[127:64], entry.expected[127:64]));
         end
         id_busy[slice][id] = 0;
+        answered[slice][id] = cycle;
         requests_open[slice]--;
         if (write) begin
             writes_done[slice]++;

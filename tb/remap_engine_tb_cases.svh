@@ -110,6 +110,70 @@
         if (rate < 25.6 - 1e-6 || worst > 4) begin
             fail($sformatf("read hits at %.2f GB/s (at least 25.6) and %0d cycles to the HBM3 pins (at most 4)", rate, worst));
         end
+
+        fork
+            ack_in_stream(0);
+            ack_in_stream(1);
+            ack_in_stream(2);
+            ack_in_stream(3);
+            ack_in_stream(4);
+            ack_in_stream(5);
+            ack_in_stream(6);
+            ack_in_stream(7);
+        join
+    endtask
+
+    // A write hit in a stream of read hits. The mesh response register is shared round-robin, so the
+    // write's acknowledgement must leave before the data of every read that reached the pins after it.
+    localparam int STREAM_SETS = 100;
+    localparam int STREAM_LINES = 16;
+
+    task automatic ack_in_stream(int slice);
+        line_address_t lines[$];
+        line_address_t written;
+        int read_ids[$];
+        int write_id;
+        int id;
+        int overtaken;
+        for (int set = 0; set < STREAM_LINES; set++) begin
+            lines.push_back(line_at(slice, 2, STREAM_SETS + set));
+        end
+        written = line_at(slice, 2, STREAM_SETS + STREAM_LINES);
+        write_line(slice, written);
+        for (int pass = 0; pass < 2; pass++) begin
+            foreach (lines[index]) begin
+                read_line(slice, lines[index]);
+            end
+            wait_quiet(slice);
+        end
+
+        hbm_latency_min[slice] = 12;
+        hbm_latency_max[slice] = 12;
+        write_id = -1;
+        for (int sent = 0; sent < 3 * STREAM_LINES; ) begin
+            if (mesh_waiting[slice].size() >= 4) begin
+                @(posedge clk);
+            end else if (sent == STREAM_LINES && write_id < 0) begin
+                send_id(slice, 1'b1, written, write_id);
+            end else begin
+                send_id(slice, 1'b0, lines[sent % STREAM_LINES], id);
+                read_ids.push_back(id);
+                sent++;
+            end
+        end
+        wait_quiet(slice);
+
+        overtaken = 0;
+        foreach (read_ids[index]) begin
+            if (mesh_outstanding[slice][read_ids[index]].arrival > mesh_outstanding[slice][write_id].arrival
+                && answered[slice][read_ids[index]] < answered[slice][write_id]) begin
+                overtaken++;
+            end
+        end
+        if (overtaken > 0) begin
+            fail($sformatf("slice %0d: %0d reads that arrived after a write hit were answered before its acknowledgement",
+                           slice, overtaken));
+        end
     endtask
 
     // RANDOM TRAFFIC
@@ -514,9 +578,40 @@
         end
     endtask
 
+    // An install held back by HBM3 request credits, used up by write hits to another set of the slot.
+    // The entry keeps its fill line until the install has read it, so the next miss, in a third set of
+    // the slot, must take another entry and another line. Both lines are read back after the sweep.
+    localparam int HELD_SETS = 900;
+
+    task automatic entry_held_install(int slice, int entry);
+        int set;
+        int id;
+        set = HELD_SETS + 4 * entry;
+        hbm_credit_hold[slice] = 1;
+        for (int write = 0; write <= hbm_request_depth / 2; write++) begin
+            write_line(slice, line_at(slice, 1 + write % WAYS, set + 2));
+        end
+        settle(20);
+        read_alone(slice, line_at(slice, 1, set));
+        send_id(slice, 1'b0, line_at(slice, 1, set + 1), id);
+        for (int waited = 0; waited < 150 && id_busy[slice][id]; waited++) begin
+            @(posedge clk);
+        end
+        hbm_credit_hold[slice] = 0;
+        wait_quiet(slice);
+    endtask
+
     task automatic entry_sweep(int slice);
         int latency_min;
         int latency_max;
+
+        // slots of the held installs
+        for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+            for (int tag = 1; tag <= WAYS; tag++) begin
+                read_line(slice, line_at(slice, tag, HELD_SETS + 4 * entry + 2));
+            end
+        end
+        wait_quiet(slice);
         for (int set = 0; set < MISS_ENTRIES - 1; set++) begin
             for (int tag = 1; tag <= WAYS; tag++) begin
                 write_alone(slice, line_at(slice, 30 + tag, BUSY_SETS + set));
@@ -534,11 +629,19 @@
             settle(30);
             hbm_latency_min[slice] = latency_min;
             hbm_latency_max[slice] = latency_max;
+            entry_held_install(slice, entry);
             entry_merges(slice, entry);
             entry_victim(slice, entry);
             entry_churn(slice, entry);
             wait_idle(slice);
         end
+
+        // lines of the held installs
+        for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+            read_line(slice, line_at(slice, 1, HELD_SETS + 4 * entry));
+            read_line(slice, line_at(slice, 1, HELD_SETS + 4 * entry + 1));
+        end
+        wait_quiet(slice);
     endtask
 
     task automatic case_review_ordering();

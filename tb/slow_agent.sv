@@ -207,9 +207,26 @@ module slow_agent
         end
     endfunction
 
+    // The address and tag change only with a flit.
+    logic [50:0] header_before;
+    bit          header_known = 0;
+
+    always @(posedge clk) begin
+        if (block_reset_n && header_known && !req_valid && {req_addr, req_tag} != header_before) begin
+            fail($sformatf("slow%0d request address and tag changed from %h to %h with valid low", PORT,
+                           header_before, {req_addr, req_tag}));
+        end
+        header_known = block_reset_n;
+        header_before = {req_addr, req_tag};
+    end
+
     always @(posedge clk) begin
         if (core_reset_settled && (req_sender_ready || req_valid || rsp_credit)) begin
             fail($sformatf("slow%0d: a credit, valid or sender_ready output is high during the core reset", PORT));
+        end
+        if (core_reset_settled && (req_write || req_last || req_addr != '0 || req_tag != '0)) begin
+            fail($sformatf("slow%0d request header not at its reset value (write %0b, last %0b, address %h, tag %h) during the core reset",
+                           PORT, req_write, req_last, req_addr, req_tag));
         end
 
         if (!reset_n) begin
