@@ -400,6 +400,88 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - not run
      - 8,160 (router, 60% of the first iteration)
      - not measured
+   * - top lanes 1
+     - top_09_crossbar_lanes
+     - placed; stopped in its routing estimate (lanes far from their channels)
+     - -388.1
+     - not run
+     - -1,348.3
+     - not run
+     - not run
+     - not run
+     - 8,081, 85.86%
+   * - top lanes 2
+     - top_09_crossbar_lanes
+     - failed in global placement (timing-driven repair stalled with the fences in)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - top lanes 3
+     - top_09_crossbar_lanes
+     - failed in placement repair (repair_design stalled on the scan enable; channels 12.26 um)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - top lanes 4
+     - top_09_crossbar_lanes
+     - placed, global route estimate
+     - -2,468.5
+     - -1,708.2
+     - -7,216.7
+     - not run
+     - 109,120 (25% adjustment)
+     - not run
+     - 11,612, 87.37%
+   * - top lanes clock tree 1
+     - top_09_crossbar_lanes
+     - failed in clock tree (legalization, DPL-0036)
+     - none
+     - none
+     - none
+     - -10.0 (before legalization)
+     - not run
+     - not run
+     - none
+   * - top lanes clock tree 2
+     - top_09_crossbar_lanes
+     - clock tree
+     - -2,529.9
+     - not run
+     - -13,415.6
+     - -5.1
+     - not run
+     - not run
+     - 13,192, 88.01%
+   * - top lanes route 1
+     - top_09_crossbar_lanes
+     - global route, rejected (16,006 overflowing edges)
+     - -2,529.9
+     - -2,346.5
+     - -169,865.5
+     - -5.1
+     - 16,006 edges, 103,506 in all
+     - not run
+     - 13,192, 88.01%
+   * - slice ECO 2
+     - slice_route_07_eco_route
+     - ECO on slice route 4 (36 cells, 151 nets rerouted), detailed route, fill, extraction, GDS, views
+     - +6.6 (ECO's timing after the edits)
+     - +1.6 (extracted)
+     - 0 (extracted)
+     - +3.5 (extracted, FF)
+     - not run
+     - 0 (router, iteration 6)
+     - 7,626
+
+The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 
 For top clock trees 1 to 4 and top route 1, hold is the FF figure with the slice inputs left out (top_05), and every top figure rests on the placed slice's ideal-clock view. Top 9, top clock tree 5 and top route 2 were built against the views of slice clock tree 6 (``SLICE_VIEW_STAGE=cts``), and top route 2 was finished with the views and GDS of slice route 4.
 Slice 8, clock tree 6 and route 4 ran the flow scripts of commit ``873d714`` (the views written from them used ``flow/views.tcl`` of ``5fd7b76``), and top 9, clock tree 5 and route 2 those of ``5fd7b76``. The top's finish was run with its recipe's command directly, so that make would not rebuild the top against the slice's newer views.
