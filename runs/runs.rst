@@ -489,5 +489,5 @@ Top clock trees 6 and 7 and top route 3 started from the stitched top 9 with the
 
 Slice run 5 was made twice from the floorplan on, and gave the same figures both times.
 The top's utilization includes the eight slices, which take 83% of its core.
-The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show the last placed run of each level before this one, and runs/remap_slice_route.png and runs/remap_engine_route.png the finished slice route 4 and top route 3, drawn by scripts/layout_picture.py from their DEFs.
+The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show the last placed run of each level before this one, runs/remap_slice_route.png the finished slice ECO 2, and runs/remap_engine_route.png the finished top route 3, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

@@ -142,3 +142,5 @@ The setup misses that set the WNS are the slices' scan outputs to the west edge,
 The lanes therefore do not remove the overflow as floorplanned, and the run was not taken to detailed routing.
 What they did show is that tight clock groups and scan runs by clock group close hold almost without cost: 70 scan inputs under the margin instead of 7,286, and hold at -5.1 ps after the tree.
 The scan grouping and the scan-enable tree do not depend on the lanes, but they were not run on the top of this line.
+
+``runs/remap_engine_lanes_place.png`` shows the placement of top lanes 4 (drawn by ``scripts/layout_picture.py`` from its DEF): the lanes fill the channels, and lane 7 and the engines spread into both strips over slice 7.
