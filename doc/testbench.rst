@@ -265,14 +265,14 @@ Running it
 ``signoff run signoff/remap_engine.toml --only design,bench`` builds and runs the bench for the top, and ``signoff run signoff/remap_slice.toml --only design,bench`` for the slice.
 One run can be repeated with the command in the ``.cmd`` file beside its log.
 CI runs ``--only lock,design,bench,mutants,coverage`` at both levels side by side with ``-j 7`` each.
-In the runs below (``--only bench,mutants,coverage``, ``-j 4`` each, side by side on a 15-core machine shared with other jobs), the slice took about 29 minutes and the top about 18 minutes.
-Most of it is Verilator elaborating the RTL, once for the bench, once for coverage and once for the mutants at each level, while the runs simulate in 26.1 s (slice, eleven runs) and 32.0 s (top, twelve runs) together, against the 40 s that the sign-off command allows.
+In the CI run below (commit ``1373384``, on a 15-core machine shared with other jobs), the slice took 1,579 s and the top 1,550 s.
+Most of it is Verilator elaborating the RTL, once for the bench, once for coverage and once for the mutants at each level, while the runs simulate in 21.2 s (slice) and 24.7 s (top) together, against the 40 s that the sign-off command allows.
 
 
 Mutants and coverage
 --------------------
 
-The figures come from ``signoff run signoff/remap_slice.toml -j 4 --only bench,mutants,coverage --out build/verif/function_slice`` and the same run of ``signoff/remap_engine.toml`` into ``build/verif/function_top``.
+The figures come from the CI run of commit ``1373384`` (``signoff run signoff/remap_slice.toml -j 7 --only lock,design,bench,mutants,coverage --out build/ci/function_slice`` and the same run of ``signoff/remap_engine.toml`` into ``build/ci/function_top``).
 
 .. list-table::
    :header-rows: 1
@@ -290,11 +290,11 @@ The figures come from ``signoff run signoff/remap_slice.toml -j 4 --only bench,m
    * - ``remap_engine``
      - 29 of 30
      - 18 of 20
-     - 1,195 of 1,195
-     - 479 of 479
+     - 1,194 of 1,194
+     - 481 of 481
 
-With the same draw and before the header checks, the held install and the write hit in a stream of hits were added, the top caught 29 of 30 and 17 of 20 (``build/mut_top0``) and the slice 29 of 30 and 17 of 20 (``build/mut_slice0``).
-These mutants were caught by the new cases:
+Before the header checks, the held install and the write hit in a stream of hits were added, the same draw left the top at 28 of 30 and 17 of 20 and the slice at 29 of 30 and 17 of 20 (CI run of commit ``c59dbdd`` and the whole runs of signoff_02 and signoff_01).
+These mutants were caught by the new cases, some of them in a draw of a draft crossbar whose mutants of the slices were the same:
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +302,7 @@ These mutants were caught by the new cases:
    * - level, mutant
      - change
      - caught by
-   * - top 103 (control)
+   * - top 102 (control)
      - slice 6's response turn held at its reset value, so HBM3 read data always goes first
      - the write hit in a stream of hits (``workload``)
    * - slice 31
@@ -315,7 +315,11 @@ These mutants were caught by the new cases:
      - ``mesh_rsp_last`` keeps its value through a core reset
      - the reset value of the mesh response header (first in ``workload``)
 
-A copy of ``rtl/slow_port_engine.sv`` with the reset value of ``req_tag`` changed to 2, a survivor of an earlier draw, fails every run on the slow-tier header check.
+   * - top 8
+     - ``slow0_req_tag`` resets to 2
+     - the slow-tier header's reset value (first in ``workload``)
+
+A copy of ``rtl/slow_port_engine.sv`` with the reset value of ``req_tag`` changed to 2 fails every run on the slow-tier header check.
 
 The survivors left change no output, or need more than the block holds:
 
@@ -328,19 +332,19 @@ The survivors left change no output, or need more than the block holds:
    * - top 1
      - entry 2 of slice 7 never returns second fill line 13
      - An entry holds at most one second line, and lines are taken lowest free first. With 12 entries at most 12 lines are taken at once, so lines 12 to 19 are never used.
-   * - top 93 (control)
+   * - top 92 (control)
      - in slice 4 every lookup made while a slot is in transit is taken as one of that slot
      - The request that displaced the slot is the oldest uncommitted one and replays until the install, and the slot in transit is its own. A younger lookup is cancelled by that replay in the update stage, and no speculative read is loaded while the update stage holds a request that must wait, so its result reaches nothing.
-   * - top 94 (control)
+   * - top 93 (control)
      - bit 31 of slice 1's ``WRITEBACKS`` never sets
      - It needs 2^31 write-backs.
    * - slice 96 (control)
      - word 3 of the miss-link receiver's first beat register also taken from the last flit of beat 1
      - Beat 0 has left for the fill buffer by then, because fill beats come second at its port, and the next fill writes word 3 again before that register is full.
 
-For top 1, top 93 and slice 96 we also ran every run on the drawn mutant with a scratch copy of the bench that folds every output in every cycle into one hash.
+For top 1, the transit mutant (top 92) and slice 96 we also ran every run on the drawn mutant with a scratch copy of the bench that folds every output in every cycle into one hash, on the draft crossbar's draw.
 The hashes were those of the unmutated design in every run, so the bench's traffic does not reach these changes either.
-Under the bench as it was before the new cases, top 103 changed the hash of six runs and slice 31 of two.
+Under the bench as it was before the new cases, the response-turn mutant changed the hash of six runs and slice 31 of two.
 
 
 Four-state check

@@ -6,9 +6,9 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 ![Routed slice](runs/remap_slice_route.png)
 
-The picture is the routed slice of run slice route 4 in `runs/runs.rst` (cells coloured by unit, macros grey, M5 wires in yellow). The routed top of top route 3 is in `runs/remap_engine_route.png`.
+The picture is the finished slice of run slice ECO 2 in `runs/runs.rst` (cells coloured by unit, macros grey, M5 wires in yellow). The routed top of top route 3 is in `runs/remap_engine_route.png`.
 
-**Status: not signed off.** Both levels have been taken to GDS and judged by whole sign-off runs with every reported miss in `signoff/pending`. The slice routes clean and misses setup by 26.9 ps, hold by 1.5 ps, two clock-gate enable slews and one DRC rule; with those four rows pending its only failure was the missing record row, which is now written. The top is a dirty first pass: its global route overflows over the crossbar core, its detailed route is one pass with 140,049 violations, and its clock tree misses by hundreds of picoseconds. With the cloned clock gates joined (top route 3), its logic checks against the RTL and its gate-level bench on the final netlist pass. Its whole sign-off run (3 h 29 min) read SIGNOFF FAIL, with every miss now pending and its figures in `runs/signoff.csv` (runs/signoff_02_clone_fix.rst).
+**Status: not signed off.** Both levels have been taken to GDS and judged by whole sign-off runs with every reported miss in `signoff/pending`. The slice, repaired by its ECO stage (slice ECO 2), reads SIGNOFF OPEN in its whole run: setup, hold, slew, LVS and routing pass, and its one open item is 12 M5 spacing markers from pin placement (runs/signoff_03_slice_eco.rst). The top is a dirty first pass: its global route overflows over the crossbar core, its detailed route is one pass with 140,049 violations, and its clock tree misses by hundreds of picoseconds. With the cloned clock gates joined (top route 3), its logic checks against the RTL and its gate-level bench on the final netlist pass. Its whole sign-off run (3 h 29 min) read SIGNOFF FAIL, with every miss now pending and its figures in `runs/signoff.csv` (runs/signoff_02_clone_fix.rst).
 
 **RTL freeze** is declared at commit `e8abfa0`, the last commit that changed `rtl/`. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -16,28 +16,28 @@ The picture is the routed slice of run slice route 4 in `runs/runs.rst` (cells c
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS_restricted, slice | 1.25 ns | -26.9 ps extracted (33 endpoints, TNS -288 ps); sign-off the same | slice route 4 | open |
+| core clock at SS_restricted, slice | 1.25 ns | +1.6 ps extracted; sign-off the same | slice ECO 2 | met |
 | core clock at SS_restricted, top | 1.25 ns | -676.6 ps in sign-off (2,135 endpoints), -608.7 ps in flat timing | top route 3 | open |
-| hold at FF_restricted, slice | no violation | -1.5 ps (2 endpoints) | slice route 4 | open |
+| hold at FF_restricted, slice | no violation | +3.5 ps | slice ECO 2 | met |
 | hold, top | no violation | -739.1 ps at SS, -655.6 ps at FF in sign-off (5,035 and 8,057 endpoints); output hold -223.5 ps | top route 3 | open |
-| routing, slice | no DRC beyond a stock block's | 0 router violations; sign-off DRC 12 markers of M5.S.1 | slice route 4 | open |
+| routing, slice | no DRC beyond a stock block's | 0 router violations, LVS and routing checks pass; sign-off DRC 12 markers of M5.S.1 | slice ECO 2 | open |
 | routing, top | no DRC beyond a stock block's | 10,005 overflowing edges at global route, 140,049 router violations, 1,386 shorts in sign-off LVS, 25 DRC rules broken | top route 3 | open |
 | clock, top | port skew 62.5 ps, clock slew 60 ps at TT | port registers up to 353 ps from the mean at SS, clock slew up to 405 ps at TT | top route 3 | open |
-| slice clock insertion delay | | 303.6 ps SS, 176.4 ps FF (extracted) | slice route 4 | measured |
+| slice clock insertion delay | | 303.9 ps SS, 176.5 ps FF (extracted) | slice ECO 2 | measured |
 | top clock insertion delay | | 1,026.5 ps SS after the tree, 1,340.6 ps SS extracted; slices' register arrival spread 288.2 ps | top clock tree 7, top route 3 | measured |
 | hit throughput, one slice | at least 25.6 GB/s | 25.6 GB/s (`bench_hit_gbps`) | bench `test=workload`, `scripts/workload_figures.py` | met |
 | hit issue latency | at most 4 cycles | 3 cycles (`bench_hit_issue_cycles`) | bench `test=workload` | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | slice 29/30 and 17/20, top 28/30 and 17/20 | CI function steps | met |
-| coverage | 90% of lines and branches | slice 898/898 lines, 359/359 branches; top 1194/1194, 481/481 | CI function steps | met |
-| withdrawn cells | none at either level | 0 in every netlist and DEF of both levels, the finished ones included | `make cell-reports` on slice route 4 and top route 3 | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | slice 30/30 and 19/20, top 29/30 and 18/20 | CI function steps of commit `1373384` | met |
+| coverage | 90% of lines and branches | slice 898/898 lines, 359/359 branches; top 1194/1194, 481/481 | CI function steps of commit `1373384` | met |
+| withdrawn cells | none at either level | 0 in every netlist and DEF of both levels, the finished ones included | `make cell-reports` on slice route 4 and top route 3, `scripts/cell_report.py` on slice ECO 2 | met |
 | SLVT share | at most 28% at each level | slice 3.2%, top 1.5% finished | `make cell-reports` | met |
-| partition utilization | 53% | 51.18% placed, 55.42% finished (10,752 hold buffers) | slice 8, slice route 4 | open |
+| partition utilization | 53% | 51.18% placed, 55.43% finished (10,752 hold buffers) | slice 8, slice ECO 2 | open |
 | top channels | at most 12 um | 11.99 um widest | top route 3, `check_floorplan.py --stage final` | met |
 | static IR drop | 1% slice, 2% top | slice passes sign-off's IR check; top VDD passes, VSS drops 19.4% (VDD is shorted to VSS in the routed top) | slice route 4, top route 3 | open |
 | slice size (estimate) | about 25,000 cells | 37,706 synthesized at `MISS_ENTRIES` 12 (34,290 logic cells by the size check, whose bar is 75,000) | `make synth` | estimate exceeded, see below |
 | top size (estimate) | about 16,000 cells | 28,725 synthesized (25,549 logic cells, bar 48,000) | `make synth` | estimate exceeded, see below |
 
-Slice figures come from slice 8, clock tree 6 and route 4 (flow scripts of commit `873d714`), top figures from top 9 (commit `5fd7b76`) with clock tree 7 and route 3 (tree scripts of commit `bed7058`), and the sign-off figures from the whole sign-off runs of those databases (runs/signoff_01_first_full_runs.rst and runs/signoff_02_clone_fix.rst). The bench figures come from the CI run of commit `c59dbdd`. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
+Slice figures come from slice 8, clock tree 6 and route 4 (flow scripts of commit `873d714`) and slice ECO 2 (the ECO and finish scripts of commit `0ae072b`), top figures from top 9 (commit `5fd7b76`) with clock tree 7 and route 3 (tree scripts of commit `bed7058`), and the sign-off figures from the whole sign-off runs of those databases (runs/signoff_02_clone_fix.rst for the top, runs/signoff_03_slice_eco.rst for the slice). The bench, mutant and coverage figures come from the CI run of commit `1373384`. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
 ## Closed and open
 
@@ -47,26 +47,30 @@ Closed:
 - Two Murphi models (`make model`, outside CI), which found CE-1 to CE-5; each is a rule in the specification and a bench case.
 - Full-size RTL of both levels, frozen; the self-checking testbench with the reference model, every run passing at both levels, mutants and coverage over their bars, all in CI.
 - Restricted library script, synthesis, SDC by level and mode, floorplan, power grid, placement, scan stitching, clock trees, routing, fill, extraction and GDS of both levels, and the views of the slice for the top, written one corner a session.
-- Whole sign-off runs of both levels, every check, both modes and all three corners, with every miss in `signoff/pending` and both levels' figures in `runs/signoff.csv` (runs/signoff_01_first_full_runs.rst, runs/signoff_02_clone_fix.rst).
-- The hand-off views of both levels (`make handoff`: GDS, database, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, cell report), made from slice route 4 and top route 3.
+- Whole sign-off runs of both levels, every check, both modes and all three corners, with every miss in `signoff/pending` and both levels' figures in `runs/signoff.csv` (runs/signoff_02_clone_fix.rst for the top, runs/signoff_03_slice_eco.rst for the slice, which reads SIGNOFF OPEN).
+- The slice's ECO stage in its chain (route, ECO, finish, views): setup, hold and the clock-gate enable slews closed on the routed slice with 36 cells and 151 rerouted nets, and a clean detailed route (runs/slice_route_07_eco_route.rst).
+- The hand-off views of both levels (`make handoff`: GDS, database, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, cell report), made from slice route 4 and top route 3; the slice's have not been remade from slice ECO 2.
 - The project's own scripts, run on those databases: cell reports on every netlist and DEF (0 withdrawn cells, SLVT 3.2% and 1.5% finished), the floorplan check at final (the slice fails on utilization only, the top passes), flat timing across the hierarchy on the finished netlists and SPEFs (fails on the top's timing), the scan shift check through the slice's chain and the top's ten chains (passes, on stitched copies of the placed databases), the four-state reset check (passes), the workload figures (25.6 GB/s, 3 cycles, pass) and the clock report of the finished top. Each is seen to fail on a bad input in `make script-tests`.
 - Make stages rerun when the content of their sources changes, not their dates (`mk/content.mk`).
 
 Open:
 
-- Whole runs that read SIGNOFF OPEN: the slice's must be run again without its record row, and the top's levels check waits for it.
-- The top's crossbar core does not fit the east channel and strips, and its wiring over slices 5 to 7 overflows the global route (runs/top_03_crossbar_congestion.rst). Moving each lane's request buffer and fill slot into the channel east of its slice is an RTL and architecture change. A draft exists outside the RTL with its protocol model, four bench cases and a design review; the review found that channels 1, 3 and 5 must widen to 12 um, and no top placement with it has been run, so it is not in the RTL.
+- The slice's 12 M5.S.1 markers: the pin placer keeps mesh pins off the tracks under the M5 straps but not off the track just west of each, which changes the slice's LEF and the top when fixed (slice_route_06). This is the slice's only open sign-off item.
+- The top's whole run was made on top route 3, against the slice views of route 4; the top has not been rebuilt against slice ECO 2's views (the LEF is the same, the Liberty moves by under 1 ps), and its levels row waits for a new top run.
+- The top's crossbar core does not fit the east channel and strips, and its wiring over slices 5 to 7 overflows the global route (runs/top_03_crossbar_congestion.rst). Moving each lane's request buffer and fill slot into the channel east of its slice (the crossbar lanes, branch `crossbar-lanes-routed`, with its protocol model, bench cases, review, channel fences and 12 um odd channels) was taken through placement, clock tree and global route: hold closed after the tree (-5.1 ps), but the global route overflowed on 16,006 edges against 10,005, with two thirds more wire, at the east end and over the channels that hold a crossbar stage (runs/top_09_crossbar_lanes.rst). The lanes are therefore not in the RTL, and the overflow stays open.
+- Scan runs by clock group and a scan-enable tree, which on the lanes top cut the scan inputs under the hold margin from 7,286 to 70, are on that branch and have not been run on this line's top.
 - The six cloned clock gates are joined to their originals' clock nets, but a clone placed beside its registers at x = 323 um is then clocked through a 477 um branch from the original's tap, which gives 834 ps of skew in the crossbar stages and the worst hold paths (runs/top_08_clone_fix_route.rst).
 - Hold repair at the top stops at its cap (11,738 buffers) with thousands of scan inputs short, because chains 8 and 9 are stitched by location across gated trees.
-- The slice's ECO stage (`make eco-slice`, runs/slice_route_06_eco.rst) brings setup to +6.6 ps and hold to +5.0 ps on its own timing and buffers the scan-enable net, but its detailed route has not been run to the end, so finish still reads the routed slice. The 12 M5 spacing markers need the mesh pins moved off the track beside each supply strap, which changes the slice's LEF and the top.
-- Partition utilization is 55.42% at final, above the 53% target, because of the hold buffers; meeting it needs a larger slice and a new floorplan of both levels.
+- The slice's setup margin at SS is 1.6 ps, and flat timing found hold inside a slice a few picoseconds worse at the top than alone; flat timing has not been run with slice ECO 2.
+- Partition utilization is 55.43% at final, above the 53% target, because of the hold buffers; meeting it needs a larger slice and a new floorplan of both levels.
 - Hold in shift mode is repaired only where the functional mode sees it.
-- Five mutants survive in the top's draw (runs/signoff_02_clone_fix.rst), among them a stuck reset of a crossbar stage and a stuck merge flag of the miss-status table; the mutant bars are met, but these survivors have no test that kills them yet.
+- Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
+- The bench's header checks hold the block to what its output registers do while valid is low, which doc/interface.rst leaves free.
 - The four-state check cannot see a missing reset on a flop whose reset arrives through the distributed reset, because Icarus takes the else branch while that reset is still unknown.
 - The kit's FF RVT Liberty gives XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 an unconditional arc per input that SS and TT lack, which OpenSTA dropped in two-corner sessions (STA-1111). `scripts/restricted_lib.py` drops such an arc where conditional arcs cover the same pins, so FF hold on these cells reads slightly less pessimistic than the kit file as shipped; only the FF RVT SIMPLE library changed.
 - The sign-off DRC reads a sample of windows (54 of 270 on the slice, 512 of 2,560 on the top), so windows it did not read can hold markers.
 - A crossbar-only bench written for the lane draft reported 21 errors on the current crossbar ("second read while fill open", wrong fill data) when it streams reads on lane 0. It has not been settled whether that bench or the crossbar is wrong; the project's own testbench passes every run.
-- CI took 41 minutes on a loaded machine (about 27 unloaded), against an aim of 20; the two RTL elaborations of each level's bench take most of it.
+- CI took 27 minutes on a loaded machine (commit `1373384`), against an aim of 20; the RTL elaborations of each level's bench, coverage and mutants take most of it.
 - The slice is 1.5 times and the top 1.8 times the cell estimate. The excess in the slice is mostly the two 256-bit, eight-entry flop queues behind the mesh request and HBM3 response credits; at the top it is the per-slice request and unpack buffers of the crossbar. Every value of `MISS_ENTRIES` from 12 to 24 is far above the estimate, so it is set to 12, the nearest.
 - Slices 1, 3, 5 and 6 reach their first top register across one or two slice widths, so their miss and configuration link paths are tighter than the slice's port budget assumes.
 
@@ -81,7 +85,7 @@ The tools come with the machine: `signoff` (the project's sign-off command, whic
 | `make lib`, `make synth`, `make place` | restricted Liberty, synthesis and placement of both levels |
 | `make scan-check`, `make xcheck` | scan shift through every chain, four-state reset check |
 | `make cts-slice`, `make route-slice`, `make final-slice` | the slice's scan stage and clock tree, global and detailed route, fill, extraction and GDS |
-| `make eco-slice` | the ECO stage on the routed slice (not yet ahead of finish) |
+| `make eco-slice` | the ECO stage on the routed slice, ahead of finish |
 | `make cts-top`, `make route-top`, `make final-top` | the same for the top |
 | `make workload-figures` | the workload's throughput and latency against the goals |
 | `make views-slice` | the slice's LEF and Liberty for the top, one corner a session (`SLICE_VIEW_STAGE=cts` for early views from the clock tree stage) |
