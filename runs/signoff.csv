@@ -16,15 +16,15 @@ remap_engine,timed_endpoints,68684
 remap_engine,wire_length_um,1.73241e+06
 remap_slice,bench_hit_gbps,25.6
 remap_slice,bench_hit_issue_cycles,3
-remap_slice,cell_area_um2,7623.31
+remap_slice,cell_area_um2,7626.23
 remap_slice,core_area_um2,25231.5
 remap_slice,die_area_um2,25576.8
 remap_slice,excepted_endpoints,0
 remap_slice,exceptions,2
-remap_slice,hold_slack_ns,-0.001529
+remap_slice,hold_slack_ns,0.003479
 remap_slice,period_ns,1.25
-remap_slice,power_mw,29.9737
-remap_slice,setup_slack_ns,-0.026941
+remap_slice,power_mw,29.8861
+remap_slice,setup_slack_ns,0.001649
 remap_slice,synth_cells,37706
 remap_slice,timed_endpoints,45550
-remap_slice,wire_length_um,432781
+remap_slice,wire_length_um,432842
