@@ -10,7 +10,7 @@ The picture is the finished slice of run slice ECO 2 in `runs/runs.rst` (cells c
 
 **Status: not signed off.** Both levels have been taken to GDS and judged by whole sign-off runs with every reported miss in `signoff/pending`. The slice, repaired by its ECO stage (slice ECO 2), reads SIGNOFF OPEN in its whole run: setup, hold, slew, LVS and routing pass, and its one open item is 12 M5 spacing markers from pin placement (runs/signoff_03_slice_eco.rst). The top is a dirty first pass: its global route overflows over the crossbar core, its detailed route is one pass with 140,049 violations, and its clock tree misses by hundreds of picoseconds. With the cloned clock gates joined (top route 3), its logic checks against the RTL and its gate-level bench on the final netlist pass. Its whole sign-off run (3 h 29 min) read SIGNOFF FAIL, with every miss now pending and its figures in `runs/signoff.csv` (runs/signoff_02_clone_fix.rst).
 
-**RTL freeze** is declared at commit `e8abfa0`, the last commit that changed `rtl/`. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit `e8abfa0`, the last commit that changed `rtl/`. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test. The crossbar lanes, weighed against the routed top's overflow, were judged at global route and stayed off the RTL (runs/top_09_crossbar_lanes.rst).
 
 ## Targets and measured results
 
@@ -72,6 +72,7 @@ Open:
 - A crossbar-only bench written for the lane draft reported 21 errors on the current crossbar ("second read while fill open", wrong fill data) when it streams reads on lane 0. It has not been settled whether that bench or the crossbar is wrong; the project's own testbench passes every run.
 - CI took 27 minutes on a loaded machine (commit `1373384`), against an aim of 20; the RTL elaborations of each level's bench, coverage and mutants take most of it.
 - The slice is 1.5 times and the top 1.8 times the cell estimate. The excess in the slice is mostly the two 256-bit, eight-entry flop queues behind the mesh request and HBM3 response credits; at the top it is the per-slice request and unpack buffers of the crossbar. Every value of `MISS_ENTRIES` from 12 to 24 is far above the estimate, so it is set to 12, the nearest.
+- The top's functional SDC times the scan ports at 800 MHz with 625 ps budgets, while the plan gives them the shift clock, and the slices' scan paths to and from the west edge then set the top's setup WNS (scan_in[7] to slice 7 in top route 3). The constraint has not been changed.
 - Slices 1, 3, 5 and 6 reach their first top register across one or two slice widths, so their miss and configuration link paths are tighter than the slice's port budget assumes.
 
 ## Use
