@@ -348,6 +348,44 @@ proc report_placement_figures {file} {
 
 proc pin_constraints_remap_slice {} {
     slice_pin_constraints
+    exclude_pins_beside_straps
+}
+
+# The pin placer keeps pins off the tracks under the supply straps but not off the track beside
+# each, where an M5 pin stands 12 nm from the strap against the 24 nm of M5.S.1. Each strap's span on
+# the north and south edges, widened by one M5 track on each side, is closed to pins.
+proc exclude_pins_beside_straps {} {
+    global strap_layer
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set pitch 0.048
+    set spans {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} {
+                    continue
+                }
+                # straps run the die's full height, so a box that reaches both edges is one
+                if {[$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+                    lappend spans [list [expr {[$box xMin] / 1000.0 - $pitch}] [expr {[$box xMax] / 1000.0 + $pitch}]]
+                }
+            }
+        }
+    }
+    if {[llength $spans] == 0} {
+        error "no $strap_layer straps found to keep pins beside"
+    }
+    foreach span [lsort -unique $spans] {
+        lassign $span low high
+        foreach edge {top bottom} {
+            exclude_io_pin_region -region $edge:[format %.3f $low]-[format %.3f $high]
+        }
+    }
+    puts "pins kept off [llength [lsort -unique $spans]] $strap_layer straps"
 }
 
 proc top_clock_x {} {
