@@ -2,13 +2,16 @@ source flow/common.tcl
 
 read_views
 read_libraries $route_corners
-set eco_dir [stage_dir eco]
+# A round reads the routed database, or the one of the round before, and writes its own stage folder.
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route route"}]
+set eco_dir [stage_dir $eco_stage]
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "edit"}]
 
 # DETAILED ROUTE
 # The router needs about 20 GB here, so it runs in a session of its own without the timing data.
 if {$step eq "route"} {
-    load_checkpoint eco edited
+    load_checkpoint $eco_stage edited
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
     detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1 -droute_end_iter $detail_route_iterations
 
@@ -21,11 +24,11 @@ if {$step eq "route"} {
 
     global_connect
     require_supplies_connected
-    save_checkpoint eco eco
+    save_checkpoint $eco_stage eco
     exit
 }
 
-load_checkpoint route route
+load_checkpoint {*}$eco_source
 
 # EXTRACTION
 # Extraction rewrites the wires and drops the router's patches, so it runs in a session of its own
@@ -268,4 +271,4 @@ puts "eco: [llength $moved] cells moved, [llength $rerouted] nets to reroute"
 
 global_route -end_incremental -allow_congestion
 report_eco_figures $eco_dir/edited.txt
-save_checkpoint eco edited
+save_checkpoint $eco_stage edited
