@@ -247,8 +247,18 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffe
 
 # CLONED CLOCK GATES
 # Where a gate's own clock net is built in the same call, the tree builder can clone the gate and leave
-# the clone's clock pin open (top clock tree 5). Each clone is joined to its original's clock net.
+# the clone's clock pin open (top clock tree 5). Joined to its original's clock net, a clone placed
+# beside its registers far from the original was clocked through a 477 um branch (top route 3). Each
+# clone therefore joins the clock net of the nearest gate that the tree builder clocked, whose leaf
+# buffer lies beside it.
+set clocked_gates {}
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        lappend clocked_gates [list $inst {*}[centre_um [$inst getBBox]]]
+    }
+}
 set rejoined 0
+set joined_lines {}
 foreach inst [$block getInsts] {
     if {![is_clock_gate $inst] || [[$inst findITerm CLK] getNet] ne "NULL"} {
         continue
@@ -256,14 +266,28 @@ foreach inst [$block getInsts] {
     if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
         error "clock gate [$inst getName] has no clock and is not a clone"
     }
-    set original [$block findInst $original_name]
-    if {$original eq "NULL" || [[$original findITerm CLK] getNet] eq "NULL"} {
-        error "clone [$inst getName] has no original with a clock"
+    lassign [centre_um [$inst getBBox]] x y
+    set nearest ""
+    set best 1e9
+    foreach entry $clocked_gates {
+        lassign $entry gate gate_x gate_y
+        set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $gate
+        }
     }
-    [$inst findITerm CLK] connect [[$original findITerm CLK] getNet]
+    if {$nearest eq ""} {
+        error "clone [$inst getName] has no clocked gate to join"
+    }
+    [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+    lappend joined_lines [format "%s joins the clock of %s, %.1f um away" [$inst getName] [$nearest getName] $best]
     incr rejoined
 }
-puts "cts: $rejoined cloned clock gates joined to their originals' clock nets"
+puts "cts: $rejoined cloned clock gates joined to the clock nets of their nearest clocked gates"
+foreach line $joined_lines {
+    puts "cts: $line"
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

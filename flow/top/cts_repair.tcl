@@ -56,7 +56,11 @@ for {set round 0} {$round < $hold_repair_rounds && [sta::worst_slack_cmd min] < 
     }
 }
 repair_design
-detailed_placement
+
+# The east end holds the crossbar core, the bridge and the hold padding of the slow-tier and register
+# inputs. With the default reach of about 27 um, 157 cells there found no site after hold repair
+# (DPL-0036, top clock tree 8), so legalization may move cells up to 150 um along the strips.
+detailed_placement -max_displacement {150 30}
 check_placement -verbose
 estimate_parasitics -placement
 
