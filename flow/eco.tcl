@@ -94,6 +94,80 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# SLEW ON ROUTED WIRES
+# repair_design judges a net by its Steiner estimate, so a routed net longer than that keeps a slew miss
+# that the extracted parasitics show (u_response_router.mesh_rsp_data[132] in slice ECO 3). The driver
+# of each pin over its limit there is sized up to the next wider cell of its own function and flavour.
+source build/lib/dont_use.tcl
+proc find_inst_by_timer_name {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+set slew_sized 0
+set report [open $eco_dir/before_electrical.rpt]
+set in_slew 0
+foreach line [split [read $report] \n] {
+    if {[regexp {^max (\S+)} $line -> check]} {
+        set in_slew [expr {$check eq "slew"}]
+        continue
+    }
+    if {!$in_slew || ![string match "*(VIOLATED)*" $line]} {
+        continue
+    }
+    set pin_name [lindex [split [string trim $line]] 0]
+    set split_at [string last / $pin_name]
+    set inst [find_inst_by_timer_name [string range $pin_name 0 [expr {$split_at - 1}]]]
+    if {$inst eq "NULL"} {
+        error "no instance for slew pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        puts "eco: $pin_name has no cell driver, left to repair_design"
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> function flavour]} {
+        error "cannot read the function and flavour of $master"
+    }
+    set terms [lsort [lmap mterm [[$driver getMaster] getMTerms] {$mterm getName}]]
+    set width [[$driver getMaster] getWidth]
+    set best ""
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            set name [$candidate getName]
+            if {![regexp "^${function}x\[0-9p\]+\[a-z\]*_ASAP7_75t_${flavour}\$" $name]
+                    || $name in $dont_use_cells || [llength [get_lib_cells -quiet */$name]] == 0
+                    || [$candidate getWidth] <= $width
+                    || [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $terms} {
+                continue
+            }
+            if {$best eq "" || [$candidate getWidth] < [[[ord::get_db] findMaster $best] getWidth]} {
+                set best $name
+            }
+        }
+    }
+    if {$best eq ""} {
+        puts "eco: no wider cell for [$driver getName] ($master) on $pin_name"
+        continue
+    }
+    replace_cell [$driver getName] $best
+    puts "eco: [$driver getName] $master to $best for the slew at $pin_name"
+    incr slew_sized
+}
+close $report
+puts "eco: $slew_sized drivers sized up for slew on routed wires"
+
 # Nets that the edits touch are estimated from their Steiner trees, while every other net keeps its
 # extracted parasitics. estimate_parasitics would replace those on every net, and the global routes
 # read back from the database are incomplete, so repair stops on them (RSZ-0074).
@@ -135,6 +209,37 @@ global_connect
 puts "eco: [llength $changed] new or resized cells"
 
 # STALE WIRES
+# A swap between flavours of one cell keeps its size and pin shapes, so its nets keep their wires. In
+# slice ECO 3 a flavour swap on one sink of an 86-pin reset net had that net rerouted, and its new route
+# added 33 ps that the Steiner estimate had not shown.
+proc pin_shapes {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lsort $shapes]
+}
+set rewired {}
+set swapped 0
+foreach name $changed {
+    set inst [$block findInst $name]
+    if {[dict exists $masters_before $name]} {
+        lassign [dict get $masters_before $name] old_master old_location
+        if {$old_location eq [$inst getLocation]
+                && [pin_shapes $old_master] eq [pin_shapes [[$inst getMaster] getName]]} {
+            incr swapped
+            continue
+        }
+    }
+    lappend rewired $name
+}
+puts "eco: $swapped cells swapped in place with the same pin shapes, [llength $rewired] rewired"
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -142,7 +247,7 @@ foreach inst [$block getInsts] {
         lappend moved $name
     }
 }
-set touched [lsort -unique [concat $changed $moved]]
+set touched [lsort -unique [concat $rewired $moved]]
 set rerouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
