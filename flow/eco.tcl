@@ -109,6 +109,7 @@ proc find_inst_by_timer_name {name} {
     return $inst
 }
 set slew_sized 0
+set slew_drivers [dict create]
 set report [open $eco_dir/before_electrical.rpt]
 set in_slew 0
 foreach line [split [read $report] \n] {
@@ -136,6 +137,11 @@ foreach line [split [read $report] \n] {
         puts "eco: $pin_name has no cell driver, left to repair_design"
         continue
     }
+    # one step a round for each driver, however many of its loads are listed
+    if {[dict exists $slew_drivers [$driver getName]]} {
+        continue
+    }
+    dict set slew_drivers [$driver getName] 1
     set master [[$driver getMaster] getName]
     if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> function flavour]} {
         error "cannot read the function and flavour of $master"
