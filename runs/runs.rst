@@ -480,14 +480,105 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - not run
      - 0 (router, iteration 6)
      - 7,626
+   * - slice 9
+     - slice_route_08_pins_off_straps
+     - placed, global route estimate (pins kept off the M5 straps)
+     - +59.0
+     - +11.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,560, 51.21%
+   * - slice clock tree 7
+     - slice_route_08_pins_off_straps
+     - clock tree
+     - +19.2
+     - not run
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,619, 55.40%
+   * - slice route 5
+     - slice_route_08_pins_off_straps
+     - global and detailed route
+     - +19.2
+     - +3.9 (global route)
+     - 0
+     - -0.1 (global route)
+     - 0
+     - 0 (router, iteration 22)
+     - 7,660, 55.57%
+   * - slice ECO 3
+     - slice_route_08_pins_off_straps
+     - ECO in two rounds on slice route 5 (94 and 10 cells, 267 and 64 nets rerouted), detailed route, fill, extraction, GDS, views
+     - +6.3 (second round's timing after the edits)
+     - -23.1 (extracted)
+     - -253.2 (extracted)
+     - +4.9 (extracted, FF)
+     - not run
+     - 0 (router); sign-off DRC without M5.S.1 markers
+     - 7,668, 55.60%
+   * - top 10
+     - top_10_scan_groups
+     - placed, global route estimate (against the placed slice 9's views)
+     - +7.8
+     - -544.3
+     - 0
+     - not run
+     - 22,797 in all
+     - not run
+     - 7,623, 86.11%
+   * - top clock tree 8
+     - top_10_scan_groups
+     - clock tree (chain 8 in clock-group runs)
+     - -2,531.1
+     - not run
+     - -108,895.6
+     - -180.1
+     - not run
+     - not run
+     - 9,307, 86.79%
+   * - top global route 4
+     - top_10_scan_groups
+     - global route of clock tree 8, rejected
+     - -2,531.1
+     - -2,211.9
+     - -431,081.0
+     - -280.2
+     - 11,244 edges, 132,272 in all
+     - not run
+     - 9,308, 86.79%
+   * - top clock tree 9
+     - top_10_scan_groups
+     - clock tree (chain 8 by location)
+     - -2,438.6
+     - not run
+     - -8,291.9
+     - -199.8
+     - not run
+     - not run
+     - 9,398, 86.83%
+   * - top global route 5
+     - top_10_scan_groups
+     - global route of clock tree 9, rejected
+     - -2,438.6
+     - -4,142.3
+     - -287,368.7
+     - -515.1
+     - 10,007 edges, 30,486 in all
+     - not run
+     - 9,398, 86.83%
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 
 For top clock trees 1 to 4 and top route 1, hold is the FF figure with the slice inputs left out (top_05), and every top figure rests on the placed slice's ideal-clock view. Top 9, top clock tree 5 and top route 2 were built against the views of slice clock tree 6 (``SLICE_VIEW_STAGE=cts``), and top route 2 was finished with the views and GDS of slice route 4.
 Slice 8, clock tree 6 and route 4 ran the flow scripts of commit ``873d714`` (the views written from them used ``flow/views.tcl`` of ``5fd7b76``), and top 9, clock tree 5 and route 2 those of ``5fd7b76``. The top's finish was run with its recipe's command directly, so that make would not rebuild the top against the slice's newer views.
+Top 10 was placed against the views of the placed slice 9 and its clock trees 8 and 9 built against those of slice clock tree 7 (``SLICE_VIEW_STAGE=cts``), at six threads, from the synthesized netlist of top 9 (``-o``); both ran the scripts of branch ``top-s6`` (commit ``c80a962``, whose tree scripts are those of ``9ae99bb`` on this line), clock tree 8 with ``scan_clock_groups`` set to 1 and clock tree 9 with 0 as committed.
 Top clock trees 6 and 7 and top route 3 started from the stitched top 9 with the tree scripts of ``bed7058`` (one hold pass) against the views and GDS of slice route 4, at eight threads; make ran them with the slice's views and the lost placement checkpoint marked old (``-o``).
 
 Slice run 5 was made twice from the floorplan on, and gave the same figures both times.
 The top's utilization includes the eight slices, which take 83% of its core.
-The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show the last placed run of each level before this one, runs/remap_slice_route.png the finished slice ECO 2, and runs/remap_engine_route.png the finished top route 3, drawn by scripts/layout_picture.py from their DEFs.
+The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show the last placed run of each level before this one, runs/remap_slice_route.png the finished slice ECO 3, and runs/remap_engine_route.png the finished top route 3, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

@@ -6,9 +6,9 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 ![Routed slice](runs/remap_slice_route.png)
 
-The picture is the finished slice of run slice ECO 2 in `runs/runs.rst` (cells coloured by unit, macros grey, M5 wires in yellow). The routed top of top route 3 is in `runs/remap_engine_route.png`.
+The picture is the finished slice of run slice ECO 3 in `runs/runs.rst` (cells coloured by unit, macros grey, M5 wires in yellow). The routed top of top route 3 is in `runs/remap_engine_route.png`.
 
-**Status: not signed off.** Both levels have been taken to GDS and judged by whole sign-off runs with every reported miss in `signoff/pending`. The slice, repaired by its ECO stage (slice ECO 2), reads SIGNOFF OPEN in its whole run: setup, hold, slew, LVS and routing pass, and its one open item is 12 M5 spacing markers from pin placement (runs/signoff_03_slice_eco.rst). The top is a dirty first pass: its global route overflows over the crossbar core, its detailed route is one pass with 140,049 violations, and its clock tree misses by hundreds of picoseconds. With the cloned clock gates joined (top route 3), its logic checks against the RTL and its gate-level bench on the final netlist pass. Its whole sign-off run (3 h 29 min) read SIGNOFF FAIL, with every miss now pending and its figures in `runs/signoff.csv` (runs/signoff_02_clone_fix.rst).
+**Status: not signed off.** Both levels have been taken to GDS and judged by whole sign-off runs with every reported miss in `signoff/pending`. The slice's last whole run (slice ECO 2) read SIGNOFF OPEN on 12 M5 spacing markers from pin placement alone (runs/signoff_03_slice_eco.rst). Its pins now stay off the M5 straps, and the slice made again with them (slice ECO 3) has no M5.S.1 marker, while LVS, routing, electrical, grid and hold pass; but its setup misses by 25.8 ps on 15 reset paths and four clock pins exceed the 60 ps clock slew at TT by 2 ps, so its layout checks read FAIL (runs/signoff_04_slice_pins.rst, layout checks only). The top is a dirty first pass: its global route overflows over the crossbar core, its detailed route is one pass with 140,049 violations, and its clock tree misses by hundreds of picoseconds. With the cloned clock gates joined (top route 3), its logic checks against the RTL and its gate-level bench on the final netlist pass. Its whole sign-off run (3 h 29 min) read SIGNOFF FAIL, with every miss now pending and its figures in `runs/signoff.csv` (runs/signoff_02_clone_fix.rst).
 
 **RTL freeze** is declared at commit `e8abfa0`, the last commit that changed `rtl/`. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test. The crossbar lanes, weighed against the routed top's overflow, were judged at global route and stayed off the RTL (runs/top_09_crossbar_lanes.rst).
 
@@ -16,28 +16,28 @@ The picture is the finished slice of run slice ECO 2 in `runs/runs.rst` (cells c
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS_restricted, slice | 1.25 ns | +1.6 ps extracted; sign-off the same | slice ECO 2 | met |
+| core clock at SS_restricted, slice | 1.25 ns | -23.1 ps extracted, -25.8 ps in sign-off (15 endpoints, rst_n to `u_metadata_fill.dirty`) | slice ECO 3 | open |
 | core clock at SS_restricted, top | 1.25 ns | -676.6 ps in sign-off (2,135 endpoints), -608.7 ps in flat timing | top route 3 | open |
-| hold at FF_restricted, slice | no violation | +3.5 ps | slice ECO 2 | met |
+| hold at FF_restricted, slice | no violation | +4.9 ps extracted; sign-off passes | slice ECO 3 | met |
 | hold, top | no violation | -739.1 ps at SS, -655.6 ps at FF in sign-off (5,035 and 8,057 endpoints); output hold -223.5 ps | top route 3 | open |
-| routing, slice | no DRC beyond a stock block's | 0 router violations, LVS and routing checks pass; sign-off DRC 12 markers of M5.S.1 | slice ECO 2 | open |
+| routing, slice | no DRC beyond a stock block's | 0 router violations; sign-off LVS, routing and DRC pass (no M5.S.1 marker left in the 54 windows read) | slice ECO 3 | met |
 | routing, top | no DRC beyond a stock block's | 10,005 overflowing edges at global route, 140,049 router violations, 1,386 shorts in sign-off LVS, 25 DRC rules broken | top route 3 | open |
 | clock, top | port skew 62.5 ps, clock slew 60 ps at TT | port registers up to 353 ps from the mean at SS, clock slew up to 405 ps at TT | top route 3 | open |
-| slice clock insertion delay | | 303.9 ps SS, 176.5 ps FF (extracted) | slice ECO 2 | measured |
+| slice clock insertion delay | | 328.8 ps SS, 190.2 ps FF (extracted); clock slew at TT up to 62.0 ps on 4 pins against 60 ps | slice ECO 3 | measured; slew open |
 | top clock insertion delay | | 1,026.5 ps SS after the tree, 1,340.6 ps SS extracted; slices' register arrival spread 288.2 ps | top clock tree 7, top route 3 | measured |
 | hit throughput, one slice | at least 25.6 GB/s | 25.6 GB/s (`bench_hit_gbps`) | bench `test=workload`, `scripts/workload_figures.py` | met |
 | hit issue latency | at most 4 cycles | 3 cycles (`bench_hit_issue_cycles`) | bench `test=workload` | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | slice 30/30 and 19/20, top 29/30 and 18/20 | CI function steps of commit `1373384` | met |
 | coverage | 90% of lines and branches | slice 898/898 lines, 359/359 branches; top 1194/1194, 481/481 | CI function steps of commit `1373384` | met |
-| withdrawn cells | none at either level | 0 in every netlist and DEF of both levels, the finished ones included | `make cell-reports` on slice route 4 and top route 3, `scripts/cell_report.py` on slice ECO 2 | met |
+| withdrawn cells | none at either level | 0 in every netlist and DEF of both levels, the finished ones included | `make cell-reports` on slice route 4 and top route 3, `scripts/cell_report.py` on the finished netlist and DEFs of slice ECO 3 | met |
 | SLVT share | at most 28% at each level | slice 3.2%, top 1.5% finished | `make cell-reports` | met |
-| partition utilization | 53% | 51.18% placed, 55.43% finished (10,752 hold buffers) | slice 8, slice ECO 2 | open |
+| partition utilization | 53% | 51.21% placed, 55.60% finished | slice 9, slice ECO 3 | open |
 | top channels | at most 12 um | 11.99 um widest | top route 3, `check_floorplan.py --stage final` | met |
 | static IR drop | 1% slice, 2% top | slice passes sign-off's IR check; top VDD passes, VSS drops 19.4% (VDD is shorted to VSS in the routed top) | slice route 4, top route 3 | open |
 | slice size (estimate) | about 25,000 cells | 37,706 synthesized at `MISS_ENTRIES` 12 (34,290 logic cells by the size check, whose bar is 75,000) | `make synth` | estimate exceeded, see below |
 | top size (estimate) | about 16,000 cells | 28,725 synthesized (25,549 logic cells, bar 48,000) | `make synth` | estimate exceeded, see below |
 
-Slice figures come from slice 8, clock tree 6 and route 4 (flow scripts of commit `873d714`) and slice ECO 2 (the ECO and finish scripts of commit `0ae072b`), top figures from top 9 (commit `5fd7b76`) with clock tree 7 and route 3 (tree scripts of commit `bed7058`), and the sign-off figures from the whole sign-off runs of those databases (runs/signoff_02_clone_fix.rst for the top, runs/signoff_03_slice_eco.rst for the slice). The bench, mutant and coverage figures come from the CI run of commit `1373384`. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
+Slice figures come from slice 9, clock tree 7, route 5 and slice ECO 3 (flow scripts of commit `30afba8`, the ECO's first round with those of `62859a6` and its second round with those of `2a4b07d`), and the slice's sign-off figures from the layout checks of runs/signoff_04_slice_pins.rst; top figures from top 9 (commit `5fd7b76`) with clock tree 7 and route 3 (tree scripts of commit `bed7058`), and the top's sign-off figures from the whole sign-off run of that database (runs/signoff_02_clone_fix.rst). The bench, mutant and coverage figures come from the CI run of commit `1373384`. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
 ## Closed and open
 
@@ -48,21 +48,22 @@ Closed:
 - Full-size RTL of both levels, frozen; the self-checking testbench with the reference model, every run passing at both levels, mutants and coverage over their bars, all in CI.
 - Restricted library script, synthesis, SDC by level and mode, floorplan, power grid, placement, scan stitching, clock trees, routing, fill, extraction and GDS of both levels, and the views of the slice for the top, written one corner a session.
 - Whole sign-off runs of both levels, every check, both modes and all three corners, with every miss in `signoff/pending` and both levels' figures in `runs/signoff.csv` (runs/signoff_02_clone_fix.rst for the top, runs/signoff_03_slice_eco.rst for the slice, which reads SIGNOFF OPEN).
-- The slice's ECO stage in its chain (route, ECO, finish, views): setup, hold and the clock-gate enable slews closed on the routed slice with 36 cells and 151 rerouted nets, and a clean detailed route (runs/slice_route_07_eco_route.rst).
-- The hand-off views of both levels (`make handoff`: GDS, database, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, cell report), made from slice route 4 and top route 3; the slice's have not been remade from slice ECO 2.
+- The slice's ECO stage in its chain (route, ECO in two rounds, finish, views), each round ending in a clean detailed route: flavour swaps keep their wires, and slew misses on routed wires are sized away (runs/slice_route_07_eco_route.rst, runs/slice_route_08_pins_off_straps.rst).
+- The slice's M5.S.1 markers: the pin placer now keeps pins off the track beside each M5 strap, and the sign-off DRC of slice ECO 3 finds none (runs/signoff_04_slice_pins.rst).
+- The hand-off views of both levels (`make handoff`: GDS, database, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, cell report), made from slice route 4 and top route 3; the slice's have not been remade from slice ECO 3.
 - The project's own scripts, run on those databases: cell reports on every netlist and DEF (0 withdrawn cells, SLVT 3.2% and 1.5% finished), the floorplan check at final (the slice fails on utilization only, the top passes), flat timing across the hierarchy on the finished netlists and SPEFs (fails on the top's timing), the scan shift check through the slice's chain and the top's ten chains (passes, on stitched copies of the placed databases), the four-state reset check (passes), the workload figures (25.6 GB/s, 3 cycles, pass) and the clock report of the finished top. Each is seen to fail on a bad input in `make script-tests`.
 - Make stages rerun when the content of their sources changes, not their dates (`mk/content.mk`).
 
 Open:
 
-- The slice's 12 M5.S.1 markers: the pin placer keeps mesh pins off the tracks under the M5 straps but not off the track just west of each, which changes the slice's LEF and the top when fixed (slice_route_06). This is the slice's only open sign-off item.
-- The top's whole run was made on top route 3, against the slice views of route 4; the top has not been rebuilt against slice ECO 2's views (the LEF is the same, the Liberty moves by under 1 ps), and its levels row waits for a new top run.
+- The slice's setup at SS (-25.8 ps on 15 reset paths from `rst_n`) and clock slew at TT (62.0 ps on 4 pins). The ECO judges its edits on Steiner estimates for every net of a cell that it changes, even where the net keeps its route, so it saw the reset paths as mended (runs/slice_route_08_pins_off_straps.rst). The next step, not yet written, is to judge the edits on the extracted parasitics of every kept wire. The slice's whole sign-off run (bench, mutants and gate-level simulation included) has not been repeated on slice ECO 3.
+- The top's whole run was made on top route 3, against the slice views of route 4. The slice's pins have moved since; the top was placed again against them (top 10) and judged at global route only, where it overflows as before (runs/top_10_scan_groups.rst). Its levels row waits for a routed top.
 - The top's crossbar core does not fit the east channel and strips, and its wiring over slices 5 to 7 overflows the global route (runs/top_03_crossbar_congestion.rst). Moving each lane's request buffer and fill slot into the channel east of its slice (the crossbar lanes, branch `crossbar-lanes-routed`, with its protocol model, bench cases, review, channel fences and 12 um odd channels) was taken through placement, clock tree and global route: hold closed after the tree (-5.1 ps), but the global route overflowed on 16,006 edges against 10,005, with two thirds more wire, at the east end and over the channels that hold a crossbar stage (runs/top_09_crossbar_lanes.rst). The lanes are therefore not in the RTL, and the overflow stays open.
-- Scan runs by clock group and a scan-enable tree, which on the lanes top cut the scan inputs under the hold margin from 7,286 to 70, are on that branch and have not been run on this line's top.
-- The six cloned clock gates are joined to their originals' clock nets, but a clone placed beside its registers at x = 323 um is then clocked through a 477 um branch from the original's tap, which gives 834 ps of skew in the crossbar stages and the worst hold paths (runs/top_08_clone_fix_route.rst).
-- Hold repair at the top stops at its cap (11,738 buffers) with thousands of scan inputs short, because chains 8 and 9 are stitched by location across gated trees.
-- The slice's setup margin at SS is 1.6 ps, and flat timing found hold inside a slice a few picoseconds worse at the top than alone; flat timing has not been run with slice ECO 2.
-- Partition utilization is 55.43% at final, above the 53% target, because of the hold buffers; meeting it needs a larger slice and a new floorplan of both levels.
+- Scan runs by clock group cut the scan inputs under the hold margin from 7,106 to 251 on this line's top too (top clock tree 8), but the top's gated groups are spread over the crossbar core, so chain 8 grew from 24 to 137 mm and the global route overflowed far more (132,272 against 30,486); they stay on branch `crossbar-lanes-routed`.
+- In top route 3 a cloned clock gate joined to its original was clocked through a 477 um branch, which gave 834 ps of skew in the crossbar stages and the worst hold paths (runs/top_08_clone_fix_route.rst). The tree now joins each clone to the nearest clocked gate (3.4 to 56.9 um away in top 10); this has been judged at global route, not routed.
+- Hold at the top: in top route 3 hold repair stopped at its cap (11,738 buffers). In top 10 it ended within its cap (8,599 buffers), but the padding of the scan ports' functional paths took the setup WNS to -2.4 ns after the tree (scan_in[7] to slice 7), and hold read -515 ps at global route between scan neighbours in different gated trees.
+- Flat timing found hold inside a slice a few picoseconds worse at the top than alone; flat timing has not been run with slice ECO 2 or 3.
+- Partition utilization is 55.60% at final (slice ECO 3), above the 53% target, because of the hold buffers; meeting it needs a larger slice and a new floorplan of both levels.
 - Hold in shift mode is repaired only where the functional mode sees it.
 - Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
 - The bench's header checks hold the block to what its output registers do while valid is low, which doc/interface.rst leaves free.
