@@ -105,6 +105,9 @@ Finished (slice ECO 3), the slice reads:
 The slew miss is gone, and ``net7739`` kept its wire, but setup did not move: the reset paths still show 46.1 ps on that wire, against the 12.9 ps that the edits were judged by.
 The resizer re-estimates every net of a cell that it changes from its Steiner tree, whether or not the net is rerouted afterwards, so the ECO saw those paths as mended by the flavour swap alone.
 
+The slice's views were then written from slice ECO 3 with ``flow/views.tcl``, one corner a session, by the views rule's own command: ``make views-slice`` had started the first ECO round again, since ``flow/eco.tcl`` had changed, and was stopped during that round's detailed route.
+That interrupted run rewrote the first round's reports in ``build/remap_slice/eco`` (the edit step of the new script, whose slew sizing then stepped one inverter from x1 to x6, once for each of its listed loads; fixed in ``9af3581``), but not its routed database, which the second round had read.
+
 What is open
 ------------
 
