@@ -1,12 +1,17 @@
 source flow/common.tcl
 
 read_views
-read_libraries $route_corners
 # A round reads the routed database, or the one of the round before, and writes its own stage folder.
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route route"}]
 set eco_dir [stage_dir $eco_stage]
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "edit"}]
+# Sign-off reads each corner in a session of its own; the clock slew limit holds at the typical one.
+if {$step eq "clock_slew"} {
+    read_libraries [list $clock_slew_corner]
+} else {
+    read_libraries $route_corners
+}
 
 # DETAILED ROUTE
 # The router needs about 20 GB here, so it runs in a session of its own without the timing data.
@@ -37,6 +42,45 @@ if {$step eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $eco_dir/route.spef
+    exit
+}
+
+# CLOCK SLEW AT THE TYPICAL CORNER
+# The tree and the repairs work at SS and FF against the Liberty limits, while sign-off holds every
+# clock pin to 60 ps at TT (62.0 ps on four pins of one leaf in slice ECO 3). This session reads the
+# extracted parasitics at TT alone and lists the clock pins of registers and clock gates that come
+# within the margin of that limit; the edit session makes their drivers stronger.
+if {$step eq "clock_slew"} {
+    set ::clock_tree_built 1
+    read_constraints $func_sdc
+    set_propagated_clock [all_clocks]
+    read_spef $eco_dir/route.spef
+    set clock_pins [all_registers -clock_pins]
+    set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+    if {[llength $gates] > 0} {
+        set clock_pins [concat $clock_pins [get_pins -of_objects $gates -filter "direction == input && is_clock"]]
+    }
+    if {[llength $clock_pins] == 0} {
+        error "no register clock pins found"
+    }
+    set threshold [expr {$clock_slew_limit - $eco_clock_slew_margin}]
+    set channel [open $eco_dir/clock_slew.txt w]
+    set over 0
+    set worst 0.0
+    foreach pin $clock_pins {
+        set slew [get_property $pin slew_max]
+        if {$slew eq ""} {
+            error "no slew for [get_full_name $pin]"
+        }
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $threshold} {
+            puts $channel [format "%s %.1f" [get_full_name $pin] $slew]
+            incr over
+        }
+    }
+    close $channel
+    puts [format "eco: %d of %d clock pins over %.1f ps at %s, worst %.1f ps" \
+        $over [llength $clock_pins] $threshold $clock_slew_corner $worst]
     exit
 }
 
@@ -108,6 +152,93 @@ proc find_inst_by_timer_name {name} {
     }
     return $inst
 }
+proc usable_master {name} {
+    global dont_use_cells
+    return [expr {[[ord::get_db] findMaster $name] ne "NULL" && $name ni $dont_use_cells
+                  && [llength [get_lib_cells -quiet */$name]] > 0}]
+}
+proc master_terms {name} {
+    return [lsort [lmap mterm [[[ord::get_db] findMaster $name] getMTerms] {$mterm getName}]]
+}
+# the next wider cell of the same function, flavour and pins, or "" if there is none
+proc wider_cell {master} {
+    if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> function flavour]} {
+        error "cannot read the function and flavour of $master"
+    }
+    set terms [master_terms $master]
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set best ""
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            set name [$candidate getName]
+            if {![regexp "^${function}x\[0-9p\]+\[a-z\]*_ASAP7_75t_${flavour}\$" $name]
+                    || ![usable_master $name] || [$candidate getWidth] <= $width
+                    || [master_terms $name] ne $terms} {
+                continue
+            }
+            if {$best eq "" || [$candidate getWidth] < [[[ord::get_db] findMaster $best] getWidth]} {
+                set best $name
+            }
+        }
+    }
+    return $best
+}
+# the same cell in the next faster threshold flavour, or "" if there is none
+proc faster_flavour {master} {
+    set faster {R L L SL}
+    if {![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} $master -> cell flavour] || ![dict exists $faster $flavour]} {
+        return ""
+    }
+    set name ${cell}_ASAP7_75t_[dict get $faster $flavour]
+    return [expr {[usable_master $name] ? $name : ""}]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# CLOCK SLEW AT TT
+# The driver of each clock pin listed by the clock_slew session is swapped to the next faster flavour,
+# which keeps its size and pin shapes and so the wires of the tree; a driver already in SLVT is sized up.
+set clock_drivers [dict create]
+set report [open $eco_dir/clock_slew.txt]
+foreach line [split [read $report] \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {![regexp {^(\S+) ([0-9.]+)$} $line -> pin_name slew]} {
+        error "cannot read clock slew line: $line"
+    }
+    set split_at [string last / $pin_name]
+    set inst [find_inst_by_timer_name [string range $pin_name 0 [expr {$split_at - 1}]]]
+    if {$inst eq "NULL"} {
+        error "no instance for clock pin $pin_name"
+    }
+    set driver [net_driver [[$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] getNet]]
+    if {$driver eq ""} {
+        error "clock pin $pin_name has no cell driver"
+    }
+    dict set clock_drivers [$driver getName] $pin_name
+}
+close $report
+dict for {name pin_name} $clock_drivers {
+    set master [[[$block findInst $name] getMaster] getName]
+    set target [faster_flavour $master]
+    if {$target eq ""} {
+        set target [wider_cell $master]
+    }
+    if {$target eq ""} {
+        error "no stronger cell for clock driver $name ($master) of $pin_name"
+    }
+    replace_cell $name $target
+    puts "eco: clock driver $name $master to $target for the TT slew at $pin_name"
+}
+puts "eco: [dict size $clock_drivers] clock drivers made stronger for the clock slew at $clock_slew_corner"
+
 set slew_sized 0
 set slew_drivers [dict create]
 set report [open $eco_dir/before_electrical.rpt]
@@ -143,26 +274,7 @@ foreach line [split [read $report] \n] {
     }
     dict set slew_drivers [$driver getName] 1
     set master [[$driver getMaster] getName]
-    if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> function flavour]} {
-        error "cannot read the function and flavour of $master"
-    }
-    set terms [lsort [lmap mterm [[$driver getMaster] getMTerms] {$mterm getName}]]
-    set width [[$driver getMaster] getWidth]
-    set best ""
-    foreach library [[ord::get_db] getLibs] {
-        foreach candidate [$library getMasters] {
-            set name [$candidate getName]
-            if {![regexp "^${function}x\[0-9p\]+\[a-z\]*_ASAP7_75t_${flavour}\$" $name]
-                    || $name in $dont_use_cells || [llength [get_lib_cells -quiet */$name]] == 0
-                    || [$candidate getWidth] <= $width
-                    || [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $terms} {
-                continue
-            }
-            if {$best eq "" || [$candidate getWidth] < [[[ord::get_db] findMaster $best] getWidth]} {
-                set best $name
-            }
-        }
-    }
+    set best [wider_cell $master]
     if {$best eq ""} {
         puts "eco: no wider cell for [$driver getName] ($master) on $pin_name"
         continue
@@ -186,34 +298,6 @@ unset_case_analysis [get_ports $scan_enable]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 
-# SETUP AND HOLD
-# Repair works only on endpoints inside these margins, so it stays on the few failing paths.
-set eco_setup_margin 5   ;# ps
-set eco_hold_margin  5   ;# ps
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 1
-
-# LEGALISATION OF NEW AND RESIZED CELLS
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name]
-            || [lindex [dict get $masters_before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $name
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-puts "eco: [llength $changed] new or resized cells"
-
 # STALE WIRES
 # A swap between flavours of one cell keeps its size and pin shapes, so its nets keep their wires. In
 # slice ECO 3 a flavour swap on one sink of an 86-pin reset net had that net rerouted, and its new route
@@ -231,48 +315,146 @@ proc pin_shapes {master_name} {
     }
     return [lsort $shapes]
 }
-set rewired {}
-set swapped 0
-foreach name $changed {
-    set inst [$block findInst $name]
-    if {[dict exists $masters_before $name]} {
-        lassign [dict get $masters_before $name] old_master old_location
-        if {$old_location eq [$inst getLocation]
-                && [pin_shapes $old_master] eq [pin_shapes [[$inst getMaster] getName]]} {
-            incr swapped
-            continue
+
+# cells that are new or have another master than before the edits
+proc changed_cells {} {
+    global masters_before
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]
+                || [lindex [dict get $masters_before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $name
         }
     }
-    lappend rewired $name
+    return $changed
 }
-puts "eco: $swapped cells swapped in place with the same pin shapes, [llength $rewired] rewired"
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [lindex [dict get $masters_before $name] 1] ne [$inst getLocation]} {
-        lappend moved $name
+
+# Legalisation moves only new and resized cells: every other cell is locked around it.
+proc legalize_changed {} {
+    global masters_before
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters_before $name]
+                && [lindex [dict get $masters_before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
-set touched [lsort -unique [concat $rewired $moved]]
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    set name [$net getName]
-    set stale [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    if {!$stale} {
-        foreach iterm [$net getITerms] {
-            if {[lsearch -exact -sorted $touched [[$iterm getInst] getName]] >= 0} {
-                set stale 1
-                break
+
+# Nets whose wires can't stay: new nets, nets whose pins changed, and nets of cells that moved or
+# changed their pin shapes. Sets ::rewired and ::moved as well.
+proc stale_nets {} {
+    global masters_before pins_before
+    set block [ord::get_db_block]
+    set ::rewired {}
+    set swapped 0
+    foreach name [changed_cells] {
+        set inst [$block findInst $name]
+        if {[dict exists $masters_before $name]} {
+            lassign [dict get $masters_before $name] old_master old_location
+            if {$old_location eq [$inst getLocation]
+                    && [pin_shapes $old_master] eq [pin_shapes [[$inst getMaster] getName]]} {
+                incr swapped
+                continue
             }
         }
+        lappend ::rewired $name
     }
-    if {$stale} {
-        lappend rerouted $net
+    set ::swapped $swapped
+    set ::moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters_before $name]
+                && [lindex [dict get $masters_before $name] 1] ne [$inst getLocation]} {
+            lappend ::moved $name
+        }
+    }
+    set touched [lsort -unique [concat $::rewired $::moved]]
+    set stale {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set name [$net getName]
+        set is_stale [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+        if {!$is_stale} {
+            foreach iterm [$net getITerms] {
+                if {[lsearch -exact -sorted $touched [[$iterm getInst] getName]] >= 0} {
+                    set is_stale 1
+                    break
+                }
+            }
+        }
+        if {$is_stale} {
+            lappend stale $net
+        }
+    }
+    return $stale
+}
+
+proc sta_net {net} {
+    set name [$net getName]
+    set found [sta::find_net $name]
+    if {$found eq "NULL" || $found eq ""} {
+        set found [sta::find_net [string map {\\[ [ \\] ]} $name]]
+    }
+    if {$found eq "NULL" || $found eq ""} {
+        error "no timing net for [$net getName]"
+    }
+    return $found
+}
+
+# The resizer estimates every net of a cell that it changes from its Steiner tree, even where the net
+# keeps its route: in slice ECO 3 that showed 12.9 ps on the 86-pin reset net place7739, whose kept
+# route has 46.1 ps, and repair stopped with 15 reset paths 23 ps short. After each pass of repair the
+# extracted parasitics are read again, so that every kept wire counts as routed, and only the stale
+# nets are estimated. The next pass starts from that view.
+proc judge_on_kept_wires {} {
+    global route_corners eco_dir
+    foreach corner $route_corners {
+        read_spef -corner $corner $eco_dir/route.spef
+    }
+    set stale [stale_nets]
+    foreach net $stale {
+        est::estimate_parasitic_net [sta_net $net]
+    }
+    return [llength $stale]
+}
+
+# SETUP AND HOLD
+# Repair works only on endpoints inside these margins, so it stays on the few failing paths.
+set eco_setup_margin 5   ;# ps
+set eco_hold_margin  5   ;# ps
+# Pin swaps are left out: a swap moves a net to another pin of its cell, so the net loses its route. In
+# the first trial of slice ECO 4 three swaps put the 86-pin reset net place7739 back on the reroute list.
+for {set pass 1} {$pass <= $eco_repair_passes} {incr pass} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 1
+    legalize_changed
+    set stale_count [judge_on_kept_wires]
+    set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
+    puts [format "eco: pass %d: %d changed cells, %d stale nets; on kept wires setup WNS %.1f ps, hold WNS %.1f ps" \
+        $pass [llength [changed_cells]] $stale_count $setup_wns $hold_wns]
+    if {$setup_wns >= 0 && $hold_wns >= 0} {
+        break
     }
 }
+check_placement -verbose
+global_connect
+set changed [changed_cells]
+puts "eco: [llength $changed] new or resized cells"
+set rerouted [stale_nets]
+puts "eco: $::swapped cells swapped in place with the same pin shapes, [llength $::rewired] rewired"
+set moved $::moved
 
 # PINS MET ON A GCELL EDGE
 # On a routed database the router finds the pins of a routed net from its wire ends and vias. Where

@@ -9,7 +9,7 @@ SLICE_SCAN := $(SLICE_DIR)/cts/scan.odb
 
 cts-slice: $(SLICE_DIR)/cts/cts.odb
 route-slice: $(SLICE_DIR)/route/route.odb
-eco-slice: $(SLICE_DIR)/eco_2/eco.odb
+eco-slice: $(SLICE_DIR)/eco_3/eco.odb
 final-slice: $(SLICE_DIR)/final/final.gds
 
 # Chains are stitched on a copy of the placed slice, so the placement checkpoint stays as placed.
@@ -29,25 +29,26 @@ $(SLICE_DIR)/route/route.odb: $(SLICE_DIR)/route/global_route.odb
 	set -o pipefail; LEVEL=remap_slice ROUTE_STAGE=detailed $(DR_OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
 # ECO ON THE ROUTED SLICE
-# Three sessions: extraction of the routed slice, the edits, and detailed routing. Finish reads the
-# last round's database.
-$(SLICE_DIR)/eco/eco.odb: $(SLICE_DIR)/route/route.odb $(call content,flow/eco.tcl constraints/remap_slice_func.sdc) $(SLICE_COMMON)
-	mkdir -p $(@D)
-	set -o pipefail; LEVEL=remap_slice ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/extract.log
-	set -o pipefail; LEVEL=remap_slice ECO_STEP=edit $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
-	set -o pipefail; LEVEL=remap_slice ECO_STEP=route $(DR_OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco_route.log
+# Four sessions a round: extraction of the routed slice, the clock slew at TT alone, the edits, and
+# detailed routing. A round after the first starts from the round before's extracted result: the
+# first round judges the nets that it reroutes by their Steiner estimates, and their new routes moved
+# setup by 37 ps (slice ECO 3). Finish reads the last round's database.
+define eco_round
+$$(SLICE_DIR)/$(1)/eco.odb: $(2) $$(call content,flow/eco.tcl constraints/remap_slice_func.sdc) $$(SLICE_COMMON)
+	mkdir -p $$(@D)
+	set -o pipefail; LEVEL=remap_slice ECO_STAGE=$(1) ECO_SOURCE="$(3)" ECO_STEP=extract $$(ROUTE_OPENROAD) \
+	    flow/eco.tcl 2>&1 | tee $$(@D)/extract.log
+	set -o pipefail; LEVEL=remap_slice ECO_STAGE=$(1) ECO_SOURCE="$(3)" ECO_STEP=clock_slew $$(ROUTE_OPENROAD) \
+	    flow/eco.tcl 2>&1 | tee $$(@D)/clock_slew.log
+	set -o pipefail; LEVEL=remap_slice ECO_STAGE=$(1) ECO_SOURCE="$(3)" ECO_STEP=edit $$(ROUTE_OPENROAD) \
+	    flow/eco.tcl 2>&1 | tee $$(@D)/eco.log
+	set -o pipefail; LEVEL=remap_slice ECO_STAGE=$(1) ECO_SOURCE="$(3)" ECO_STEP=route $$(DR_OPENROAD) \
+	    flow/eco.tcl 2>&1 | tee $$(@D)/eco_route.log
+endef
+$(eval $(call eco_round,eco,$(SLICE_DIR)/route/route.odb,route route))
+$(eval $(call eco_round,eco_2,$(SLICE_DIR)/eco/eco.odb,eco eco))
+$(eval $(call eco_round,eco_3,$(SLICE_DIR)/eco_2/eco.odb,eco_2 eco))
 
-# A second round starts from the first round's extracted result: the first round judges the nets that
-# it reroutes by their Steiner estimates, and their new routes moved setup by 37 ps (slice ECO 3).
-$(SLICE_DIR)/eco_2/eco.odb: $(SLICE_DIR)/eco/eco.odb $(call content,flow/eco.tcl constraints/remap_slice_func.sdc) $(SLICE_COMMON)
+$(SLICE_DIR)/final/final.gds $(SLICE_DIR)/final/final.odb &: $(SLICE_DIR)/eco_3/eco.odb $(call content,flow/finish.tcl) $(SLICE_COMMON)
 	mkdir -p $(@D)
-	set -o pipefail; LEVEL=remap_slice ECO_STAGE=eco_2 ECO_SOURCE="eco eco" ECO_STEP=extract $(ROUTE_OPENROAD) \
-	    flow/eco.tcl 2>&1 | tee $(@D)/extract.log
-	set -o pipefail; LEVEL=remap_slice ECO_STAGE=eco_2 ECO_SOURCE="eco eco" ECO_STEP=edit $(ROUTE_OPENROAD) \
-	    flow/eco.tcl 2>&1 | tee $(@D)/eco.log
-	set -o pipefail; LEVEL=remap_slice ECO_STAGE=eco_2 ECO_SOURCE="eco eco" ECO_STEP=route $(DR_OPENROAD) \
-	    flow/eco.tcl 2>&1 | tee $(@D)/eco_route.log
-
-$(SLICE_DIR)/final/final.gds $(SLICE_DIR)/final/final.odb &: $(SLICE_DIR)/eco_2/eco.odb $(call content,flow/finish.tcl) $(SLICE_COMMON)
-	mkdir -p $(@D)
-	set -o pipefail; LEVEL=remap_slice FINISH_SOURCE="eco_2 eco" $(ROUTE_OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+	set -o pipefail; LEVEL=remap_slice FINISH_SOURCE="eco_3 eco" $(ROUTE_OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
