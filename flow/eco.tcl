@@ -222,22 +222,29 @@ foreach line [split [read $report] \n] {
     if {$driver eq ""} {
         error "clock pin $pin_name has no cell driver"
     }
-    dict set clock_drivers [$driver getName] $pin_name
+    if {![dict exists $clock_drivers [$driver getName]] || $slew > [lindex [dict get $clock_drivers [$driver getName]] 1]} {
+        dict set clock_drivers [$driver getName] [list $pin_name $slew]
+    }
 }
 close $report
-dict for {name pin_name} $clock_drivers {
+set clock_strengthened 0
+dict for {name worst} $clock_drivers {
+    lassign $worst pin_name slew
     set master [[[$block findInst $name] getMaster] getName]
     set target [faster_flavour $master]
-    if {$target eq ""} {
+    # A resize reroutes the leaf and its branch, so it is kept for pins over the limit itself.
+    if {$target eq "" && $slew > $clock_slew_limit} {
         set target [wider_cell $master]
     }
     if {$target eq ""} {
-        error "no stronger cell for clock driver $name ($master) of $pin_name"
+        puts "eco: clock driver $name ($master) left as it is for $slew ps at $pin_name"
+        continue
     }
     replace_cell $name $target
-    puts "eco: clock driver $name $master to $target for the TT slew at $pin_name"
+    puts "eco: clock driver $name $master to $target for the TT slew of $slew ps at $pin_name"
+    incr clock_strengthened
 }
-puts "eco: [dict size $clock_drivers] clock drivers made stronger for the clock slew at $clock_slew_corner"
+puts "eco: $clock_strengthened clock drivers made stronger for the clock slew at $clock_slew_corner"
 
 set slew_sized 0
 set slew_drivers [dict create]
@@ -430,13 +437,22 @@ proc judge_on_kept_wires {} {
 }
 
 # SETUP AND HOLD
-# Repair works only on endpoints inside these margins, so it stays on the few failing paths.
-set eco_setup_margin 5   ;# ps
+# Repair works only on endpoints inside these margins, so it stays on the few failing paths. Slice ECO 4
+# ended at -0.6 ps extracted from +5.9 ps on kept wires, the cost of its 17 rerouted nets, and sign-off
+# read slice ECO 3 2.7 ps worse than the flow's own extraction; so setup is repaired to 10 ps and a
+# pass is accepted from 5 ps on kept wires.
+set eco_setup_margin 10  ;# ps
+set eco_setup_target 5   ;# ps
 set eco_hold_margin  5   ;# ps
+# The first pass swaps threshold flavours only, which keeps every wire; later passes may size and buffer.
 # Pin swaps are left out: a swap moves a net to another pin of its cell, so the net loses its route. In
 # the first trial of slice ECO 4 three swaps put the 86-pin reset net place7739 back on the reroute list.
 for {set pass 1} {$pass <= $eco_repair_passes} {incr pass} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
+    if {$pass == 1} {
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap
+    } else {
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
+    }
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 1
     legalize_changed
     set stale_count [judge_on_kept_wires]
@@ -444,7 +460,7 @@ for {set pass 1} {$pass <= $eco_repair_passes} {incr pass} {
     set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
     puts [format "eco: pass %d: %d changed cells, %d stale nets; on kept wires setup WNS %.1f ps, hold WNS %.1f ps" \
         $pass [llength [changed_cells]] $stale_count $setup_wns $hold_wns]
-    if {$setup_wns >= 0 && $hold_wns >= 0} {
+    if {$setup_wns >= $eco_setup_target && $hold_wns >= 0} {
         break
     }
 }

@@ -9,7 +9,7 @@ SLICE_SCAN := $(SLICE_DIR)/cts/scan.odb
 
 cts-slice: $(SLICE_DIR)/cts/cts.odb
 route-slice: $(SLICE_DIR)/route/route.odb
-eco-slice: $(SLICE_DIR)/eco_3/eco.odb
+eco-slice: $(SLICE_DIR)/eco_4/eco.odb
 final-slice: $(SLICE_DIR)/final/final.gds
 
 # Chains are stitched on a copy of the placed slice, so the placement checkpoint stays as placed.
@@ -48,7 +48,8 @@ endef
 $(eval $(call eco_round,eco,$(SLICE_DIR)/route/route.odb,route route))
 $(eval $(call eco_round,eco_2,$(SLICE_DIR)/eco/eco.odb,eco eco))
 $(eval $(call eco_round,eco_3,$(SLICE_DIR)/eco_2/eco.odb,eco_2 eco))
+$(eval $(call eco_round,eco_4,$(SLICE_DIR)/eco_3/eco.odb,eco_3 eco))
 
-$(SLICE_DIR)/final/final.gds $(SLICE_DIR)/final/final.odb &: $(SLICE_DIR)/eco_3/eco.odb $(call content,flow/finish.tcl) $(SLICE_COMMON)
+$(SLICE_DIR)/final/final.gds $(SLICE_DIR)/final/final.odb &: $(SLICE_DIR)/eco_4/eco.odb $(call content,flow/finish.tcl) $(SLICE_COMMON)
 	mkdir -p $(@D)
-	set -o pipefail; LEVEL=remap_slice FINISH_SOURCE="eco_3 eco" $(ROUTE_OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+	set -o pipefail; LEVEL=remap_slice FINISH_SOURCE="eco_4 eco" $(ROUTE_OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
