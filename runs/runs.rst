@@ -570,15 +570,47 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 10,007 edges, 30,486 in all
      - not run
      - 9,398, 86.83%
+   * - slice ECO 4
+     - slice_route_09_eco_rounds
+     - third ECO round on slice ECO 3 (31 cells, 60 nets rerouted), detailed route, fill, extraction, GDS, views
+     - +5.9 (third round's timing on kept wires)
+     - -0.6 (extracted)
+     - -0.6 (extracted)
+     - +4.8 (extracted, FF)
+     - not run
+     - 0 (router)
+     - 7,668, 55.60%
+   * - slice ECO 5
+     - slice_route_09_eco_rounds
+     - fourth ECO round on slice ECO 4 (8 cells, 45 nets rerouted), detailed route, fill, extraction, GDS, views
+     - +10.8 (fourth round's timing on kept wires)
+     - +12.5 (extracted)
+     - 0 (extracted)
+     - +4.4 (extracted, FF)
+     - not run
+     - 0 (router)
+     - 7,668, 55.60%
+   * - top route 4
+     - top_11_route
+     - global route of clock tree 9 taken with overflow, one detailed-route pass, fill, extraction, GDS (with slice ECO 4)
+     - -2,438.6
+     - -3,480.2 (global route), -1,885.5 (extracted)
+     - -725,234.0 (extracted)
+     - -517.1 (extracted)
+     - 10,005 edges, 30,451 in all
+     - 161,922 (router, one pass)
+     - 9,400, 86.83%
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 
 For top clock trees 1 to 4 and top route 1, hold is the FF figure with the slice inputs left out (top_05), and every top figure rests on the placed slice's ideal-clock view. Top 9, top clock tree 5 and top route 2 were built against the views of slice clock tree 6 (``SLICE_VIEW_STAGE=cts``), and top route 2 was finished with the views and GDS of slice route 4.
 Slice 8, clock tree 6 and route 4 ran the flow scripts of commit ``873d714`` (the views written from them used ``flow/views.tcl`` of ``5fd7b76``), and top 9, clock tree 5 and route 2 those of ``5fd7b76``. The top's finish was run with its recipe's command directly, so that make would not rebuild the top against the slice's newer views.
 Top 10 was placed against the views of the placed slice 9 and its clock trees 8 and 9 built against those of slice clock tree 7 (``SLICE_VIEW_STAGE=cts``), at six threads, from the synthesized netlist of top 9 (``-o``); both ran the scripts of branch ``top-s6`` (commit ``c80a962``, whose tree scripts are those of ``9ae99bb`` on this line), clock tree 8 with ``scan_clock_groups`` set to 1 and clock tree 9 with 0 as committed.
+Slice ECO 4 kept the first two ECO rounds of slice ECO 3 and ran its third with the scripts of ``b3f616c``; slice ECO 5 kept those three and ran its fourth with the scripts of ``1d2f207`` (``make -o`` on the round before; slice_route_09).
+Top route 4 was routed from top clock tree 9 with the scripts of ``a8c55e7`` at eight threads, in a build folder of its own, and finished with the views and GDS of slice ECO 4 (top_11_route).
 Top clock trees 6 and 7 and top route 3 started from the stitched top 9 with the tree scripts of ``bed7058`` (one hold pass) against the views and GDS of slice route 4, at eight threads; make ran them with the slice's views and the lost placement checkpoint marked old (``-o``).
 
 Slice run 5 was made twice from the floorplan on, and gave the same figures both times.
 The top's utilization includes the eight slices, which take 83% of its core.
-The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show the last placed run of each level before this one, runs/remap_slice_route.png the finished slice ECO 3, and runs/remap_engine_route.png the finished top route 3, drawn by scripts/layout_picture.py from their DEFs.
+The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show the last placed run of each level before this one, runs/remap_slice_route.png the finished slice ECO 5, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.
