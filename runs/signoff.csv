@@ -1,30 +1,30 @@
 name,figure,value
 remap_engine,bench_hit_gbps,25.6
 remap_engine,bench_hit_issue_cycles,3
-remap_engine,cell_area_um2,9100.92
+remap_engine,cell_area_um2,9399.48
 remap_engine,core_area_um2,246941
 remap_engine,die_area_um2,248531
 remap_engine,excepted_endpoints,8
 remap_engine,exceptions,8
-remap_engine,hold_slack_ns,-0.7391
+remap_engine,hold_slack_ns,-0.5171
 remap_engine,max_delays_ns,1.25
 remap_engine,period_ns,1.25
-remap_engine,power_mw,245.882
-remap_engine,setup_slack_ns,-0.676636
+remap_engine,power_mw,6.599
+remap_engine,setup_slack_ns,-1.80779
 remap_engine,synth_cells,28725
-remap_engine,timed_endpoints,68684
-remap_engine,wire_length_um,1.73241e+06
+remap_engine,timed_endpoints,68682
+remap_engine,wire_length_um,1.76382e+06
 remap_slice,bench_hit_gbps,25.6
 remap_slice,bench_hit_issue_cycles,3
-remap_slice,cell_area_um2,7626.23
+remap_slice,cell_area_um2,7668.38
 remap_slice,core_area_um2,25231.5
 remap_slice,die_area_um2,25576.8
 remap_slice,excepted_endpoints,0
 remap_slice,exceptions,2
-remap_slice,hold_slack_ns,0.003479
+remap_slice,hold_slack_ns,0.004421
 remap_slice,period_ns,1.25
-remap_slice,power_mw,29.8861
-remap_slice,setup_slack_ns,0.001649
+remap_slice,power_mw,29.9853
+remap_slice,setup_slack_ns,0.012548
 remap_slice,synth_cells,37706
 remap_slice,timed_endpoints,45550
-remap_slice,wire_length_um,432842
+remap_slice,wire_length_um,431894
