@@ -67,6 +67,7 @@ Changes (commit ``1d2f207``):
 
 - The first pass of a round swaps threshold flavours only (``repair_timing -sequence vt_swap``), which keeps every wire, so its judgement on the extracted parasitics is exact. Later passes may size and buffer.
 - Setup is repaired to 10 ps and a pass is accepted from 5 ps on kept wires, since sign-off read slice ECO 3 2.7 ps worse than the flow's own extraction.
+- ``mk/route.mk`` adds a fourth round (``eco_4``), which finish now reads.
 - A clock driver already in SLVT is resized only for a pin over the limit itself. In a first trial the clock slew step had resized the SLVT leaf buffer behind the 59.5 ps pins, which reroutes the leaf and its branch; that trial was stopped before its detailed route.
 
 .. code-block:: text
@@ -104,9 +105,10 @@ What a clean make does
 ``make final-slice`` from a clean checkout runs all four rounds with the scripts of ``1d2f207``, where slice ECO 5 ran rounds 1 and 2 with earlier scripts (slice_route_08) and only rounds 3 and 4 with these.
 The new settings in ``flow/settings/remap_slice.tcl`` also changed the content stamp that every slice stage reads, so the stages before the ECO were marked old by hand (``-o``) for these runs.
 
+The slice's whole sign-off run on slice ECO 5 reads SIGNOFF PASS (runs/signoff_05_eco_rounds.rst).
+
 What is open
 ------------
 
-- The slice's sign-off run on slice ECO 5 is recorded in runs/signoff_05_eco_rounds.rst.
 - The TT clock slew stands 0.5 ps under its limit on one leaf (``clkbuf_leaf_12_u_response_router.data_clk``, already SLVT); a resize of that leaf buffer would reroute the leaf and its branch.
 - The slice's utilization is 55.60% at final, above the 53% target.
