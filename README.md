@@ -72,7 +72,7 @@ Open:
 - The kit's FF RVT Liberty gives XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 an unconditional arc per input that SS and TT lack, which OpenSTA dropped in two-corner sessions (STA-1111). `scripts/restricted_lib.py` drops such an arc where conditional arcs cover the same pins, so FF hold on these cells reads slightly less pessimistic than the kit file as shipped; only the FF RVT SIMPLE library changed.
 - The sign-off DRC reads a sample of windows (54 of 270 on the slice, 512 of 2,560 on the top), so windows it did not read can hold markers.
 - A crossbar-only bench written for the lane draft reported 21 errors on the current crossbar ("second read while fill open", wrong fill data) when it streams reads on lane 0. It has not been settled whether that bench or the crossbar is wrong; the project's own testbench passes every run.
-- CI took 27 minutes on a clean clone of commit `e630b85` (9 steps passed), run at lowered priority beside the top's sign-off run, against an aim of 20; the RTL elaborations of each level's bench, coverage and mutants take most of it. An earlier attempt beside three other jobs had its top function step killed by the kernel when memory ran out.
+- CI took 21 minutes (1,234 s) on a clean clone of commit `ad0e2af` on an otherwise idle machine (9 steps passed), against an aim of 20, and 27 minutes on `e630b85` at lowered priority beside the top's sign-off run; the RTL elaborations of each level's bench, coverage and mutants take most of it. An earlier attempt beside three other jobs had its top function step killed by the kernel when memory ran out.
 - The slice is 1.5 times and the top 1.8 times the cell estimate. The excess in the slice is mostly the two 256-bit, eight-entry flop queues behind the mesh request and HBM3 response credits; at the top it is the per-slice request and unpack buffers of the crossbar. Every value of `MISS_ENTRIES` from 12 to 24 is far above the estimate, so it is set to 12, the nearest.
 - The top's functional SDC times the scan ports at 800 MHz with 625 ps budgets, while the plan gives them the shift clock, and the slices' scan paths to and from the west edge then set the top's setup WNS (scan_in[6] to slice 6 at -1,807.8 ps in the sign-off run of top route 4). The constraint has not been changed.
 - Slices 1, 3, 5 and 6 reach their first top register across one or two slice widths, so their miss and configuration link paths are tighter than the slice's port budget assumes.
