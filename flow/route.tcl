@@ -20,13 +20,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 apply_dont_use
 
-proc overflow_count {file} {
-    set channel [open $file]
-    set count [regexp -all {violation type} [read $channel]]
-    close $channel
-    return $count
-}
-
 proc final_overflow {text} {
     set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ / +\d+ / +(\d+)\s*$} $text]
     if {[llength $totals] == 0} {
@@ -47,9 +40,11 @@ if {$stage eq "global"} {
     # GLOBAL ROUTE
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
     pin_access
-    global_route -verbose -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+    # The router writes its congestion report only when edges overflow, so the overflow is read from
+    # its final table, which it always prints (a clean first route left no report to read).
+    tee -variable route_output "global_route -verbose -allow_congestion -congestion_report_file $report_dir/congestion.rpt"
     estimate_parasitics -global_routing
-    report_route_figures $report_dir/global_route_before_repair.txt [overflow_count $report_dir/congestion.rpt]
+    report_route_figures $report_dir/global_route_before_repair.txt [final_overflow $route_output]
 
     # REPAIR ON ROUTED LENGTHS
     repair_design

@@ -20,11 +20,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 apply_dont_use
 
-proc overflow_count {file} {
-    set channel [open $file]
-    set count [regexp -all {violation type} [read $channel]]
-    close $channel
-    return $count
+# The router writes its congestion report only when edges overflow, and keeps edges there that its last
+# iterations cleared, so the overflow is read from the final table that it always prints.
+proc final_overflow {text} {
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ / +\d+ / +(\d+)\s*$} $text]
+    if {[llength $totals] == 0} {
+        error "global route printed no congestion table"
+    }
+    return [lindex $totals end]
 }
 
 proc report_route_figures {file overflow} {
@@ -67,10 +70,10 @@ if {$stage eq "global"} {
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
     set_global_routing_layer_adjustment $upper_route_layers $upper_route_adjustment
     pin_access
-    global_route -verbose -allow_congestion -congestion_iterations $route_iterations \
-        -congestion_report_file $report_dir/congestion.rpt
+    tee -variable route_output "global_route -verbose -allow_congestion -congestion_iterations $route_iterations \
+        -congestion_report_file $report_dir/congestion.rpt"
     estimate_parasitics -global_routing
-    report_route_figures $report_dir/global_route_before_repair.txt [overflow_count $report_dir/congestion.rpt]
+    report_route_figures $report_dir/global_route_before_repair.txt [final_overflow $route_output]
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
         -fields {slew cap input_pins fanout} -digits 1 > $report_dir/global_route_setup_before_repair.rpt
 
@@ -95,7 +98,7 @@ if {$stage eq "global"} {
     # REPORTS
     global_connect
     require_supplies_connected
-    set overflow [overflow_count $report_dir/congestion.rpt]
+    set overflow [final_overflow $route_output]
     report_route_figures $report_dir/global_route.txt $overflow
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
         -fields {slew cap input_pins fanout} -digits 1 > $report_dir/global_route_setup.rpt
