@@ -23,6 +23,7 @@ set edge_strip         10.8          ;# north and south of the slice row, a mult
 set max_channel        12.0          ;# channels between slices, the west channel and both strips
 # The crossbar core, register block and bridge take the east region, sized for at most 60% density.
 set east_region        70.0          ;# um, from slice 7's east edge to the die's east edge
+set east_port_strip    2.16          ;# um, unfenced strip at the core's east edge for the east ports' buffers
 set grid_x             0.432         ;# common step of sites and M3 and M5 tracks
 set grid_y             2.16          ;# common step of rows and M4 tracks
 set slice_halo         1.08
@@ -102,8 +103,12 @@ set delay_rounds       4
 # Every scan input takes the previous flop's QN directly, and the scan neighbours of the crossbar sit in
 # different trees, so hold padding goes mostly there. At a 20 ps margin it took 28,000 buffers, and the
 # strips beside the crossbar could not place them (DPL-0036), so the margin is small and the count capped.
+# With the east region, most padding goes to the port-to-slice feedthroughs in the strips (4,700 pins,
+# -50 to -64 ps: on-chip variation over the block's whole insertion, where the slice's own budget holds
+# only its share) and to the slow-tier inputs (-112 ps), about 16,000 buffers, so the cap is 35% of
+# the cells (20% stopped at 12,671 with -53.6 ps left, RSZ-0060, top 12).
 set hold_margin        5             ;# ps
-set hold_buffer_percent 20
+set hold_buffer_percent 35
 set route_setup_margin 10            ;# ps
 set shift_sdc          constraints/remap_engine_shift.sdc
 set shift_hold_buffer_percent 5      ;# beside hold_buffer_percent; the shift pass took 571 on top clock tree 7

@@ -51,7 +51,14 @@ require_legal_macros $macro_orientations
 # block and the bridge are fenced into the east region, and each link stage into its channel, so that
 # the top adds no east-west wiring of its own over the slices. Synthesis keeps the hierarchy only in
 # the names of flops and gates, so logic without a unit name joins a fence when every fenced cell
-# that it shares a net with lies in that fence.
+# that it shares a net with lies in that fence. Logic between fences joins the fence that most of its
+# nets reach, so that the fewest wires run between them, and on a tie the fence that it drives. Left to
+# the placer, such gates settled half-way along the links (top 11: 2,297 gates west of the region, the
+# pick loop through an OR gate 265 um west of it, -418.6 ps). Joining the east region whenever a gate
+# touched the core took the reset of lane 1's first stage from the reset tree to the region and back
+# (top 12, -137.0 ps); joining the fence that a gate drives put the response multiplexers beside their
+# link stages, so both inputs of each ran over slice 7 (top 13, 52,677 overflow on the routing estimate
+# against 10,534).
 proc fence {name box} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -61,7 +68,12 @@ proc fence {name box} {
 
 set core_box [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 set east_x [expr {$row_end + $slice_halo}]
-set east_fence [fence east_region [list $east_x [lindex $core_box 1] [lindex $core_box 2] [lindex $core_box 3]]]
+# The buffers of the ports on the east edge are made at placement and belong to no fence, and a fence
+# keeps every other cell out, so the region stops short of the core's east edge by a strip for them.
+# In top 11 the region reached the edge, and its 1,272 port buffers were placed west of it, up to
+# 235 um from their pins (output10255 at x 1,142.7 um), in the strips where the links enter the region.
+set east_fence [fence east_region [list $east_x [lindex $core_box 1] \
+    [expr {[lindex $core_box 2] - $east_port_strip}] [lindex $core_box 3]]]
 set channel_boxes [dict create]
 set channel_fences [dict create]
 foreach west_inst [lrange $slices 0 end-1] east_inst [lrange $slices 1 end] channel [lrange [lsort -integer [lmap inst $slices {regexp -inline {[0-9]+$} [$inst getName]}]] 0 end-1] {
@@ -94,14 +106,33 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc neighbour_homes {inst home} {
+# The homes of the cells that share a net with inst, or with loads_only those of the cells that its
+# outputs drive.
+proc neighbour_homes {inst home {loads_only 0}} {
     set homes {}
+    dict for {where nets} [home_nets $inst $home $loads_only] {
+        lappend homes $where
+    }
+    return [lsort $homes]
+}
+
+# For each home, the number of the nets of inst that reach a cell of that home (slice and port stand
+# for slice pins and the die's ports).
+proc home_nets {inst home {loads_only 0}} {
+    set counts [dict create]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
             continue
         }
+        if {$loads_only && ![$iterm isOutputSignal]} {
+            continue
+        }
+        set homes {}
         foreach other [$net getITerms] {
+            if {$loads_only && [$other isOutputSignal]} {
+                continue
+            }
             set name [[$other getInst] getName]
             if {[dict exists $home $name]} {
                 lappend homes [dict get $home $name]
@@ -112,8 +143,39 @@ proc neighbour_homes {inst home} {
         if {[llength [$net getBTerms]] > 0} {
             lappend homes port
         }
+        foreach where [lsort -unique $homes] {
+            dict incr counts $where
+        }
     }
-    return [lsort -unique $homes]
+    return $counts
+}
+
+# The fence that a cell between fences joins: the one that most of its nets reach, so that the fewest
+# nets run between the two, and on a tie the one that its outputs drive.
+proc majority_home {inst home} {
+    set best {}
+    set most 0
+    dict for {where count} [home_nets $inst $home] {
+        if {$where in {slice port}} {
+            continue
+        }
+        if {$count > $most} {
+            set best [list $where]
+            set most $count
+        } elseif {$count == $most} {
+            lappend best $where
+        }
+    }
+    if {[llength $best] <= 1} {
+        return $best
+    }
+    set driven {}
+    foreach where [neighbour_homes $inst $home 1] {
+        if {$where in $best} {
+            lappend driven $where
+        }
+    }
+    return [expr {[llength $driven] == 1 ? [lindex $driven 0] : ""}]
 }
 
 set loose {}
@@ -122,21 +184,31 @@ foreach inst [$block getInsts] {
         lappend loose $inst
     }
 }
-for {set pass 0} {$pass < 30} {incr pass} {
-    set joined 0
-    set still {}
-    foreach inst $loose {
-        set homes [neighbour_homes $inst $home]
-        if {[llength $homes] == 1 && [lindex $homes 0] ni {slice port}} {
-            dict set home [$inst getName] [lindex $homes 0]
-            incr joined
-        } else {
-            lappend still $inst
+# Cells with a single fenced neighbour join first, then each cell between fences joins its majority
+# fence, each rule repeated until no cell joins.
+foreach majority {0 1} {
+    for {set pass 0} {$pass < 30} {incr pass} {
+        set joined 0
+        set still {}
+        foreach inst $loose {
+            set homes [neighbour_homes $inst $home]
+            set where ""
+            if {[llength $homes] == 1 && [lindex $homes 0] ni {slice port}} {
+                set where [lindex $homes 0]
+            } elseif {$majority} {
+                set where [majority_home $inst $home]
+            }
+            if {$where ne ""} {
+                dict set home [$inst getName] $where
+                incr joined
+            } else {
+                lappend still $inst
+            }
         }
-    }
-    set loose $still
-    if {$joined == 0} {
-        break
+        set loose $still
+        if {$joined == 0} {
+            break
+        }
     }
 }
 

@@ -77,16 +77,17 @@ if {$stage eq "global"} {
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
         -fields {slew cap input_pins fanout} -digits 1 > $report_dir/global_route_setup_before_repair.rpt
 
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $report_dir/global_route_electrical_before_repair.rpt
+
     # REPAIR ON ROUTED LENGTHS
-    # On the overflowing top of the first pass, repair_design on global-route parasitics made no progress
-    # in 22 minutes (71,584 pins), so route_repair can turn it off.
+    # On global-route parasitics the resizer routes each changed net again before it times it, with the
+    # maze router on the whole die: repair_design made no progress in 22 minutes on the first pass's top
+    # and in 35 minutes on top 12 (74,783 nets, one repeater at a time). The drivers are repaired on
+    # placement parasitics before the route, above, and the slew and capacitance that the route shows
+    # are in the report just written and go to the ECO stage; setup and hold, with far fewer changes,
+    # are repaired on the route here.
     if {$route_repair} {
-        # The scan enable is held constant in this mode, and repair passes over constant nets, so the
-        # enables of the clock gates that the tree builder cloned are repaired with the case lifted.
-        unset_case_analysis [get_ports $scan_enable]
-        repair_design
-        set_case_analysis 0 [get_ports $scan_enable]
-        incremental_legalize
         repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
         if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent} message]} {
             puts "WARNING: hold repair stopped: $message"

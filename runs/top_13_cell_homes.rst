@@ -1,0 +1,104 @@
+Tops 12 to 14: where the logic between fences and the east ports' buffers are placed
+=====================================================================================
+
+Top clock tree 10 (top_12_east_region) missed setup by 418.6 ps in the crossbar's pick loop, and its global route (top route 5) spent 2 h 33 min in congestion iterations at the east end.
+The paths and the congestion report of top 11's routing estimate were read first.
+
+Diagnosis
+---------
+
+- The worst path ran from a port engine's state register in the east region to an OR gate at x 1,043.7 um in the south strip, 265 um west of the region, and back (``_34302_``, OR2x6).
+  The gate is logic without a unit name, and its neighbours lay in two fences: the engines in the east region and lane 0's last link stage in channel 5 (its ``req_valid_out`` through an inverter at x 989.6 um).
+  The floorplan's rule joined such a gate to a fence only when every fenced neighbour lay in one, so 3,024 gates were left to the placer, and 2,297 of them were placed west of the region, half-way along the links.
+
+  .. code-block:: text
+
+     _34302_ OR2x6_ASAP7_75t_SL 1043.658 9.18
+       pin A  <- _34293_ (INVx3) 989.5 93.4  <- u_crossbar.g_lane[0].g_stage[2].u_stage.req_valid_out  988.1 95.8
+       pin B  <- _34294_ (east)  1355.8 44.5
+       pin Y  -> _34304_ _34313_ _34320_ _34315_ (east, x 1376)
+
+- The east ports' buffers (1,272 of them, for the slow-tier and register ports on the east edge) are made at placement and belong to no fence, and a fence keeps every other cell out, so global placement put them west of the region, in the strips over slice 7, up to 235 um from their pins (``output10255`` at x 1,142.7 um for ``slow1_req_data[219]``).
+  Their nets named the slow-tier ports in 21,000 of the routing estimate's congestion entries, and the estimate's overflow was 646,881, most of it at x 1,200 to 1,300 um, over slice 7 where the links enter the region.
+
+Changes
+-------
+
+- The east region stops 2.16 um short of the core's east edge (``east_port_strip``), which leaves the east ports' buffers a strip beside their pins.
+- Logic between fences joins a fence. Three rules were tried, one a run:
+
+  - top 12: a gate joins the east region when any fenced neighbour lies in it;
+  - top 13: a gate joins the fence of the cells that it drives;
+  - top 14: a gate joins the fence that most of its nets reach, so that the fewest wires run between the two, and on a tie the fence that it drives.
+
+Every run used a build folder of its own, the synthesized netlist of top 9 (``-o``), the views of slice ECO 6, four threads, and the flow of ``f9ac07f`` with the floorplan change before its commit.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fenced cells (east, channels 5, 3, 1), left to the placer
+     - placed WNS / TNS (ps)
+     - routing estimate: overflow (M6), WNS / TNS (ps)
+     - top cells (um2)
+   * - top 11 (before)
+     - 24,124, 810, 511, 240; 3,024
+     - -1,265.7 / -1,007,903.3
+     - 646,881 (350,965), -588.2 / -243,716.6
+     - 10,048.4
+   * - top 12 (east on any neighbour)
+     - 26,066, 810, 511, 240; 1,082
+     - -137.0 / -612.0
+     - 10,534 (9,462), -391.0 / -9,375.7
+     - 8,024.1
+   * - top 13 (fence of the loads)
+     - 24,755, 1,403, 824, 348; 1,379
+     - +8.9 / 0
+     - 52,677 (41,818), -342.1 / -24,399.3
+     - 8,322.0
+   * - top 14 (majority of nets)
+     - 25,688, 1,520, 994, 491; 16
+     - +13.3 / 0
+     - 6,876 (6,096), -595.9 / -12,519.7
+     - 7,699.9
+
+- Top 12 took the pick loop into the region, but also the reset of the link stages' first registers: a NOR gate between ``u_core_reset_tree.reset_n_out[9]`` (x 731 um) and lane 1's stage 0 in channel 2 joined the region because its other input came from it, so the reset ran to the region and back (-137.0 ps placed, 24 endpoints).
+  Its global placement did not reach its routing-congestion target (routing overflow 142.7, then 213.8, 265.6 and 211.4 after each inflation).
+- Top 13 put the response multiplexers beside the link stages that they drive, so both inputs of each ran from the region over slice 7: the estimate's overflow rose fivefold, 11,000 of it over slice 7's north half.
+- Top 14 keeps the pick loop and the multiplexers in the region and the stage resets at the stages, and has the smallest cell area and estimate overflow of the four.
+  Its estimate's worst paths are ``cfg`` stage 1 (channel 5) to the ``cfg`` pins of slices 4 and 5 (-595.9 ps): the wire from the broadcast's last buffer to slice 4's east edge took 122.7 fF on the route, a detour round the busiest spot of the estimate (x 900 to 1,000 um, y 125 to 150 um, over slice 5's east end beside channel 5, 1,192 overflow), where the placement parasitics that repaired it saw a short net.
+  The estimate derates every layer by 25%; the route stage derates by 15%, and by 5% on M6 and M7.
+
+Top clock tree 11 and top route 6 (from top 12)
+-----------------------------------------------
+
+Top 12 went on to its clock tree and global route, with the hold cap of 20% of the cells.
+
+.. code-block:: text
+
+   insertion_delay_ps SS_restricted 766.9      group_latency_ps SS_restricted 755.1 to 779.6
+   insertion_delay_ps FF_restricted 467.4      group_latency_ps FF_restricted 437.8 to 474.4
+   [INFO RSZ-0046] Found 5349 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 12671 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   func after the shift pass: setup WNS -55.2 ps, TNS -148.1 ps, hold WNS -40.9 ps, 40 endpoints under the hold margin
+   PASS remap_engine/east_region_density: 47.2% at final (42.7% at place)
+
+The hold misses before repair were sorted by start and end (a script on the tree's database): 4,700 of them are the ports that feed slice pins straight through a buffer (``mesh*_req_*`` -48.7 to -57.6 ps, ``hbm*_rsp_data`` -61.9 to -64.4 ps), and 528 the slow-tier inputs to the port engines (-110.5 to -119.8 ps).
+The port's minimum delay of 0 is counted from the top's register nearest the mean arrival, early, and the slice's port register is captured late; the 5% on-chip variation over the block's whole insertion of about 760 ps is some 75 ps, where the slice's own budget holds only the share of its own 334 ps.
+The cap was raised to 35% of the cells for the next tree (flow/settings/remap_engine.tcl).
+
+Top route 6 ran the global route of clock tree 11:
+
+.. code-block:: text
+
+   M6             3263580        819430           25.11%             6 /  0 / 4232
+   Total         16895598       3267116           19.34%            13 /  6 / 4916
+   before repair: setup WNS -641.7 ps, TNS -24,111.6 ps, hold WNS -49.3 ps
+
+The router dropped no double-width rule this time (top route 5 dropped seven).
+Its repair_design on global-route parasitics then made no progress in 35 minutes, and the run was stopped: a stack of the process showed the resizer routing each changed net again with the maze router (``GlobalRouter::updateDirtyRoutes`` under ``RepairDesign::makeRepeater``).
+The route stage now repairs drivers on placement parasitics before the route, writes the route's slew and capacitance misses to a report for the ECO stage, and repairs only setup and hold on the route (flow/top/route.tcl).
