@@ -58,6 +58,17 @@ if {$tree_built && $corner in $route_corners} {
     close $channel
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+# The view is read back before anything uses it: one without arcs loads at the top and times nothing
+# into or out of the partition at its corner (the FF view of slice ECO 6 had its pins and no arc).
+set view_check [list python3 scripts/check_view.py $view_dir/${level}_$corner.lib]
+if {$tree_built} {
+    lappend view_check --tree
+}
+if {[catch {exec {*}$view_check} message]} {
+    file delete $view_dir/${level}_$corner.lib
+    error $message
+}
+puts $message
 if {$corner eq [lindex $place_corners 0]} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }

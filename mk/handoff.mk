@@ -13,7 +13,7 @@ $(SPEF_DIR)/%.spef: $(BUILD)/%/final/final.odb $(call content,scripts/extract_sp
 $(BUILD)/remap_engine/views/remap_engine.lef: $(BUILD)/remap_engine/views/remap_engine_SS_restricted.lib
 
 $(BUILD)/remap_engine/views/remap_engine_%.lib: $(BUILD)/remap_engine/final/final.odb \
-        $(BUILD)/remap_slice/views/remap_slice_%.lib $(call content,flow/views.tcl flow/common.tcl flow/settings/remap_engine.tcl)
+        $(BUILD)/remap_slice/views/remap_slice_%.lib $(call content,flow/views.tcl scripts/check_view.py flow/common.tcl flow/settings/remap_engine.tcl)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_engine CORNER=$* VIEW_STAGE=final openroad -threads $(THREADS) -exit -no_init \
 	    flow/views.tcl 2>&1 | tee $(@D)/views_$*.log

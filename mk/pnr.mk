@@ -36,7 +36,7 @@ $(SLICE_DIR)/views/remap_slice.lef: $(SLICE_DIR)/views/remap_slice_SS_restricted
 # The views come from the finished slice with its extracted parasitics. SLICE_VIEW_STAGE=place gives
 # early views from the placed slice, so that the top can start before the slice is routed.
 SLICE_VIEW_STAGE ?= final
-$(SLICE_DIR)/views/remap_slice_%.lib: $(SLICE_DIR)/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb $(call content,flow/views.tcl) $(SLICE_COMMON)
+$(SLICE_DIR)/views/remap_slice_%.lib: $(SLICE_DIR)/$(SLICE_VIEW_STAGE)/$(SLICE_VIEW_STAGE).odb $(call content,flow/views.tcl scripts/check_view.py) $(SLICE_COMMON)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_slice CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) $(OPENROAD_RUN) flow/views.tcl 2>&1 \
 	    | tee $(@D)/views_$*.log

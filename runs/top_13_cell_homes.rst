@@ -102,3 +102,27 @@ Top route 6 ran the global route of clock tree 11:
 The router dropped no double-width rule this time (top route 5 dropped seven).
 Its repair_design on global-route parasitics then made no progress in 35 minutes, and the run was stopped: a stack of the process showed the resizer routing each changed net again with the maze router (``GlobalRouter::updateDirtyRoutes`` under ``RepairDesign::makeRepeater``).
 The route stage now repairs drivers on placement parasitics before the route, writes the route's slew and capacitance misses to a report for the ECO stage, and repairs only setup and hold on the route (flow/top/route.tcl).
+
+Top clock tree 12 (from top 14)
+-------------------------------
+
+The tree of top 14, with the hold cap at 35% of the cells:
+
+.. code-block:: text
+
+   group_latency_ps SS_restricted 762.3 to 784.4      latency_target_ps SS_restricted 770.4
+   group_latency_ps FF_restricted 459.5 to 476.0
+   insertion_delay_ps SS_restricted 770.9             insertion_delay_ps FF_restricted 468.0
+   SI endpoints under the margin 57, worst -120.3 ps
+   other endpoints under the margin 5077, worst -90.8 ps
+   [INFO RSZ-0046] Found 5274 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 14131 hold buffers.
+   func before the shift pass: setup WNS 10.5 ps, TNS 0.0 ps, hold WNS 5.0 ps, 0 endpoints under the hold margin
+   shift after repair: setup WNS 544.2 ps, TNS 0.0 ps, hold WNS 5.0 ps, 0 endpoints under the hold margin
+   func after the shift pass: setup WNS 10.5 ps, TNS 0.0 ps, hold WNS -0.2 ps, 13 endpoints under the hold margin
+   PASS remap_engine/east_region_density: 47.1% at final (42.7% at place)
+
+Hold repair finished inside its cap, and setup held +10.5 ps until the last legalization, which moves cells up to 150 um along the strips.
+After it, two scan paths of chain 8 miss setup (WNS -129.7 ps, TNS -205.4 ps): the lock-up latches where the chain passes from the east region's clock group to the first link stage of lanes 1 and 4, in channels 2 and 5.
+The latch is placed at the last flop of the launching group, in the east region, so the wire to the next group's first flop (about 1,000 um for lane 1) lies in the half cycle after the latch opens, launched on the region's late clock (897.7 ps at SS) and captured on the stage's early one (719.8 ps).
+The chain order is the scan stage's (runs of a clock group ordered by distance from the pins), shared by both levels, and was not changed in this round.

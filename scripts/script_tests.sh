@@ -131,6 +131,14 @@ expect fail flow_macro_rotated "^macro predictor is in R180" flow_check macros r
 expect pass flow_supplies_connected "^flow check supplies: connected passed" flow_check supplies connected
 expect fail flow_supply_open "^Error: .*2 supply pins are unconnected" flow_check supplies open_ground
 
+# VIEW CHECK
+# flow/views.tcl reads each written view back with this script and stops on a fault.
+view=tests/cases/view_check
+expect pass view_tree "^VIEW PASS .*tree.lib: 3 timing groups, 1 min and 1 max" python3 scripts/check_view.py $view/tree.lib --tree
+expect fail view_no_arcs "^VIEW FAIL .*no_arcs.lib: no timing arc" python3 scripts/check_view.py $view/no_arcs.lib --tree
+expect fail view_no_tree "^VIEW FAIL .*no_tree.lib: no min_clock_tree_path" python3 scripts/check_view.py $view/no_tree.lib --tree
+expect fail view_missing "^VIEW FAIL .*absent.lib: cannot read it" python3 scripts/check_view.py $view/absent.lib
+
 # FOUR-STATE RESET CHECK
 # Each bad case is a copy of one RTL file with one flop's reset taken out, made here and never kept.
 # The router's mesh_rsp_last sits behind a distributed reset leaf and bvalid behind the AXI4-Lite reset.

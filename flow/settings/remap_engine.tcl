@@ -92,7 +92,10 @@ set east_branch_row_y   2.16          ;# um, row of the clk branch to the east r
 set tap_row_y          8.64          ;# um, row of the taps under each slice's clock pin
 set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 16
+# The link and cfg stages' groups lie along channels 10 um wide and up to 174 um tall, where the tree
+# stops dividing at the cluster size: with 16, a leaf of 14 sinks spanned 123 um of channel 1 and the
+# clock slew at TT reached 197.4 ps on placement estimates (144 pins over 60 ps, top clock tree 12).
+set clock_cluster_size 8
 set clock_cluster_diameter 25        ;# um, short leaf wires, because scan neighbours sit in different trees
 set slice_clock_buffer BUFx24_ASAP7_75t_L   ;# the placed slice's view shows its bare clock net, 1.6 pF
 set slice_ideal_clock_capacitance 100.0      ;# fF on the slice's clk pin, above which its view has no tree
