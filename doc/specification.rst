@@ -562,10 +562,13 @@ Placement fences, written as queries on the netlist, hold the region's contents 
 
 - the east region takes ``u_crossbar.g_port*``, each lane's ``u_request`` and ``u_unpack``, the write-back bus turn, ``u_registers``, the AXI reset synchronizer and ``cfg`` stage 0;
 - channel c (between slices c and c+1) takes the link stages that the RTL puts there (lane k's stage s in channel k + 1 + k mod 2 + 2s) and ``cfg`` stage 1, 2 or 3 in channels 5, 3 and 1;
-- logic without a unit name joins a fence when every fenced cell that it shares a net with lies in that fence.
+- logic without a unit name joins a fence when every fenced cell that it shares a net with lies in that fence, and otherwise the fence that most of its nets reach (nets to slice pins and ports are not counted), so that the fewest wires run between two fences; on a tie it joins the fence of the cells that it drives, and otherwise it is left to the placer (16 gates in top 14).
 
-The fences are taken off after global placement, because a fence keeps every other cell out and the buffers that repair adds belong to none.
-Port buffers are placed by the placer beside their pins, in the strips over each slice.
+Left to the placer, the gates between fences settled half-way along the links, the crossbar's pick loop among them (-418.6 ps at top clock tree 10); joining the region whenever a gate touched it took the link stages' resets to the region and back, and joining the fence of the loads ran both inputs of each response multiplexer over slice 7 (runs/top_13_cell_homes.rst).
+The region stops 2.16 um short of the core's east edge: the east ports' buffers, 1,272 of them, are made at placement and belong to no fence, and a fence keeps every other cell out, so the strip keeps them beside their pins.
+The fences are taken off after global placement, because the buffers that repair adds belong to none.
+The other port buffers are placed by the placer beside their pins, in the strips over each slice.
+The placed top 14 holds 5,691 um2 of standard cells in the region's rows, 42.7%, and 47.1% after its clock tree and hold padding.
 Each slice's scan chain leaves the die on the south edge beside that slice, and the top's own chains (8 and 9) leave by the east edge, so every scan port meets a half-period budget in the functional mode like a link port.
 Clocks and resets enter at the middle of the slice row on the south edge, between slices 3 and 4.
 

@@ -722,7 +722,7 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 7,700, 82.66%
    * - top clock tree 12
      - top_13_cell_homes
-     - clock tree of top 14, hold repair (14,131 and 1,189 in shift)
+     - clock tree of top 14 on a slice FF view without arcs, hold repair (14,131 and 1,189 in shift)
      - -129.7
      - not run
      - -205.4
@@ -730,6 +730,16 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      -
      -
      - 9,277, 83.25%
+   * - top clock tree 13
+     - top_13_cell_homes
+     - clock tree of top 14 on whole views, clusters of 8, hold repair (3,849 and 37 in shift)
+     - -102.1
+     - not run
+     - -206.9
+     - +5.0
+     -
+     -
+     - 8,516, 82.97%
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 
@@ -744,6 +754,6 @@ Slice run 5 was made twice from the floorplan on, and gave the same figures both
 The top's utilization includes the eight slices, which take 83% of its core.
 Slice 10 to slice ECO 6 ran in the main build folder from the synthesized netlist of the first pass (``-o``), at four threads and eight for detailed routing (slice_route_10_outline).
 Top 11, top clock tree 10 and top route 5 ran in a build folder of their own from the synthesized netlist of top 9 (``-o``), against the views of the placed slice 10 (placement) and of slice clock tree 8 (``SLICE_VIEW_STAGE=cts``, the tree), at four threads, with the flow of ``a1ee5d7`` before its commit; clock tree 10's scan stage was the location-order one, before ``0122527`` (top_12_east_region).
-Tops 12 to 14, top clock trees 11 and 12 and top route 6 ran in build folders of their own from the synthesized netlist of top 9 (``-o``), against the views of slice ECO 6, at four threads, with the flow of ``f9ac07f`` and the floorplan and settings of ``4868df9`` before its commit (top 12 and 13 with that commit's earlier rules, top route 6 with the route stage of ``1a09a0d``); their estimates' overflow is that of the placement's routing estimate, which derates every layer by 25% (top_13_cell_homes).
+Tops 12 to 14, top clock trees 11 to 13 and top routes 6 and 7 ran in build folders of their own from the synthesized netlist of top 9 (``-o``), against the views of slice ECO 6 (up to clock tree 12 with the FF view that had no arcs, from clock tree 13 on with the views written again and checked), at four threads, with the flow of ``f9ac07f`` and the floorplan and settings of ``4868df9`` before its commit (top 12 and 13 with that commit's earlier rules, top route 6 with the route stage of ``1a09a0d``); their estimates' overflow is that of the placement's routing estimate, which derates every layer by 25% (top_13_cell_homes).
 The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 11, runs/remap_slice_route.png the finished slice ECO 6, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

@@ -87,9 +87,9 @@ Top 12 went on to its clock tree and global route, with the hold cap of 20% of t
    func after the shift pass: setup WNS -55.2 ps, TNS -148.1 ps, hold WNS -40.9 ps, 40 endpoints under the hold margin
    PASS remap_engine/east_region_density: 47.2% at final (42.7% at place)
 
-The hold misses before repair were sorted by start and end (a script on the tree's database): 4,700 of them are the ports that feed slice pins straight through a buffer (``mesh*_req_*`` -48.7 to -57.6 ps, ``hbm*_rsp_data`` -61.9 to -64.4 ps), and 528 the slow-tier inputs to the port engines (-110.5 to -119.8 ps).
-The port's minimum delay of 0 is counted from the top's register nearest the mean arrival, early, and the slice's port register is captured late; the 5% on-chip variation over the block's whole insertion of about 760 ps is some 75 ps, where the slice's own budget holds only the share of its own 334 ps.
-The cap was raised to 35% of the cells for the next tree (flow/settings/remap_engine.tcl).
+The hold misses before repair were sorted by start and end (a script on the tree's database): 4,700 of them were ports that feed slice pins straight through a buffer (``mesh*_req_*`` -48.7 to -57.6 ps, ``hbm*_rsp_data`` -61.9 to -64.4 ps), and 528 the slow-tier inputs to the port engines (-110.5 to -119.8 ps).
+The cap was raised to 35% of the cells for the next tree.
+The feedthrough misses later proved to come from the slice's FF view, which had its pins and no timing arc (see top clock tree 13 below): sorted again on top clock tree 13's tree, with a whole view, no feedthrough is left among the misses.
 
 Top route 6 ran the global route of clock tree 11:
 
@@ -106,7 +106,7 @@ The route stage now repairs drivers on placement parasitics before the route, wr
 Top clock tree 12 (from top 14)
 -------------------------------
 
-The tree of top 14, with the hold cap at 35% of the cells:
+The tree of top 14, with the hold cap at 35% of the cells and the same FF view without arcs:
 
 .. code-block:: text
 
@@ -126,3 +126,31 @@ Hold repair finished inside its cap, and setup held +10.5 ps until the last lega
 After it, two scan paths of chain 8 miss setup (WNS -129.7 ps, TNS -205.4 ps): the lock-up latches where the chain passes from the east region's clock group to the first link stage of lanes 1 and 4, in channels 2 and 5.
 The latch is placed at the last flop of the launching group, in the east region, so the wire to the next group's first flop (about 1,000 um for lane 1) lies in the half cycle after the latch opens, launched on the region's late clock (897.7 ps at SS) and captured on the stage's early one (719.8 ps).
 The chain order is the scan stage's (runs of a clock group ordered by distance from the pins), shared by both levels, and was not changed in this round.
+
+Top clock tree 13 (from top 14, whole FF view, clusters of 8)
+--------------------------------------------------------------
+
+The clock report on clock tree 12's database (placement estimates) read a TT clock slew of 197.4 ps at ``u_config.stage_data[3][27]`` and 144 clock pins over 60 ps, and found no clock_tree_path arc in the slice's FF view.
+That view, in the build and in the hand-off, had the slice's 1,355 pins and no timing group (126,943 bytes against 1,115,513 at SS); written again from the same slice ECO 6 database, at two and at four threads, it carries all 2,012.
+Why the first one came out empty was not found.
+flow/views.tcl now reads every view back (scripts/check_view.py) and stops on a view without arcs, or without clock_tree_path arcs after the tree; the views and the slice's hand-off in the main build were written again and pass.
+
+The leaf with the 197.4 ps slew drives 19 flops of channel 1 over 123 um (``clknet_2_3__leaf_flop_clock_2``): the tree builder divides a group's region until a part holds fewer sinks than the cluster size (16), and in a channel 10 um wide that leaves leaves 50 to 120 um tall.
+The top's cluster size is now 8.
+
+Clock tree 13 was built on top 14 again with the whole views and clusters of 8:
+
+.. code-block:: text
+
+   group_latency_ps SS_restricted 752.7 to 781.6      latency_target_ps SS_restricted 767.3
+   group_latency_ps FF_restricted 458.3 to 474.5
+   insertion_delay_ps SS_restricted 767.1             insertion_delay_ps FF_restricted 466.2
+   SI endpoints under the margin 57, worst -111.8 ps
+   other endpoints under the margin 685, worst -103.9 ps
+   [INFO RSZ-0046] Found 769 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3849 hold buffers.
+   func after the shift pass: setup WNS 10.5 ps, TNS 0.0 ps, hold WNS 5.0 ps, 0 endpoints under the hold margin
+   cells_area_um2 8516.4   wns_ps -102.1   tns_ps -206.9   hold_wns_ps 5.0
+
+The hold padding fell from 14,131 to 3,849 buffers: the misses left are the slow-tier inputs into the port engines (-93.8 to -103.9 ps, 528 of them), the ``cfg`` return path from the slices (-45.2 ps) and the register block's inputs.
+Setup misses again only on the two lock-up latch paths of chain 8 after the last legalization.

@@ -106,10 +106,9 @@ set delay_rounds       4
 # Every scan input takes the previous flop's QN directly, and the scan neighbours of the crossbar sit in
 # different trees, so hold padding goes mostly there. At a 20 ps margin it took 28,000 buffers, and the
 # strips beside the crossbar could not place them (DPL-0036), so the margin is small and the count capped.
-# With the east region, most padding goes to the port-to-slice feedthroughs in the strips (4,700 pins,
-# -50 to -64 ps: on-chip variation over the block's whole insertion, where the slice's own budget holds
-# only its share) and to the slow-tier inputs (-112 ps), about 16,000 buffers, so the cap is 35% of
-# the cells (20% stopped at 12,671 with -53.6 ps left, RSZ-0060, top 12).
+# The cap was raised from 20% when top clock tree 11 stopped at it (12,671 buffers, RSZ-0060), but
+# that tree read a slice FF view without arcs, which made 4,700 port-to-slice feedthroughs miss hold;
+# with a whole view, top clock tree 13 needed 3,849 (769 endpoints), well inside either cap.
 set hold_margin        5             ;# ps
 set hold_buffer_percent 35
 set route_setup_margin 10            ;# ps
