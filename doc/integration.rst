@@ -40,6 +40,8 @@ The top is integrated as one block, and the slice's views are there for anyone w
      - the script that builds the restricted library from the kit, and the withdrawn cells it removes
 
 The slice's views come from slice ECO 6, whose whole sign-off run reads SIGNOFF PASS (runs/signoff_06_new_outline.rst).
+Each timing model is written in a session of its own corner and read back as it is written: it must carry timing arcs, and a model written after the clock tree must carry the clock_tree_path arcs that give the partition's insertion delay (``scripts/check_view.py``).
+The slice's first FF model from slice ECO 6 had its pins and no arc; the hand-off holds the one written again from the same database, which carries all 2,012 arcs.
 The top's will come from its signed-off run, which has not been made on the current floorplan.
 Any ECO on either netlist must use the restricted library and keep every cell of ``dont_use.txt`` out.
 

@@ -151,6 +151,33 @@ Clock tree 13 was built on top 14 again with the whole views and clusters of 8:
    [INFO RSZ-0032] Inserted 3849 hold buffers.
    func after the shift pass: setup WNS 10.5 ps, TNS 0.0 ps, hold WNS 5.0 ps, 0 endpoints under the hold margin
    cells_area_um2 8516.4   wns_ps -102.1   tns_ps -206.9   hold_wns_ps 5.0
+   PASS remap_engine/east_region_density: 47.9% at final, 6388.3 um2 of standard cells ... over 13328.2 um2 of rows
 
 The hold padding fell from 14,131 to 3,849 buffers: the misses left are the slow-tier inputs into the port engines (-93.8 to -103.9 ps, 528 of them), the ``cfg`` return path from the slices (-45.2 ps) and the register block's inputs.
 Setup misses again only on the two lock-up latch paths of chain 8 after the last legalization.
+
+A trial on clock tree 13's placement cut clock wires longer than 40 um with ``repair_clock_nets -max_wire_length 40`` after the tree builder (top clock tree 14, not committed): the command buffered the path from the clock ports to the trunk as well, and the insertion delay rose from 767.1 ps to 1,153.7 ps at SS (hold padding 11,699 buffers), so it was dropped.
+The long channel leaves stand; the clock report on clock tree 13 (placement estimates) still reads 197.4 ps of TT clock slew on 144 pins over 60 ps, since the tree builder's leaf limit of 15 sinks did not follow the cluster size of 8 (``Stop criterion found. Max number of sinks is 15``).
+The clock report on clock tree 13, placement estimates:
+
+.. code-block:: text
+
+   registers of clk: 11863, mean 767.1 ps, 726.3 to 886.1 ps, skew 159.8 ps          (SS)
+   slice register arrival 766.8 to 769.4 ps ... the slices' registers at 767.7 ps, -0.6 ps apart   (SS)
+   the top's clk registers at 466.2 ps, the slices' registers at 460.5 ps, +5.8 ps apart           (FF)
+   8 slice clock pins at most 1.4 ps (SS) and 1.0 ps (FF) from their mean; 447.3 ps to a slice pin at SS
+   clock slew at 11953 register clock pins: 10.5 to 197.4 ps, ... 144 over 60 ps                   (TT)
+
+Top route 7 (from clock tree 13)
+--------------------------------
+
+.. code-block:: text
+
+   M6             3263580        763375           23.39%             5 /  0 / 1836
+   Total         16895549       3179131           18.82%            12 /  4 / 2169
+   before repair: setup WNS -779.1 ps, TNS -36,952.6 ps, hold WNS -7.5 ps; 4,443 slew misses on the route
+
+The overflow fell from 4,916 (top route 6) to 2,169, nearly all of it on M6 over the slices, and no double-width rule was dropped.
+The worst paths on the route run from ``cfg`` stages 1 and 2 to the ``cfg`` pins of the slices on either side (-779.1 ps to slice 5), and the slew misses are wires that the route took round the busy spots (1,393 ps at ``place33705/A``).
+The busy spots lie where the links reach the slices: every slice has its link and ``cfg`` pins on its east edge between y 98 and 138 um (``miss_*``, ``cfg_*``, about 200 pins), so the links of all slices to the west run over each slice in the same 40 um band, where M6 offers about 600 tracks.
+Spreading those pins over the east edge's 174 um is a change to the slice's pin placement and thus a new slice run; it was not made in this round.

@@ -8,7 +8,7 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 The picture is the placed top of run top 11 in `runs/runs.rst`, drawn by `scripts/layout_picture.py`: the eight slices (grey) in one row, the crossbar core fenced into the 70 um east region, and the link stages in channels 1, 3 and 5. The finished slice of slice ECO 6 is in `runs/remap_slice_route.png`, and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
 
-**Status: the slice is signed off on its new outline; the top is not.** The slice's whole sign-off run on slice ECO 6 reads SIGNOFF PASS (runs/signoff_06_new_outline.rst): every check, both modes and all three corners, with the die of 26,679 um2 inside the new die-area goal, 53.32% utilization, setup +22.5 ps at SS, hold +4.1 ps, clock slew 44.3 ps at TT from the tree alone and IR drop 0.30%. The top has a new floorplan with a 70 um east region for the crossbar core (top 11, runs/top_12_east_region.rst), placed and with its clock tree built, but it has not been routed: its global route was stopped after 2 h 33 min of congestion iterations at the east end, and its setup misses by 418.6 ps in the crossbar's pick loop. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), every miss of it stands in `signoff/pending`, and it holds the GDS of a slice whose outline is no longer the slice's.
+**Status: the slice is signed off on its new outline; the top is not.** The slice's whole sign-off run on slice ECO 6 reads SIGNOFF PASS (runs/signoff_06_new_outline.rst): every check, both modes and all three corners, with the die of 26,679 um2 inside the new die-area goal, 53.32% utilization, setup +22.5 ps at SS, hold +4.1 ps, clock slew 44.3 ps at TT from the tree alone and IR drop 0.30%. The top's new floorplan now places its crossbar core with the logic between fences kept beside it (top 14, runs/top_13_cell_homes.rst): setup +13.3 ps placed and +10.5 ps after the tree and hold repair, against -418.6 ps before, and a global route with 2,169 overflowing edges against a route that never finished; the top has not been detail-routed on the new floorplan. The slice's FF view, which the top had read since slice ECO 6, had no timing arcs; it was written again, and every view is now checked as it is written. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), every miss of it stands in `signoff/pending`, and it holds the GDS of a slice whose outline is no longer the slice's.
 
 **RTL freeze** is declared at commit `e8abfa0`, the last commit that changed `rtl/`. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test. A crossbar-only bench that reported 21 errors on slice 0's streamed reads was itself wrong, not the crossbar (doc/testbench.rst), so the RTL did not change. The crossbar lanes, weighed against the routed top's overflow, were judged at global route and stayed off the RTL (runs/top_09_crossbar_lanes.rst).
 
@@ -17,16 +17,16 @@ The picture is the placed top of run top 11 in `runs/runs.rst`, drawn by `script
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | core clock at SS_restricted, slice | 1.25 ns | +22.5 ps in sign-off, +14.3 ps in the flow's extraction (`_60244_/QN` to `u_miss_link.miss_req_data[26]`) | slice ECO 6 | met |
-| core clock at SS_restricted, top | 1.25 ns | -418.6 ps after the tree on placement parasitics (crossbar pick loop); -1,807.8 ps in the last sign-off run | top clock tree 10; top route 4 | open |
+| core clock at SS_restricted, top | 1.25 ns | +10.5 ps after the tree and hold repair, -102.1 ps after its last legalization (two lock-up latch paths of chain 8); -779.1 ps on the first global route before repair (`cfg` stages to slice pins round the busy spots); -1,807.8 ps in the last sign-off run | top clock tree 13; top route 7; top route 4 | open |
 | hold at FF_restricted, slice | no violation | +4.1 ps in sign-off and extracted | slice ECO 6 | met |
-| hold, top | no violation | -1.4 ps after the tree (9,083 buffers); -494.5 ps at SS, -517.1 ps at FF in the last sign-off run | top clock tree 10; top route 4 | open |
+| hold, top | no violation | +5.0 ps in both modes after the tree (3,849 buffers); -7.5 ps on the first global route; -494.5 ps at SS, -517.1 ps at FF in the last sign-off run | top clock tree 13; top route 7; top route 4 | open |
 | routing, slice | no DRC beyond a stock block's | 0 router violations; sign-off LVS, routing and DRC pass | slice ECO 6 | met |
-| routing, top | no DRC beyond a stock block's | global route stopped in its congestion iterations at the east end (no table printed); 161,922 router violations and 1,437 LVS shorts in the last sign-off run | top route 5; top route 4 | open |
+| routing, top | no DRC beyond a stock block's | global route with 2,169 overflowing edges (1,836 on M6 over the slices); 161,922 router violations and 1,437 LVS shorts in the last sign-off run | top route 7; top route 4 | open |
 | clock slew at TT, slice | 60 ps | 44.3 ps from the tree (59.5 ps on slice ECO 5 after ECO resizing) | slice ECO 6 | met |
 | slice port registers | within 45 ps of the slice's mean (plan), 62.5 ps (sign-off) | 45.2 ps at SS, 22.6 ps at FF | slice ECO 6, sign-off and `make clock-report-slice` | sign-off met; the plan's 45 ps missed by 0.2 ps |
-| top clock | slices' pins within 10 ps, top's register mean within 10 ps of the slices', at SS and FF; about 600 ps to a slice pin; 60 ps slew at TT | on placement parasitics: slices' register means within 3.4 ps (SS) and 2.1 ps (FF), east region 3.6 ps (SS) and 16 ps (FF) before them, about 466 ps to a slice pin; extracted figures need a routed top | top clock tree 10 | open |
+| top clock | slices' pins within 10 ps, top's register mean within 10 ps of the slices', at SS and FF; about 600 ps to a slice pin; 60 ps slew at TT | on placement parasitics: slices' pins within 1.4 ps (SS) and 1.0 ps (FF) of their mean, the top's register mean 0.6 ps (SS) and 5.8 ps (FF) from the slices', 447.3 ps to a slice pin; clock slew 197.4 ps at TT on 19 flops of one long channel leaf (144 pins over 60 ps); extracted figures need a routed top | top clock tree 13, `scripts/clock_report.py` | open |
 | slice clock insertion delay | | 320.4 ps SS, 187.9 ps FF (extracted) | slice ECO 6 | measured |
-| top clock insertion delay | | 790.4 ps SS, 480.1 ps FF after the tree (1,275.5 ps SS in top clock tree 9) | top clock tree 10 | measured |
+| top clock insertion delay | | 767.1 ps SS, 466.2 ps FF after the tree (1,275.5 ps SS in top clock tree 9) | top clock tree 13 | measured |
 | hit throughput, one slice | at least 25.6 GB/s | 25.6 GB/s (`bench_hit_gbps`) | sign-off bench of slice ECO 6's run | met |
 | hit issue latency | at most 4 cycles | 3 cycles (`bench_hit_issue_cycles`) | sign-off bench | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | slice 30/30 and 19/20 in sign-off 6; top 29/30 and 18/20 | slice's sign-off run at `f619075`; CI of `1373384` | met |
@@ -35,13 +35,13 @@ The picture is the placed top of run top 11 in `runs/runs.rst`, drawn by `script
 | SLVT share | at most 28% at each level | slice 3.2% (slice ECO 6), top 1.9% (top route 4) | `scripts/cell_report.py` | met |
 | partition utilization | 53% | 53.32% at final | slice ECO 6, `check_floorplan.py --stage final` | met |
 | slice die area (goal) | 26,600 to 28,000 um2 | 26,679 um2 (153.198 x 174.15 um) | slice ECO 6, sign-off goals | met |
-| top channels | at most 12 um between and along the slices | 11.66 um widest (west channel), 10.10 um between slices, 10.80 um strips; east region 69.98 um, read as the top's logic area and not a channel | top 11, `check_floorplan.py` | met on the placed top |
-| east region density | at most 60% | 45.0% placed, 52.7% after the tree | top 11, top clock tree 10 | met so far |
+| top channels | at most 12 um between and along the slices | 11.66 um widest (west channel), 10.10 um between slices, 10.80 um strips; east region 69.98 um, read as the top's logic area and not a channel | top 14, `check_floorplan.py` | met on the placed top |
+| east region density | at most 60% | 42.7% placed, 47.9% after the tree and hold repair | top 14, top clock tree 13 | met so far |
 | static IR drop | 1% slice, 2% top | slice 0.28% VDD, 0.30% VSS in sign-off; top VSS 30.6% in top route 4 | slice ECO 6; top route 4 | slice met, top open |
 | slice size (estimate) | about 25,000 cells | 37,706 synthesized at `MISS_ENTRIES` 12 (34,290 logic cells by the size check, whose bar is 75,000) | `make synth` | estimate exceeded, see below |
 | top size (estimate) | about 16,000 cells | 28,725 synthesized (25,549 logic cells, bar 48,000) | `make synth` | estimate exceeded, see below |
 
-Slice figures come from slice 10, slice clock tree 8, slice route 6 and slice ECO 6 (flow scripts of commit `bddf673`, the ECO's rounds 2 to 4 and finish with those of `f619075`; runs/slice_route_10_outline.rst), and the slice's sign-off figures from its whole run at commit `f619075` (runs/signoff_06_new_outline.rst). Top figures on the new floorplan come from top 11, top clock tree 10 and the stopped top route 5 (flow of `a1ee5d7`, runs/top_12_east_region.rst); the top's sign-off figures are still those of its whole run on top route 4 at commit `1d2f207` (runs/signoff_05_eco_rounds.rst). The top's mutant and coverage figures come from the CI run of commit `1373384`. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
+Slice figures come from slice 10, slice clock tree 8, slice route 6 and slice ECO 6 (flow scripts of commit `bddf673`, the ECO's rounds 2 to 4 and finish with those of `f619075`; runs/slice_route_10_outline.rst), and the slice's sign-off figures from its whole run at commit `f619075` (runs/signoff_06_new_outline.rst). Top figures on the new floorplan come from top 14, top clock trees 12 and 13 and top route 7 (flow of `f9ac07f` with the floorplan, settings and route stage of `27e83cd`, views of slice ECO 6 written again; runs/top_13_cell_homes.rst); the top's sign-off figures are still those of its whole run on top route 4 at commit `1d2f207` (runs/signoff_05_eco_rounds.rst). The top's mutant and coverage figures come from the CI run of commit `1373384`. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
 ## Closed and open
 
@@ -53,22 +53,24 @@ Closed:
 - The slice, signed off on the outline of 645 rows: SIGNOFF PASS on slice ECO 6 with every check, the die-area goal included (runs/signoff_06_new_outline.rst). The outline is sized from the scan netlist with the measured 19% growth, every slice budget holds the 20 ps gap of the two means, clock clusters of 16 sinks within 30 um give 44.3 ps of clock slew at TT from the tree, the global route repairs on the full route, and an ECO round that starts inside its targets keeps the routed database (runs/slice_route_10_outline.rst).
 - Pins on the slice's M5 edges keep the wide-metal spacing from every strap; each ECO round moves a pin that does not (ten on slice route 6).
 - The top's floorplan: a 70 um east region fenced for the crossbar core, register block and bridge, link and `cfg` stages fenced in their channels, scan ports beside the logic they thread, clocks between slices 3 and 4, an H-tree with a branch to the east region and a double-width rule on its trunk (runs/top_12_east_region.rst), judged at placement and after the tree.
+- The top's logic between fences joins the fence that most of its nets reach, and the east ports' buffers have a strip beside their pins (top 14): placed setup went from -1,265.7 ps to +13.3 ps and the routing estimate's overflow from 646,881 to 6,876, judged against two other rules (runs/top_13_cell_homes.rst). The hold padding after the tree fell to 3,849 buffers on whole slice views.
 - The top's scan chains in runs by clock group with lock-up latches, checked by the scan shift check on the placed top, and hold repair in shift at the tree stage (flow/scan.tcl, flow/top/shift_hold.tcl).
 - Restricted library script, synthesis, SDC by level and mode, floorplan, power grid, placement, scan stitching, clock trees, routing, fill, extraction and GDS of both levels, and the views of the slice for the top, written one corner a session, with the slice's mean register arrival beside them.
 - The hand-off views of the slice remade from slice ECO 6 (`make handoff-slice`: GDS, database, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, cell report, restricted-library script and its dont-use list); the top's are still those of top route 3.
-- The project's own checks, each seen to fail on a bad input in `make script-tests` (56 cases): the four-state reset check now also runs with the reset tree asserted at start, so a flop whose only reset comes through the distributed reset is seen; the flow's stop checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an open supply) each fail on a small bad case; the floorplan check holds the channels and reports the east region; the clock report holds the block-wide clock targets; the scan shift check simulates lock-up latches.
+- The project's own checks, each seen to fail on a bad input in `make script-tests` (60 cases): the four-state reset check now also runs with the reset tree asserted at start, so a flop whose only reset comes through the distributed reset is seen; the flow's stop checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an open supply) each fail on a small bad case; the floorplan check holds the channels and reports the east region; the clock report holds the block-wide clock targets; the scan shift check simulates lock-up latches; every partition view is read back as it is written and must carry timing arcs, and clock tree arcs after the tree (`scripts/check_view.py`).
 - The project's scripts on slice ECO 6: floorplan check at final (passes, 53.32%), cell report (0 withdrawn, SLVT 3.2%), clock report (misses the 45 ps port-register target by 0.2 ps at SS, see Open).
 - Make stages rerun when the content of their sources changes, not their dates (`mk/content.mk`).
 
 Open:
 
-- The top has not been routed on the new floorplan. Top 11 (east region, fences, lock-up latch scan script not yet in its tree) is placed and its tree built (top clock tree 10); its global route (top route 5) was still in its congestion iterations after more than two hours when the session's runs ended, with the router taking the double-width rule off trunk and branch nets at the east end (runs/top_12_east_region.rst). Its whole sign-off run is the one of top route 4, on the first pass's floorplan, and its misses stand in `signoff/pending`.
-- The top's setup: -418.6 ps after the tree of top clock tree 10, in the loop between a port engine's pick and the lanes' request buffers, where about 1,200 of 1,560 ps are buffers and wires across the 196 um height of the east region and the capture flop is clocked 98 ps before the launch flop. The same loop set the worst functional path of top route 4 (-690 ps). Neither the placement nor the repair has closed it; a compact core within the region or a register in the loop (an RTL change) is the next step, and neither has been tried.
-- The top's clock targets on extracted parasitics (slices' clock pins within 10 ps, the top's register mean within 10 ps of the slices' at SS and FF, 60 ps of clock slew at TT) wait for a routed top. On placement parasitics the slices' register means lie within 3.4 ps at SS and 2.1 ps at FF, and the east region's flops 3.6 ps and 16 ps before them; the trim works at SS only.
+- The top has not been detail-routed on the new floorplan. Its global route on top 14 and clock tree 13 (top route 7) leaves 2,169 overflowing edges, 1,836 of them on M6 over the slices, where the links of all slices to the west run in the 40 um band (y 98 to 138 um) that holds every slice's link and `cfg` pins on its east edge; about 200 pins a slice share some 600 M6 tracks there. Spreading those pins over the east edge is a change to the slice's pin placement, and so a new slice run; it has not been made. Its whole sign-off run is the one of top route 4, on the first pass's floorplan, and its misses stand in `signoff/pending`.
+- The top's setup: the pick loop's -418.6 ps (top clock tree 10) came from gates left to the placer half-way along the links; with the logic between fences joined to the fence that most of its nets reach, top 14 placed at +13.3 ps and its tree held +10.5 ps until the last legalization, after which two scan paths of chain 8 miss by up to 102.1 ps, where the chain passes from the east region's clock group to the first link stage of lanes 1 and 4 about 1,000 um away and the lock-up latch sits at the launching end. On the first global route the `cfg` stages' paths to the slices' pins miss by up to 779.1 ps before repair, on wires routed round the busy spots, and 4,443 pins miss the slew limit there; the route stage's setup repair and the ECO stage that would work on them have not finished or been written.
+- The top's clock targets on extracted parasitics wait for a routed top. On placement parasitics (top clock tree 13) the slices' pins lie within 1.4 ps of their mean at SS and 1.0 ps at FF, the top's register mean 0.6 ps (SS) and 5.8 ps (FF) from the slices', and a slice pin 447.3 ps from the clock port; the clock slew at TT reaches 197.4 ps on leaves that run up to 123 um along a channel (144 pins over 60 ps), because the tree builder stops dividing at 15 sinks whatever the cluster size. Cutting long clock wires with `repair_clock_nets` buffered the path to the trunk as well (insertion 1,153.7 ps at SS) and was dropped; the channel groups need a tree step of their own.
 - The top holds the GDS of slice ECO 4 in top route 4, whose outline is no longer the slice's, so its levels check finds no passing slice run on its GDS.
+- The slice's FF view written from slice ECO 6 had its 1,355 pins and no timing arc, in the build and in the hand-off, so the tops built on it (tops 12 to 14, top clock trees 11 and 12) saw no slice pin at FF, and hold misses that a whole view does not show appeared: on the same placement, 5,077 endpoints missed hold before repair on clock tree 12 and 685 on clock tree 13, and none of the 4,700 port-to-slice feedthroughs that missed on clock tree 11 misses on clock tree 13. Written again from the same database it carries all 2,012 arcs, and `flow/views.tcl` now stops on a view without arcs (`scripts/check_view.py`); why the first view came out empty was not found.
 - The slice's port registers lie 45.2 ps from its mean at SS (the HBM3 response input registers), 0.2 ps over the revised plan's 45 ps; sign-off's 62.5 ps port skew passes. The tree has no step that aims at the 45 ps.
 - Slice ECO 6 ran its global route in two steps (the stage, then the rejected route rerouted by hand) and its first ECO round before the pin step and the wider pin exclusion were committed; a clean `make final-slice` of the current commit places the pins with the wider exclusion and runs the global route in one stage, and has not been run.
-- Scan chain 8 by clock group with 119 lock-up latches has been stitched on the placed top 11 (95.3 mm of stitching against 25.0 mm in location order) and passes the scan shift check there, but no tree or route has been built with it; hold repair in shift (flow/top/shift_hold.tcl) was tried on a copy of top clock tree 7 only.
+- Scan chain 8 runs by clock group with lock-up latches in every tree since top clock tree 11, and hold in shift is repaired at the tree (clock tree 13: +5.0 ps in shift after 37 buffers); its order puts two group changes 1,000 um apart (see setup above), which the scan stage (shared by both levels) has not been changed to avoid.
 - Flat timing across the hierarchy, the project's scripts on the final databases of both levels, and the review findings DR-15 to DR-18 wait for a finished top; doc/design_review.rst lists them as planned.
 - Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
 - The kit's FF RVT Liberty gives XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 an unconditional arc per input that SS and TT lack, which OpenSTA dropped in two-corner sessions (STA-1111). `scripts/restricted_lib.py` drops such an arc where conditional arcs cover the same pins, so FF hold on these cells reads slightly less pessimistic than the kit file as shipped; only the FF RVT SIMPLE library changed.
