@@ -216,7 +216,7 @@ Every row is open until the run that covers it has been made.
      - The 70 um east region is measured as a 70 um end channel against the 12 um limit on top channels. A 12 um east channel holds about 1,400 um2 of cells at 60%, against about 7,800 um2 of crossbar core and buffers, and its M4 and M6 tracks carry under half of the slow-tier ports' 1,024 data wires.
      - high
      - Kept, with the reading stated. The limit applies to the channels between the slices, the west channel and both strips, all at most 12 um. The east region is the top's logic area where its ports leave. The specification and the README give the reading and the region's width.
-     - ``scripts/check_floorplan.py`` items ``channels`` and ``east_region_density`` on the placed top 11 and its clock tree 10 (widest channel 11.66 um, east region 69.98 um at 45.0% and 52.7%); the 12 um reading in the specification (Floorplan) and the README. Open at final: no top has been routed on this floorplan.
+     - ``scripts/check_floorplan.py`` items ``channels`` and ``east_region_density`` on the placed top 14 and its clock tree 13 (widest channel 11.66 um, east region 69.98 um at 42.7% and 47.9%; top 11 and clock tree 10 read 45.0% and 52.7%); the 12 um reading in the specification (Floorplan) and the README. Open at final: no top has been detail-routed on this floorplan.
    * - DR-16
      - Sign-off holds each level to its own mean, so no check covers the 62.5 ps window across the block. A slice passes with port registers 62.5 ps from its mean and clock pins 20 ps apart, so a register can stand 72.5 ps from the block's mean. The slice budgets had no term for the gap between the top's register mean and the slices', and at FF the gap was not bounded.
      - high
