@@ -740,6 +740,36 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      -
      -
      - 8,516, 82.97%
+   * - top route 7
+     - top_13_cell_homes
+     - first global route of clock tree 13, repair on the route not finished in this round
+     -
+     - -779.1 (before repair)
+     - -36,952.6 (before repair)
+     - -7.5 (before repair)
+     - 2,169
+     -
+     - 8,516, 82.97%
+   * - top clock tree 14
+     - top_13_cell_homes
+     - clock tree of top 14 with long clock wires cut by repair_clock_nets (dropped: insertion 1,153.7 ps at SS)
+     - -124.3
+     - not run
+     - -287.5
+     - +0.7
+     -
+     -
+     -
+   * - top clock tree 15
+     - top_13_cell_homes
+     - clock tree of top 14 with the taps' flops cut into 40 um bands; TT clock slew 53.3 ps on placement estimates
+     - -101.7
+     - not run
+     - -221.2
+     - +5.0
+     -
+     -
+     -
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 

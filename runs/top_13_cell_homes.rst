@@ -181,3 +181,32 @@ The overflow fell from 4,916 (top route 6) to 2,169, nearly all of it on M6 over
 The worst paths on the route run from ``cfg`` stages 1 and 2 to the ``cfg`` pins of the slices on either side (-779.1 ps to slice 5), and the slew misses are wires that the route took round the busy spots (1,393 ps at ``place33705/A``).
 The busy spots lie where the links reach the slices: every slice has its link and ``cfg`` pins on its east edge between y 98 and 138 um (``miss_*``, ``cfg_*``, about 200 pins), so the links of all slices to the west run over each slice in the same 40 um band, where M6 offers about 600 tracks.
 Spreading those pins over the east edge's 174 um is a change to the slice's pin placement and thus a new slice run; it was not made in this round.
+
+Top clock tree 15 (bands along the channels)
+--------------------------------------------
+
+The offending leaves were all in the taps' ungated flop groups (a tree read at TT on placement estimates listed them): ``flop_clock_2`` to ``flop_clock_6``, each cut into four leaves of 8 to 19 flops running 80 to 145 um up a channel (worst 196.2 ps on ``clknet_2_3__leaf_flop_clock_2``, 164.8 ps on ``clknet_2_3__leaf_flop_clock_6``).
+The tree script now cuts a tap's flops into bands of 40 um by height, each a group with its own driver at the tap, its own tree and its own trim point (flow/top/cts.tcl, ``clock_band``).
+Built on clock tree 13's placement and scan stage, with the same views:
+
+.. code-block:: text
+
+   cts: trees on 140 nets, 112 of them behind clock gates          (125 nets before)
+   cts: latency target 767.3 ps at SS_restricted over 142 groups
+   group_latency_ps SS_restricted 752.7 to 781.6      group_latency_ps FF_restricted 438.0 to 474.5
+   [INFO RSZ-0032] Inserted 3663 hold buffers.
+   cts.txt: wns_ps -101.7  tns_ps -221.2  hold_wns_ps 5.0  insertion 766.9 ps SS, 465.9 ps FF
+
+The clock report on it (placement estimates):
+
+.. code-block:: text
+
+   registers of clk: 11863, mean 766.9 ps, 726.2 to 842.4 ps, skew 116.1 ps                    (SS)
+   registers of clk: 11863, mean 465.9 ps, 429.0 to 497.9 ps, skew 68.9 ps                      (FF)
+   clock slew at 11953 register clock pins: 7.8 to 53.3 ps, worst at u_core_reset_tree.reset_n_out[7]$_DFF_P_/CLK, 0 over 60 ps   (TT)
+   8 slice clock pins at most 1.5 ps (SS) and 1.0 ps (FF) from their mean; 447.6 ps to a slice pin at SS
+   the top's clk registers 1.1 ps (SS) and 5.3 ps (FF) from the slices' register mean
+
+Every clock target holds on placement estimates; the report marks each as not met until it reads extracted parasitics.
+Setup still misses on the two lock-up latch paths of chain 8 (-101.7 ps).
+Clock tree 15 ran in a build folder of its own with the flow of ``4a42299`` and the tree change before its commit; no route was run from it in this round.

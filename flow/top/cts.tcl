@@ -106,6 +106,32 @@ set row_east [lindex [bbox_um [lindex $leaves end 2]] 2]
 set die_east [expr {[[$block getDieArea] xMax] / 1000.0}]
 set east_x [expr {($row_east + $die_east) / 2}]
 
+# The flops of a tap that lie along a channel are cut into bands of clock_band um by height, each a
+# group with a driver and a tree of its own, because the tree builder stops dividing at 15 sinks: in
+# one group, leaves ran up to 123 um along channel 1 and the clock slew at TT reached 197.4 ps on
+# placement estimates (top clock tree 13).
+proc clock_bands {sinks} {
+    global clock_band
+    set keyed {}
+    foreach iterm $sinks {
+        lappend keyed [list [lindex [centre_um [[$iterm getInst] getBBox]] 1] $iterm]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    set bottom [lindex $keyed 0 0]
+    set bands [dict create]
+    foreach entry $keyed {
+        dict lappend bands [expr {int(([lindex $entry 0] - $bottom) / $clock_band)}] [lindex $entry 1]
+    }
+    if {[dict size $bands] == 1} {
+        return [list [list "" $sinks]]
+    }
+    set result {}
+    dict for {index members} $bands {
+        lappend result [list _b$index $members]
+    }
+    return $result
+}
+
 set flop_groups {}
 set gate_groups {}
 set slice_pins {}
@@ -216,18 +242,25 @@ foreach end $core_ends {
             continue
         }
         set sinks [dict get $table $leaf]
-        set group_net [clock_net ${kind}_clock_$channel]
-        add_buffer [lindex $clock_buffers 0] ${kind}_clock_driver_$channel $side $group_net $x $tap_row_y
-        foreach iterm $sinks {
-            $iterm connect $group_net
+        set bands [list [list "" $sinks]]
+        if {$kind eq "flop" && $channel ne "east"} {
+            set bands [clock_bands $sinks]
         }
-        lappend tree_nets [$group_net getName]
-        if {$kind eq "flop"} {
-            dict set groups flop_$channel [list flop_clock_driver_$channel]
-            dict lappend sides $channel flop_$channel
-        } else {
-            foreach iterm $sinks {
-                dict lappend sides $channel gate:[[$iterm getInst] getName]
+        foreach band $bands {
+            lassign $band suffix members
+            set group_net [clock_net ${kind}_clock_$channel$suffix]
+            add_buffer [lindex $clock_buffers 0] ${kind}_clock_driver_$channel$suffix $side $group_net $x $tap_row_y
+            foreach iterm $members {
+                $iterm connect $group_net
+            }
+            lappend tree_nets [$group_net getName]
+            if {$kind eq "flop"} {
+                dict set groups flop_$channel$suffix [list flop_clock_driver_$channel$suffix]
+                dict lappend sides $channel flop_$channel$suffix
+            } else {
+                foreach iterm $members {
+                    dict lappend sides $channel gate:[[$iterm getInst] getName]
+                }
             }
         }
     }
@@ -350,7 +383,7 @@ proc group_of_net {net} {
         set name [$driver getName]
         if {[is_clock_gate $driver]} {
             set group gate:$name
-        } elseif {[regexp {^flop_clock_driver_([0-9]+|east)$} $name -> channel]} {
+        } elseif {[regexp {^flop_clock_driver_([0-9]+(?:_b[0-9]+)?|east)$} $name -> channel]} {
             set group flop_$channel
         } elseif {$name eq "register_clock_driver"} {
             set group register
