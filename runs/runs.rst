@@ -742,7 +742,7 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 8,516, 82.97%
    * - top route 7
      - top_13_cell_homes
-     - first global route of clock tree 13, repair on the route not finished in this round
+     - first global route of clock tree 13; setup repair on the route stopped after 30 min in its first iteration
      -
      - -779.1 (before repair)
      - -36,952.6 (before repair)

@@ -180,7 +180,11 @@ Top route 7 (from clock tree 13)
 The overflow fell from 4,916 (top route 6) to 2,169, nearly all of it on M6 over the slices, and no double-width rule was dropped.
 The worst paths on the route run from ``cfg`` stages 1 and 2 to the ``cfg`` pins of the slices on either side (-779.1 ps to slice 5), and the slew misses are wires that the route took round the busy spots (1,393 ps at ``place33705/A``).
 The busy spots lie where the links reach the slices: every slice has its link and ``cfg`` pins on its east edge between y 98 and 138 um (``miss_*``, ``cfg_*``, about 200 pins), so the links of all slices to the west run over each slice in the same 40 um band, where M6 offers about 600 tracks.
-Spreading those pins over the east edge's 174 um is a change to the slice's pin placement and thus a new slice run; it was not made in this round.
+Spreading those pins over the east edge is a change to the slice's pin placement and thus a new slice run; it was not made in this round.
+The slice's pin constraint already allows the whole edge above the fill buffer (y 97 um to the top), and the pin placer packed the pins into the lower half of it, beside their logic.
+
+The route stage then ran setup repair on the route's parasitics (repair_design no longer runs there): after 30 minutes it was still in its first iteration (347 violating endpoints, ``RSZ-2021`` on a ``cfg`` driver), and the run was stopped.
+Every move makes the resizer route the changed nets again on the whole die, as repair_design did on top route 6, so the top's repairs on routed lengths need another form; none was tried in this round.
 
 Top clock tree 15 (bands along the channels)
 --------------------------------------------

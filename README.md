@@ -64,7 +64,7 @@ Closed:
 Open:
 
 - The top has not been detail-routed on the new floorplan. Its global route on top 14 and clock tree 13 (top route 7) leaves 2,169 overflowing edges, 1,836 of them on M6 over the slices, where the links of all slices to the west run in the 40 um band (y 98 to 138 um) that holds every slice's link and `cfg` pins on its east edge; about 200 pins a slice share some 600 M6 tracks there. Spreading those pins over the east edge is a change to the slice's pin placement, and so a new slice run; it has not been made. Its whole sign-off run is the one of top route 4, on the first pass's floorplan, and its misses stand in `signoff/pending`.
-- The top's setup: the pick loop's -418.6 ps (top clock tree 10) came from gates left to the placer half-way along the links; with the logic between fences joined to the fence that most of its nets reach, top 14 placed at +13.3 ps and its tree held +10.5 ps until the last legalization, after which two scan paths of chain 8 miss by up to 102.1 ps, where the chain passes from the east region's clock group to the first link stage of lanes 1 and 4 about 1,000 um away and the lock-up latch sits at the launching end. On the first global route the `cfg` stages' paths to the slices' pins miss by up to 779.1 ps before repair, on wires routed round the busy spots, and 4,443 pins miss the slew limit there; the route stage's setup repair and the ECO stage that would work on them have not finished or been written.
+- The top's setup: the pick loop's -418.6 ps (top clock tree 10) came from gates left to the placer half-way along the links; with the logic between fences joined to the fence that most of its nets reach, top 14 placed at +13.3 ps and its tree held +10.5 ps until the last legalization, after which two scan paths of chain 8 miss by up to 102.1 ps, where the chain passes from the east region's clock group to the first link stage of lanes 1 and 4 about 1,000 um away and the lock-up latch sits at the launching end. On the first global route the `cfg` stages' paths to the slices' pins miss by up to 779.1 ps before repair, on wires routed round the busy spots, and 4,443 pins miss the slew limit there; the route stage's setup repair on the route's parasitics made no progress in 30 minutes (the resizer routes every changed net again on the whole die, as repair_design did in 35 minutes on top route 6), and the top's ECO stage has not been written.
 - The top's clock targets on extracted parasitics wait for a routed top. On placement parasitics every one holds on top clock tree 15: the slices' pins within 1.5 ps of their mean at SS and 1.0 ps at FF, the top's register mean 1.1 ps (SS) and 5.3 ps (FF) from the slices', a slice pin 447.6 ps from the clock port, and at most 53.3 ps of clock slew at TT, after the taps' flops along the channels were cut into 40 um bands (clock tree 13 read 197.4 ps on leaves up to 145 um long). No route has been run from clock tree 15.
 - The top holds the GDS of slice ECO 4 in top route 4, whose outline is no longer the slice's, so its levels check finds no passing slice run on its GDS.
 - The slice's FF view written from slice ECO 6 had its 1,355 pins and no timing arc, in the build and in the hand-off, so the tops built on it (tops 12 to 14, top clock trees 11 and 12) saw no slice pin at FF, and hold misses that a whole view does not show appeared: on the same placement, 5,077 endpoints missed hold before repair on clock tree 12 and 685 on clock tree 13, and none of the 4,700 port-to-slice feedthroughs that missed on clock tree 11 misses on clock tree 13. Written again from the same database it carries all 2,012 arcs, and `flow/views.tcl` now stops on a view without arcs (`scripts/check_view.py`); why the first view came out empty was not found.
