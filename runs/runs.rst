@@ -770,6 +770,16 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      -
      -
      -
+   * - top clock tree 16
+     - top_13_cell_homes
+     - clock tree 15 with eight lock-up latches moved beside the flop after them
+     - -27.9
+     - not run
+     - -27.9
+     - +5.0
+     -
+     -
+     -
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 

@@ -214,3 +214,29 @@ The clock report on it (placement estimates):
 Every clock target holds on placement estimates; the report marks each as not met until it reads extracted parasitics.
 Setup still misses on the two lock-up latch paths of chain 8 (-101.7 ps).
 Clock tree 15 ran in a build folder of its own with the flow of ``4a42299`` and the tree change before its commit; no route was run from it in this round.
+
+Top clock tree 16 (lock-up latches at distant group changes)
+------------------------------------------------------------
+
+The two setup misses left on clock tree 15 are lock-up latches of chain 8 placed at the end of the east region's group, about 340 um (placement distance) from the next flop, in a link stage.
+The tree script now moves a lock-up latch that lies more than 100 um from the next flop of its chain beside that flop and clocks it from that flop's clock net, so that the long wire lies in the launching flop's whole cycle rather than in the half cycle after the latch opens (flow/top/cts.tcl, ``lockup_move_distance``).
+Built on the same placement and scan stage as clock tree 15:
+
+.. code-block:: text
+
+   cts: lock-up latch scan_lockup_8_86 moved 343 um beside u_crossbar.g_lane\[1\].g_stage\[0\].u_stage.req_data_out\[26\]$_DFF_P_, on its clock u_crossbar.g_lane\[1\].g_stage\[0\].u_stage.req_clk
+   cts: 8 lock-up latches moved to the flop after them
+   func after the shift pass: setup WNS 10.5 ps, TNS 0.0 ps, hold WNS 5.0 ps, 0 endpoints under the hold margin
+   shift after repair: setup WNS 544.2 ps, TNS 0.0 ps, hold WNS 5.0 ps, 0 endpoints under the hold margin
+   cts.txt: wns_ps -27.9  tns_ps -27.9  hold_wns_ps 5.0
+
+Both latch paths close, and hold holds in both modes with the latches on their new clocks.
+One path misses after the last legalization: ``cfg`` stage 0 in the region to slice 7's ``cfg_req_data[5]`` (-27.9 ps), a buffer driving 66.9 fF whose wire the legalization lengthened.
+The scan shift check, run on this tree's netlist (written from its database) with slice ECO 6's netlist, shifts every chain through its latches on their new clocks:
+
+.. code-block:: text
+
+   scan_in[8] -> scan_out[8]    11745 flops     513 bits      0 wrong  ok
+   scan_in[9] -> scan_out[9]       90 flops   12168 bits      0 wrong  ok
+   118 lock-up latches, 0 faulty
+   SCAN SHIFT PASS: 10 chains of remap_engine

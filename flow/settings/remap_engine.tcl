@@ -96,6 +96,7 @@ set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # stops dividing at the cluster size: with 16, a leaf of 14 sinks spanned 123 um of channel 1 and the
 # clock slew at TT reached 197.4 ps on placement estimates (144 pins over 60 ps, top clock tree 12).
 set clock_cluster_size 8
+set lockup_move_distance 100.0       ;# um from a lock-up latch to the next flop, beyond which it moves there
 set clock_band         40.0          ;# um, height of a band of a tap's flops along a channel, each a group of its own
 set clock_cluster_diameter 25        ;# um, short leaf wires, because scan neighbours sit in different trees
 set slice_clock_buffer BUFx24_ASAP7_75t_L   ;# the placed slice's view shows its bare clock net, 1.6 pF

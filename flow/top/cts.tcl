@@ -51,6 +51,46 @@ proc is_clock_gate {inst} {
     string match ICG* [[$inst getMaster] getName]
 }
 
+# LOCK-UP LATCHES AT DISTANT GROUP CHANGES
+# The scan stage puts a lock-up latch at the last flop of the clock group that launches into it, on
+# that group's clock. Where the chain's next flop lies far off, the wire to it then falls in the half
+# cycle after the latch opens, launched on one group's late clock and captured on the other's early
+# one: two such changes of chain 8, about 1,000 um long, missed setup by up to 102.1 ps (top clock
+# tree 13). Such a latch moves beside the next flop and takes that flop's clock. It is then open while
+# the capturing clock is low, so the long wire lies in the launching flop's whole cycle and the next
+# flop keeps half a cycle of hold margin, as long as the launching clock is not the earlier by more
+# than the wire; the timing of both modes after the tree checks that.
+set moved_latches 0
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} {
+        continue
+    }
+    set next ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst && [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            set next [$iterm getInst]
+        }
+    }
+    if {$next eq ""} {
+        continue
+    }
+    lassign [centre_um [$inst getBBox]] latch_x latch_y
+    lassign [centre_um [$next getBBox]] next_x next_y
+    set distance [expr {abs($next_x - $latch_x) + abs($next_y - $latch_y)}]
+    if {$distance <= $lockup_move_distance} {
+        continue
+    }
+    set capture_clock [[$next findITerm CLK] getNet]
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $capture_clock
+    $inst setPlacementStatus PLACED
+    $inst setLocation {*}[$next getLocation]
+    incr moved_latches
+    puts [format "cts: lock-up latch %s moved %.0f um beside %s, on its clock %s" \
+        [$inst getName] $distance [$next getName] [$capture_clock getName]]
+}
+puts "cts: $moved_latches lock-up latches moved to the flop after them"
+
 # SLICE CLOCK PINS
 # Each slice's clock pin is at the middle of its south edge. The leaves of the trunk sit under them.
 proc compare_x {a b} {

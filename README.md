@@ -17,7 +17,7 @@ The picture is the placed top of run top 11 in `runs/runs.rst`, drawn by `script
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | core clock at SS_restricted, slice | 1.25 ns | +22.5 ps in sign-off, +14.3 ps in the flow's extraction (`_60244_/QN` to `u_miss_link.miss_req_data[26]`) | slice ECO 6 | met |
-| core clock at SS_restricted, top | 1.25 ns | +10.5 ps after the tree and hold repair, -102.1 ps after its last legalization (two lock-up latch paths of chain 8); -779.1 ps on the first global route before repair (`cfg` stages to slice pins round the busy spots); -1,807.8 ps in the last sign-off run | top clock tree 13; top route 7; top route 4 | open |
+| core clock at SS_restricted, top | 1.25 ns | +10.5 ps after the tree and hold repair, -27.9 ps after its last legalization (one `cfg` wire to slice 7); -779.1 ps on the first global route before repair (from clock tree 13; `cfg` stages to slice pins round the busy spots); -1,807.8 ps in the last sign-off run | top clock tree 16; top route 7; top route 4 | open |
 | hold at FF_restricted, slice | no violation | +4.1 ps in sign-off and extracted | slice ECO 6 | met |
 | hold, top | no violation | +5.0 ps in both modes after the tree (3,849 buffers); -7.5 ps on the first global route; -494.5 ps at SS, -517.1 ps at FF in the last sign-off run | top clock tree 13; top route 7; top route 4 | open |
 | routing, slice | no DRC beyond a stock block's | 0 router violations; sign-off LVS, routing and DRC pass | slice ECO 6 | met |
@@ -64,13 +64,13 @@ Closed:
 Open:
 
 - The top has not been detail-routed on the new floorplan. Its global route on top 14 and clock tree 13 (top route 7) leaves 2,169 overflowing edges, 1,836 of them on M6 over the slices, where the links of all slices to the west run in the 40 um band (y 98 to 138 um) that holds every slice's link and `cfg` pins on its east edge; about 200 pins a slice share some 600 M6 tracks there. Spreading those pins over the east edge is a change to the slice's pin placement, and so a new slice run; it has not been made. Its whole sign-off run is the one of top route 4, on the first pass's floorplan, and its misses stand in `signoff/pending`.
-- The top's setup: the pick loop's -418.6 ps (top clock tree 10) came from gates left to the placer half-way along the links; with the logic between fences joined to the fence that most of its nets reach, top 14 placed at +13.3 ps and its tree held +10.5 ps until the last legalization, after which two scan paths of chain 8 miss by up to 102.1 ps, where the chain passes from the east region's clock group to the first link stage of lanes 1 and 4 about 1,000 um away and the lock-up latch sits at the launching end. On the first global route the `cfg` stages' paths to the slices' pins miss by up to 779.1 ps before repair, on wires routed round the busy spots, and 4,443 pins miss the slew limit there; the route stage's setup repair on the route's parasitics made no progress in 30 minutes (the resizer routes every changed net again on the whole die, as repair_design did in 35 minutes on top route 6), and the top's ECO stage has not been written.
+- The top's setup: the pick loop's -418.6 ps (top clock tree 10) came from gates left to the placer half-way along the links; with the logic between fences joined to the fence that most of its nets reach, top 14 placed at +13.3 ps, and its tree, with the channel bands and the lock-up latches moved (top clock tree 16), reads +10.5 ps before its last legalization and -27.9 ps after it, on one `cfg` wire to slice 7. On the first global route (from clock tree 13) the `cfg` stages' paths to the slices' pins miss by up to 779.1 ps before repair, on wires routed round the busy spots, and 4,443 pins miss the slew limit there; the route stage's setup repair on the route's parasitics made no progress in 30 minutes (the resizer routes every changed net again on the whole die, as repair_design did in 35 minutes on top route 6), and the top's ECO stage has not been written.
 - The top's clock targets on extracted parasitics wait for a routed top. On placement parasitics every one holds on top clock tree 15: the slices' pins within 1.5 ps of their mean at SS and 1.0 ps at FF, the top's register mean 1.1 ps (SS) and 5.3 ps (FF) from the slices', a slice pin 447.6 ps from the clock port, and at most 53.3 ps of clock slew at TT, after the taps' flops along the channels were cut into 40 um bands (clock tree 13 read 197.4 ps on leaves up to 145 um long). No route has been run from clock tree 15.
 - The top holds the GDS of slice ECO 4 in top route 4, whose outline is no longer the slice's, so its levels check finds no passing slice run on its GDS.
 - The slice's FF view written from slice ECO 6 had its 1,355 pins and no timing arc, in the build and in the hand-off, so the tops built on it (tops 12 to 14, top clock trees 11 and 12) saw no slice pin at FF, and hold misses that a whole view does not show appeared: on the same placement, 5,077 endpoints missed hold before repair on clock tree 12 and 685 on clock tree 13, and none of the 4,700 port-to-slice feedthroughs that missed on clock tree 11 misses on clock tree 13. Written again from the same database it carries all 2,012 arcs, and `flow/views.tcl` now stops on a view without arcs (`scripts/check_view.py`); why the first view came out empty was not found.
 - The slice's port registers lie 45.2 ps from its mean at SS (the HBM3 response input registers), 0.2 ps over the revised plan's 45 ps; sign-off's 62.5 ps port skew passes. The tree has no step that aims at the 45 ps.
 - Slice ECO 6 ran its global route in two steps (the stage, then the rejected route rerouted by hand) and its first ECO round before the pin step and the wider pin exclusion were committed; a clean `make final-slice` of the current commit places the pins with the wider exclusion and runs the global route in one stage, and has not been run.
-- Scan chain 8 runs by clock group with lock-up latches in every tree since top clock tree 11, and hold in shift is repaired at the tree (clock tree 13: +5.0 ps in shift after 37 buffers); its order puts two group changes 1,000 um apart (see setup above), which the scan stage (shared by both levels) has not been changed to avoid.
+- Scan chain 8 runs by clock group with lock-up latches in every tree since top clock tree 11, and hold in shift is repaired at the tree (+5.0 ps in shift). Its order puts some group changes 170 to 365 um apart; since top clock tree 16 the tree script moves such a latch beside the flop after it and clocks it from that flop's clock, which closed the two latch paths (setup -27.9 ps left, on a `cfg` wire the last legalization lengthened), with the scan shift check passing on that tree's netlist. No route has been run from clock tree 16.
 - Flat timing across the hierarchy, the project's scripts on the final databases of both levels, and the review findings DR-15 to DR-18 wait for a finished top; doc/design_review.rst lists them as planned.
 - Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
 - The kit's FF RVT Liberty gives XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 an unconditional arc per input that SS and TT lack, which OpenSTA dropped in two-corner sessions (STA-1111). `scripts/restricted_lib.py` drops such an arc where conditional arcs cover the same pins, so FF hold on these cells reads slightly less pessimistic than the kit file as shipped; only the FF RVT SIMPLE library changed.
