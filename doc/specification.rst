@@ -409,43 +409,46 @@ Clocking
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clock pins sit at the middle of the south edge.
-The core clock runs as an H-tree in the south strip with equal branches to the eight slices' clock pins, each at the middle of its slice's south edge.
-The channel and crossbar flops hang at matched depth, balanced to the slices' insertion delay, so that every slice and the top's port registers see the same arrival.
+The clock pins sit on the south edge between slices 3 and 4.
+The core clock runs as an H-tree in the south strip with equal branches to the eight slices' clock pins, each at the middle of its slice's south edge, and a straight branch with repeaters to a tap in the middle of the east region.
+The trunk and branch nets have double width and spacing on M6 and M7.
+Under each slice a tap drives the slice's clock pin and the flop side, which clocks the top's flops and clock gates nearest that slice; the east region's flops and gates hang from the east tap.
+A tap's flops that lie along a channel are cut into bands of 40 um by height, each with its own driver and tree: the tree builder stops dividing a group at 15 sinks, and in one group the leaves ran up to 145 um along a channel (197.4 ps of clock slew at TT on placement estimates, 53.3 ps with the bands).
+Every group (a band, a clock gate, the east flops, the register block) is a trim point, and chains of small buffers delay each to the latest, which the slices' register mean sets.
 A spine from east to west would put slice 0's clock 400 to 535 ps after slice 7's at SS, far outside the 62.5 ps that sign-off allows between port registers.
-``axi_clk`` runs beside the core clock's east branch to the register block, matched in length.
+``axi_clk`` runs beside the core clock's east branch to the register block.
+
+The top's scan chains run by clock group, with a lock-up latch (DLLx1, open while its clock is low) where a chain passes from one group to another.
+The latch sits at the last flop of the launching group on that group's clock, unless the next flop lies more than 100 um away: then it sits beside the next flop on that flop's clock, so that the long wire lies in the launching flop's whole cycle, and the next flop keeps half a cycle of hold margin as long as the launching clock is not earlier by more than the wire (top clock tree 16: eight latches moved, both long changes of chain 8 closed, the scan shift check passing).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The block's insertion delay is the top's tree from the clock pin to a slice's clock pin plus the slice's own tree to its port registers.
-The slice's tree has been built once (after placement, before routing). Its mean arrival at the port registers is 311 ps at SS and 180 ps at FF. TT was not reported, and we take 220 ps, scaled from SS by the buffer delays below.
-The top's tree is not built, so its part is an estimate.
-From the clock pin to the farthest slice clock pin it covers about 590 um of the south strip, which is 7 levels with a buffer every 100 um.
-A BUFx8 driving about 23 fF with a 20 ps input slew takes 54 ps at SS, 38 ps at TT and 29 ps at FF (restricted Liberty, RVT).
+The block's insertion delay is the top's tree from the clock pin to a slice's clock pin plus the slice's own tree to its registers.
+The slice's figures are the mean register arrival of the finished slice ECO 6 on extracted parasitics; the top's are those of top clock tree 16 on placement parasitics, since no top on this floorplan has been routed.
+TT is not measured by either tree.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - top tree, estimate (ps)
-     - slice tree (ps)
-     - block insertion delay (ps)
+     - clock pin to a slice's clock pin (ps)
+     - slice's own tree (ps)
+     - slices' register mean (ps)
+     - top's register mean (ps)
    * - ``SS_restricted``
-     - 7 x 54 = 380
-     - 311
-     - 690
-   * - ``TT_restricted``
-     - 7 x 38 = 270
-     - 220 (estimate)
-     - 490
+     - 447.6
+     - 320.4
+     - 768.0
+     - 766.9
    * - ``FF_restricted``
-     - 7 x 29 = 200
-     - 180
-     - 380
+     - 272.7
+     - 187.9
+     - 460.6
+     - 465.9
 
-The figures are replaced by the top's mean arrival at the port registers once its tree is built.
-The integration notes carry them with the window that the neighbours' clocks must meet.
+The targets hold on these estimates: the slices' clock pins within 1.5 ps (SS) and 1.0 ps (FF) of their mean against 10 ps, the top's register mean 1.1 ps and 5.3 ps from the slices' against 10 ps, and about 450 ps rather than 600 ps to a slice pin.
+The integration notes carry the figures with the window that the neighbours' clocks must meet, to be replaced by those of the routed top.
 
 Port budgets
 ~~~~~~~~~~~~
