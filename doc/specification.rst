@@ -437,9 +437,9 @@ TT is not measured by either tree.
      - slices' register mean (ps)
      - top's register mean (ps)
    * - ``SS_restricted``
-     - 447.6
+     - 447.7
      - 320.4
-     - 768.0
+     - 768.1
      - 766.9
    * - ``FF_restricted``
      - 272.7
@@ -447,7 +447,7 @@ TT is not measured by either tree.
      - 460.6
      - 465.9
 
-The targets hold on these estimates: the slices' clock pins within 1.5 ps (SS) and 1.0 ps (FF) of their mean against 10 ps, the top's register mean 1.1 ps and 5.3 ps from the slices' against 10 ps, and about 450 ps rather than 600 ps to a slice pin.
+The targets hold on these estimates: the slices' clock pins within 1.4 ps (SS) and 1.0 ps (FF) of their mean against 10 ps, the top's register mean 1.2 ps and 5.3 ps from the slices' against 10 ps, at most 53.3 ps of clock slew at TT against 60 ps, and about 450 ps rather than 600 ps to a slice pin.
 The integration notes carry the figures with the window that the neighbours' clocks must meet, to be replaced by those of the routed top.
 
 Port budgets

@@ -231,6 +231,7 @@ Built on the same placement and scan stage as clock tree 15:
    cts.txt: wns_ps -27.9  tns_ps -27.9  hold_wns_ps 5.0
 
 Both latch paths close, and hold holds in both modes with the latches on their new clocks.
+The clock report on it (placement estimates) reads as on clock tree 15: slice pins within 1.4 ps (SS) and 1.0 ps (FF) of their mean of 447.7 ps and 272.7 ps, the top's register mean 1.2 ps (SS) and 5.3 ps (FF) from the slices', at most 53.3 ps of clock slew at TT.
 One path misses after the last legalization: ``cfg`` stage 0 in the region to slice 7's ``cfg_req_data[5]`` (-27.9 ps), a buffer driving 66.9 fF whose wire the legalization lengthened.
 The scan shift check, run on this tree's netlist (written from its database) with slice ECO 6's netlist, shifts every chain through its latches on their new clocks:
 

@@ -24,9 +24,9 @@ The picture is the placed top of run top 11 in `runs/runs.rst`, drawn by `script
 | routing, top | no DRC beyond a stock block's | global route with 2,169 overflowing edges (1,836 on M6 over the slices); 161,922 router violations and 1,437 LVS shorts in the last sign-off run | top route 7; top route 4 | open |
 | clock slew at TT, slice | 60 ps | 44.3 ps from the tree (59.5 ps on slice ECO 5 after ECO resizing) | slice ECO 6 | met |
 | slice port registers | within 45 ps of the slice's mean (plan), 62.5 ps (sign-off) | 45.2 ps at SS, 22.6 ps at FF | slice ECO 6, sign-off and `make clock-report-slice` | sign-off met; the plan's 45 ps missed by 0.2 ps |
-| top clock | slices' pins within 10 ps, top's register mean within 10 ps of the slices', at SS and FF; about 600 ps to a slice pin; 60 ps slew at TT | on placement parasitics: slices' pins within 1.5 ps (SS) and 1.0 ps (FF) of their mean, the top's register mean 1.1 ps (SS) and 5.3 ps (FF) from the slices', 447.6 ps to a slice pin, clock slew at most 53.3 ps at TT; extracted figures need a routed top | top clock tree 15, `scripts/clock_report.py` | open |
+| top clock | slices' pins within 10 ps, top's register mean within 10 ps of the slices', at SS and FF; about 600 ps to a slice pin; 60 ps slew at TT | on placement parasitics: slices' pins within 1.4 ps (SS) and 1.0 ps (FF) of their mean, the top's register mean 1.2 ps (SS) and 5.3 ps (FF) from the slices', 447.7 ps to a slice pin, clock slew at most 53.3 ps at TT; extracted figures need a routed top | top clock tree 16, `scripts/clock_report.py` | open |
 | slice clock insertion delay | | 320.4 ps SS, 187.9 ps FF (extracted) | slice ECO 6 | measured |
-| top clock insertion delay | | 767.1 ps SS, 466.2 ps FF after the tree (1,275.5 ps SS in top clock tree 9) | top clock tree 13 | measured |
+| top clock insertion delay | | 766.9 ps SS, 465.9 ps FF after the tree on placement parasitics (1,275.5 ps SS in top clock tree 9) | top clock tree 16 | measured |
 | hit throughput, one slice | at least 25.6 GB/s | 25.6 GB/s (`bench_hit_gbps`) | sign-off bench of slice ECO 6's run | met |
 | hit issue latency | at most 4 cycles | 3 cycles (`bench_hit_issue_cycles`) | sign-off bench | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | slice 30/30 and 19/20 in sign-off 6; top 29/30 and 18/20 | slice's sign-off run at `f619075`; CI of `1373384` | met |
@@ -65,7 +65,7 @@ Open:
 
 - The top has not been detail-routed on the new floorplan. Its global route on top 14 and clock tree 13 (top route 7) leaves 2,169 overflowing edges, 1,836 of them on M6 over the slices, where the links of all slices to the west run in the 40 um band (y 98 to 138 um) that holds every slice's link and `cfg` pins on its east edge; about 200 pins a slice share some 600 M6 tracks there. Spreading those pins over the east edge is a change to the slice's pin placement, and so a new slice run; it has not been made. Its whole sign-off run is the one of top route 4, on the first pass's floorplan, and its misses stand in `signoff/pending`.
 - The top's setup: the pick loop's -418.6 ps (top clock tree 10) came from gates left to the placer half-way along the links; with the logic between fences joined to the fence that most of its nets reach, top 14 placed at +13.3 ps, and its tree, with the channel bands and the lock-up latches moved (top clock tree 16), reads +10.5 ps before its last legalization and -27.9 ps after it, on one `cfg` wire to slice 7. On the first global route (from clock tree 13) the `cfg` stages' paths to the slices' pins miss by up to 779.1 ps before repair, on wires routed round the busy spots, and 4,443 pins miss the slew limit there; the route stage's setup repair on the route's parasitics made no progress in 30 minutes (the resizer routes every changed net again on the whole die, as repair_design did in 35 minutes on top route 6), and the top's ECO stage has not been written.
-- The top's clock targets on extracted parasitics wait for a routed top. On placement parasitics every one holds on top clock tree 15: the slices' pins within 1.5 ps of their mean at SS and 1.0 ps at FF, the top's register mean 1.1 ps (SS) and 5.3 ps (FF) from the slices', a slice pin 447.6 ps from the clock port, and at most 53.3 ps of clock slew at TT, after the taps' flops along the channels were cut into 40 um bands (clock tree 13 read 197.4 ps on leaves up to 145 um long). No route has been run from clock tree 15.
+- The top's clock targets on extracted parasitics wait for a routed top. On placement parasitics every one holds on top clock tree 16: the slices' pins within 1.4 ps of their mean at SS and 1.0 ps at FF, the top's register mean 1.2 ps (SS) and 5.3 ps (FF) from the slices', a slice pin 447.7 ps from the clock port, and at most 53.3 ps of clock slew at TT, after the taps' flops along the channels were cut into 40 um bands (clock tree 13 read 197.4 ps on leaves up to 145 um long).
 - The top holds the GDS of slice ECO 4 in top route 4, whose outline is no longer the slice's, so its levels check finds no passing slice run on its GDS.
 - The slice's FF view written from slice ECO 6 had its 1,355 pins and no timing arc, in the build and in the hand-off, so the tops built on it (tops 12 to 14, top clock trees 11 and 12) saw no slice pin at FF, and hold misses that a whole view does not show appeared: on the same placement, 5,077 endpoints missed hold before repair on clock tree 12 and 685 on clock tree 13, and none of the 4,700 port-to-slice feedthroughs that missed on clock tree 11 misses on clock tree 13. Written again from the same database it carries all 2,012 arcs, and `flow/views.tcl` now stops on a view without arcs (`scripts/check_view.py`); why the first view came out empty was not found.
 - The slice's port registers lie 45.2 ps from its mean at SS (the HBM3 response input registers), 0.2 ps over the revised plan's 45 ps; sign-off's 62.5 ps port skew passes. The tree has no step that aims at the 45 ps.
