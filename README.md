@@ -69,7 +69,7 @@ Open:
 - The top holds the GDS of slice ECO 4 in top route 4, whose outline is no longer the slice's, so its levels check finds no passing slice run on its GDS.
 - The slice's FF view written from slice ECO 6 had its 1,355 pins and no timing arc, in the build and in the hand-off, so the tops built on it (tops 12 to 14, top clock trees 11 and 12) saw no slice pin at FF, and hold misses that a whole view does not show appeared: on the same placement, 5,077 endpoints missed hold before repair on clock tree 12 and 685 on clock tree 13, and none of the 4,700 port-to-slice feedthroughs that missed on clock tree 11 misses on clock tree 13. Written again from the same database it carries all 2,012 arcs, and `flow/views.tcl` now stops on a view without arcs (`scripts/check_view.py`); why the first view came out empty was not found.
 - The slice's port registers lie 45.2 ps from its mean at SS (the HBM3 response input registers), 0.2 ps over the revised plan's 45 ps; sign-off's 62.5 ps port skew passes. The tree has no step that aims at the 45 ps.
-- Slice ECO 6 ran its global route in two steps (the stage, then the rejected route rerouted by hand) and its first ECO round before the pin step and the wider pin exclusion were committed; a clean `make final-slice` of the current commit places the pins with the wider exclusion and runs the global route in one stage, and has not been run.
+- Slice ECO 6 ran its global route in two steps (the stage, then the rejected route rerouted by hand) and its first ECO round before the pin step was committed. A clean `make final-slice` from an empty build folder (slice 11, runs/slice_route_11_clean_make.rst) first stopped at its global route, because a route without overflow writes no congestion report; with the overflow read from the router's table it placed, built its tree, routed globally without overflow (+9.3 ps) and in detail to 0 violations, and its first ECO round was still routing when this round ended, so its remaining rounds, finish and sign-off run have not been made.
 - Scan chain 8 runs by clock group with lock-up latches in every tree since top clock tree 11, and hold in shift is repaired at the tree (+5.0 ps in shift). Its order puts some group changes 170 to 365 um apart; since top clock tree 16 the tree script moves such a latch beside the flop after it and clocks it from that flop's clock, which closed the two latch paths (setup -27.9 ps left, on a `cfg` wire the last legalization lengthened), with the scan shift check passing on that tree's netlist. No route has been run from clock tree 16.
 - Flat timing across the hierarchy, the project's scripts on the final databases of both levels, and the review findings DR-15 to DR-18 wait for a finished top; doc/design_review.rst lists them as planned.
 - Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
