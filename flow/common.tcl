@@ -323,6 +323,57 @@ proc slice_pin_constraints {} {
         -region bottom:$scan_west-[expr {$scan_west + 8}]
 }
 
+# The top runs every slice's miss_ and cfg_ links east over the slices beyond it on M6, at the height
+# of their pins. The pin placer packed a slice's 200 such pins at its minimum spacing into 40 um of the
+# 77 um open to them (y 98 to 138 um), so the links of the seven western slices shared some 600 M6
+# tracks and overflowed the top's global route (top route 7). They are spread evenly over the whole
+# range, on M4 tracks, in the order the placer gave them, so the slice's own wiring keeps its order.
+proc spread_link_pins {} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set fill_buffer [only_instance fakeram7_64x256 *fill*]
+    set low [um [expr {[lindex [bbox_um $fill_buffer] 3] + $macro_halo}]]
+    set high [$core yMax]
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^(miss_|cfg_)} [$bterm getName]]} {
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        lappend pins [list [$bterm getName] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [$box getTechLayer] [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}] \
+            [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    set pins [lsort -integer -index 1 $pins]
+    set count [llength $pins]
+    set layer [lindex $pins 0 2]
+    set half [expr {[lindex $pins 0 4] / 2}]
+    set tracks {}
+    foreach y [[$block findTrackGrid $layer] getGridY] {
+        if {$y - $half >= $low && $y + $half <= $high} {
+            lappend tracks $y
+        }
+    }
+    set slots [llength $tracks]
+    if {$count < 2 || $slots < $count} {
+        error "spread_link_pins: $count pins for $slots tracks"
+    }
+    set scale [$block getDbUnitsPerMicron]
+    set index 0
+    foreach pin $pins {
+        lassign $pin name old_y pin_layer width height x
+        set y [lindex $tracks [expr {round($index * ($slots - 1) / double($count - 1))}]]
+        place_pin -pin_name $name -layer [$pin_layer getName] \
+            -location "[expr {$x / double($scale)}] [expr {$y / double($scale)}]" \
+            -pin_size "[expr {$width / double($scale)}] [expr {$height / double($scale)}]"
+        incr index
+    }
+    puts [format "spread_link_pins: %d pins over y %.2f to %.2f um, %.2f um apart" $count \
+        [expr {[lindex $tracks 0] / double($scale)}] [expr {[lindex $tracks end] / double($scale)}] \
+        [expr {([lindex $tracks end] - [lindex $tracks 0]) / double($scale) / ($count - 1)}]]
+}
+
 # FIGURES
 proc report_placement_figures {file} {
     set block [ord::get_db_block]
@@ -369,6 +420,14 @@ proc report_placement_figures {file} {
 proc pin_constraints_remap_slice {} {
     slice_pin_constraints
     exclude_pins_beside_straps
+}
+
+# Pin steps after the pin placer, by level.
+proc after_pins_remap_slice {} {
+    spread_link_pins
+}
+
+proc after_pins_remap_engine {} {
 }
 
 # The pin placer keeps pins off the tracks under the supply straps but not off the tracks beside

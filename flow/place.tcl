@@ -26,6 +26,7 @@ global_placement -skip_io -density $place_density
 pin_constraints_$level
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -min_distance $pin_min_tracks -min_distance_in_tracks
+after_pins_$level
 global_placement -timing_driven -routability_driven -density $place_density
 
 global_connect
