@@ -6,6 +6,22 @@ set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route route"}]
 set eco_dir [stage_dir $eco_stage]
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "edit"}]
+# The slice routes its clock on M4 and up; the top keeps its tree on its clock layers.
+set eco_clock_layers [expr {[info exists clock_layers] ? $clock_layers : "M4-$max_routing_layer"}]
+
+# The top times its slices through their views: hold into a slice whose view has no built tree is left
+# out of repair, as in the top's other stages (flow/top/slice_view.tcl).
+if {$level eq "remap_engine"} {
+    source flow/top/slice_view.tcl
+}
+proc read_level_constraints {} {
+    global func_sdc level
+    read_constraints $func_sdc
+    set_propagated_clock [all_clocks]
+    if {$level eq "remap_engine"} {
+        relax_ideal_slice_hold
+    }
+}
 # Sign-off reads each corner in a session of its own; the clock slew limit holds at the typical one.
 if {$step eq "clock_slew"} {
     read_libraries [list $clock_slew_corner]
@@ -25,7 +41,7 @@ if {$step eq "route"} {
         save_checkpoint $eco_stage eco
         exit
     }
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $eco_clock_layers
     detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1 -droute_end_iter $detail_route_iterations
 
     set round 0
@@ -60,8 +76,7 @@ if {$step eq "extract"} {
 # within the margin of that limit; the edit session makes their drivers stronger.
 if {$step eq "clock_slew"} {
     set ::clock_tree_built 1
-    read_constraints $func_sdc
-    set_propagated_clock [all_clocks]
+    read_level_constraints
     read_spef $eco_dir/route.spef
     set clock_pins [all_registers -clock_pins]
     set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
@@ -93,12 +108,11 @@ if {$step eq "clock_slew"} {
 }
 
 set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
+read_level_constraints
 
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $eco_clock_layers
 apply_dont_use
 
 foreach corner $route_corners {

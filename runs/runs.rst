@@ -790,6 +790,16 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      -
      -
      -
+   * - top route 8
+     - top_13_cell_homes
+     - first global route of clock tree 16; cut off with its build folder when the machine was shut down, no figure kept
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 
@@ -806,5 +816,6 @@ Slice 10 to slice ECO 6 ran in the main build folder from the synthesized netlis
 Top 11, top clock tree 10 and top route 5 ran in a build folder of their own from the synthesized netlist of top 9 (``-o``), against the views of the placed slice 10 (placement) and of slice clock tree 8 (``SLICE_VIEW_STAGE=cts``, the tree), at four threads, with the flow of ``a1ee5d7`` before its commit; clock tree 10's scan stage was the location-order one, before ``0122527`` (top_12_east_region).
 Slice 11 ran ``make final-slice`` in a clean clone from an empty build folder with the scripts of ``1a09a0d`` (the first attempt, at ``f9ac07f``, stopped at the global route), at four threads and eight for detailed routing (slice_route_11_clean_make).
 Tops 12 to 14, top clock trees 11 to 13 and top routes 6 and 7 ran in build folders of their own from the synthesized netlist of top 9 (``-o``), against the views of slice ECO 6 (up to clock tree 12 with the FF view that had no arcs, from clock tree 13 on with the views written again and checked), at four threads, with the flow of ``f9ac07f`` and the floorplan and settings of ``4868df9`` before its commit (top 12 and 13 with that commit's earlier rules, top route 6 with the route stage of ``1a09a0d``); their estimates' overflow is that of the placement's routing estimate, which derates every layer by 25% (top_13_cell_homes).
+Top clock trees 14 to 16 and top route 8 ran the same way, with the tree script of ``4a42299`` and the changes that ``6a4b413`` (clock trees 15 and 16) and ``0926244`` (clock tree 16) then committed; top route 8 and slice 11's first ECO round were cut off when the machine was shut down, and their build folders were lost with it.
 The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 11, runs/remap_slice_route.png the finished slice ECO 6, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

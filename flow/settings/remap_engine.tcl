@@ -136,3 +136,9 @@ set fill_cells {
     FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# ECO ON THE ROUTED TOP
+set eco_repair_passes  4          ;# repair passes a round, each judged on the kept wires' extracted parasitics
+set clock_slew_corner  TT_restricted
+set clock_slew_limit   60         ;# ps, sign-off's clock slew limit at the typical corner
+set eco_clock_slew_margin 3       ;# ps below that limit at which the ECO makes a clock driver stronger

@@ -2,7 +2,9 @@ source flow/common.tcl
 
 read_views
 read_libraries $route_corners
-load_checkpoint route route
+# The last ECO round's database, named as its stage and checkpoint
+set finish_source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "eco eco"}]
+load_checkpoint {*}$finish_source
 set final_dir [stage_dir final]
 set ::clock_tree_built 1
 read_constraints $func_sdc
