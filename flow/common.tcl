@@ -328,6 +328,9 @@ proc slice_pin_constraints {} {
 # 77 um open to them (y 98 to 138 um), so the links of the seven western slices shared some 600 M6
 # tracks and overflowed the top's global route (top route 7). They are spread evenly over the whole
 # range, on M4 tracks, in the order the placer gave them, so the slice's own wiring keeps its order.
+# The pins are placed one by one and fixed, so the pin placer can run no more after this: the
+# floorplan's first pin placement is left as it is (placement replaces it), or the second stops with
+# PPL-0107.
 proc spread_link_pins {} {
     global macro_halo
     set block [ord::get_db_block]

@@ -87,7 +87,6 @@ slice_pin_constraints
 place_pin -pin_name clk -layer M5 -location "[slice_clock_x] 0.2" -pin_size {0.024 0.4}
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -min_distance $pin_min_tracks -min_distance_in_tracks
-spread_link_pins
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
