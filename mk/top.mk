@@ -23,11 +23,11 @@ $(TOP_DIR)/cts/tree.odb: $(TOP_SCAN) $(SLICE_VIEWS) $(call content,flow/top/cts.
 	set -o pipefail; LEVEL=remap_engine CTS_INPUT=$< $(ROUTE_OPENROAD) flow/top/cts.tcl 2>&1 | tee $(@D)/tree.log
 
 $(TOP_DIR)/cts/cts.odb: $(TOP_DIR)/cts/tree.odb $(call content,flow/top/cts_repair.tcl flow/top/shift_hold.tcl \
-        constraints/remap_engine_shift.sdc)
+        flow/top/strip_repeaters.tcl constraints/remap_engine_shift.sdc)
 	set -o pipefail; LEVEL=remap_engine $(ROUTE_OPENROAD) flow/top/cts_repair.tcl 2>&1 | tee $(@D)/cts.log
 
 # ACCEPT_GLOBAL_ROUTE=1 lets detailed routing start from a global route that overflows or misses setup.
-$(TOP_DIR)/route/global_route.odb: $(TOP_DIR)/cts/cts.odb $(call content,flow/top/route.tcl) $(TOP_COMMON)
+$(TOP_DIR)/route/global_route.odb: $(TOP_DIR)/cts/cts.odb $(call content,flow/top/route.tcl flow/top/strip_repeaters.tcl) $(TOP_COMMON)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_engine ROUTE_STAGE=global ACCEPT_GLOBAL_ROUTE=$(ACCEPT_GLOBAL_ROUTE) \
 	    $(ROUTE_OPENROAD) flow/top/route.tcl 2>&1 | tee $(@D)/global_route.log

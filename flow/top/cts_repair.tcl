@@ -39,6 +39,13 @@ foreach kind {SI other} {
 }
 close $channel
 
+# Repeaters that serve only links leave the strips for the channels (flow/top/strip_repeaters.tcl),
+# before the repairs and once more after them.
+source flow/top/strip_repeaters.tcl
+move_strip_repeaters
+detailed_placement -max_displacement {150 30}
+estimate_parasitics -placement
+
 # The tree builder clones clock gates, and their enables hang on the scan enable, which repair passes
 # over while it is held constant.
 unset_case_analysis [get_ports $scan_enable]
@@ -56,6 +63,9 @@ for {set round 0} {$round < $hold_repair_rounds && [sta::worst_slack_cmd min] < 
     }
 }
 repair_design
+move_strip_repeaters
+detailed_placement -max_displacement {150 30}
+estimate_parasitics -placement
 
 # SHIFT MODE
 source flow/top/shift_hold.tcl

@@ -66,7 +66,9 @@ if {$stage eq "global"} {
     unset_case_analysis [get_ports $scan_enable]
     repair_design
     set_case_analysis 0 [get_ports $scan_enable]
-    detailed_placement
+    source flow/top/strip_repeaters.tcl
+    move_strip_repeaters
+    detailed_placement -max_displacement {150 30}
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
     set_global_routing_layer_adjustment $upper_route_layers $upper_route_adjustment
     pin_access
