@@ -63,9 +63,15 @@ for {set round 0} {$round < $hold_repair_rounds && [sta::worst_slack_cmd min] < 
     }
 }
 repair_design
-move_strip_repeaters
-detailed_placement -max_displacement {150 30}
-estimate_parasitics -placement
+# The repeaters that repair put in the strips move too, and the paths through them are repaired once
+# more: left unrepaired after the move, a response path of lane 2 missed by 95.6 ps on the zigzag of
+# repeaters moved to both ends of slice 7 (top clock tree 18).
+if {[move_strip_repeaters] > 0} {
+    detailed_placement -max_displacement {150 30}
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+}
 
 # SHIFT MODE
 source flow/top/shift_hold.tcl
