@@ -24,6 +24,7 @@ set max_channel        12.0          ;# channels between slices, the west channe
 # The crossbar core, register block and bridge take the east region, sized for at most 60% density.
 set east_region        70.0          ;# um, from slice 7's east edge to the die's east edge
 set east_port_strip    2.16          ;# um, unfenced strip at the core's east edge for the east ports' buffers
+set lane_band_share    0.75          ;# share of the slices' height, from their south edge, that the lanes' stage bands take in a channel
 set grid_x             0.432         ;# common step of sites and M3 and M5 tracks
 set grid_y             2.16          ;# common step of rows and M4 tracks
 set slice_halo         1.08

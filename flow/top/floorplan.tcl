@@ -100,9 +100,10 @@ foreach inst [$block getInsts] {
     if {[regexp {^u_config\.[a-z_]+\\?\[([0-3])\\?\]} $name -> stage]} {
         dict set home $name [expr {$stage == 0 ? "east" : 7 - 2 * $stage}]
     }
-    # lane k's stage s sits in channel FIRST + 2 s, FIRST being k + 1 + k % 2, as the RTL places them
+    # lane k's stage s sits in channel FIRST + 2 s, FIRST being k + 1 + k % 2, as the RTL places them;
+    # its home names the channel and the lane, since each lane has a band of its own there
     if {[regexp {^u_crossbar\.g_lane\\?\[([0-9]+)\\?\]\.g_stage\\?\[([0-9]+)\\?\]\.} $name -> lane stage]} {
-        dict set home $name [expr {$lane + 1 + $lane % 2 + 2 * $stage}]
+        dict set home $name [expr {$lane + 1 + $lane % 2 + 2 * $stage}]:$lane
     }
 }
 
@@ -212,15 +213,51 @@ foreach majority {0 1} {
     }
 }
 
+# LANE BANDS
+# Each stage re-drives its lane's links, and over slices 6 and 7 M6 is the only horizontal layer. With
+# every stage placed beside the slices' link pins (y 109 to 185 um since slice 12), all seven lanes'
+# links crossed slice 7 in that band, and the global route overflowed 13,119 to 16,236 M6 edges there
+# (top routes 9 and 10, runs/top_14_link_repeaters.rst). A channel's lanes now take bands of their own,
+# stacked from the south strip upwards in lane order over the lower share of the slices' height, so the
+# links leave each stage spread over the height; the rest of the channel, beside the link pins, holds
+# the cfg stages, the logic between fences and the lanes that pass without a stage.
+set slice_box [bbox_um [lindex $slices 0]]
+set band_top [expr {[lindex $slice_box 1] + $lane_band_share * ([lindex $slice_box 3] - [lindex $slice_box 1])}]
+set channel_lanes [dict create]
+dict for {name where} $home {
+    if {[regexp {^([0-9]+):([0-9]+)$} $where -> channel lane]} {
+        dict lappend channel_lanes $channel $lane
+    }
+}
+set home_boxes [dict create]
+dict for {channel box} $channel_boxes {
+    lassign $box x_min y_min x_max y_max
+    dict set home_boxes $channel [list $x_min $band_top $x_max $y_max]
+    if {![dict exists $channel_lanes $channel]} {
+        dict set home_boxes $channel $box
+        continue
+    }
+    set lanes [lsort -integer -unique [dict get $channel_lanes $channel]]
+    set step [expr {($band_top - [lindex $slice_box 1]) / [llength $lanes]}]
+    set bottom $y_min
+    foreach lane $lanes {
+        set top [snap_down [expr {[lindex $slice_box 1] + $step * ([lsearch $lanes $lane] + 1)}] $grid_y]
+        dict set home_boxes $channel:$lane [list $x_min $bottom $x_max $top]
+        puts [format "floorplan: lane %d's stage in channel %d in y %.2f to %.2f um" $lane $channel $bottom $top]
+        set bottom $top
+    }
+    dict set home_boxes $channel [list $x_min $bottom $x_max $y_max]
+}
+
 set counts [dict create]
 dict for {name where} $home {
     set inst [$block findInst $name]
     if {$where eq "east"} {
         $east_fence addInst $inst
-    } elseif {[dict exists $channel_boxes $where]} {
-        # a fence without cells stops global placement, so a channel's fence is made with its first cell
+    } elseif {[dict exists $home_boxes $where]} {
+        # a fence without cells stops global placement, so a fence is made with its first cell
         if {![dict exists $channel_fences $where]} {
-            dict set channel_fences $where [fence channel_$where [dict get $channel_boxes $where]]
+            dict set channel_fences $where [fence channel_[string map {: _lane_} $where] [dict get $home_boxes $where]]
         }
         [dict get $channel_fences $where] addInst $inst
     } else {

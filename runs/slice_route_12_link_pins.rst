@@ -1,0 +1,59 @@
+Slice 12: the link pins spread over the east edge
+==================================================
+
+The top's global route on top 14 and clock tree 13 (top route 7) left 1,836 overflowing M6 edges over the slices, in the band that holds every slice's ``miss_`` and ``cfg_`` pins: the pin placer had packed a slice's 208 such pins at its minimum spacing (four M4 tracks) into y 98 to 138 um, 40 um of the 77 um open to them above the fill buffer.
+Since ``fe28815`` the slice's placement spreads those pins evenly over the whole open range, on M4 tracks and in the order that the pin placer gave them (``spread_link_pins`` in flow/common.tcl), before the timing-driven global placement.
+
+Slice 12 is ``make final-slice`` in a clean clone from an empty build folder, at four threads and ten for detailed routing.
+The first attempt, at ``fe28815``, also spread the pins in the floorplan, and placement's own pin placer then stopped, because pins placed one by one are fixed:
+
+.. code-block:: text
+
+   [WARNING PPL-0102] Pin hbm_req_addr[0] is not placed in its constraint interval.
+   [ERROR PPL-0107] Invalid pin placement.
+
+Since ``6f4a3f7`` the pins are spread after placement's pin placer only, and make went on from the floorplan.
+
+.. code-block:: text
+
+   spread_link_pins: 208 pins over y 98.51 to 173.58 um, 0.36 um apart
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - overflow / violations
+     - cells (um2), utilization
+     - slice 11, same stage
+   * - placed
+     - +78.6
+     -
+     -
+     - 6,551.0, 49.06%
+     - +70.8, 49.13%
+   * - clock tree (slice clock tree 10)
+     - +11.9
+     -
+     -
+     - 7,596.7, 53.03%
+     - +30.9, 53.19%
+   * - first global route, before repair
+     - -30.1
+     - -6.9
+     - 0
+     - 53.03%
+     - -27.5, -5.9
+   * - after repair and the full route
+     - +0.2
+     - -0.8
+     - 0
+     - 53.17%
+     - +9.3, -1.2
+
+The tree's mean register arrival is 331.7 ps at SS and 189.7 ps at FF on placement parasitics (slice 11: 335.1 and 192.3).
+The views that the top was placed against (top 15) were written from the placed slice 12 and those for its tree from slice clock tree 10 (``SLICE_VIEW_STAGE=cts``); each view read back with all 2,009 (placed) and 2,012 (tree) timing groups.
+Detailed routing was in its third optimization iteration after 1 h 55 min when this record was written; the ECO rounds, the finish and the sign-off run of slice 12 had not run.
+
+What the spread did at the top is in top_14_link_repeaters: the links' repeaters, and not the pins, turned out to set the top's overflow.

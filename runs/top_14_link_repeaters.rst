@@ -1,0 +1,57 @@
+Top 15: spread link pins, and the links' repeaters in the strips
+=================================================================
+
+Top 15 is the top placed against the placed slice 12, whose ``miss_`` and ``cfg_`` pins are spread over y 98.5 to 173.6 um of its east edge (slice_route_12_link_pins), with the floorplan, fences and settings of top 14 unchanged (top_13_cell_homes).
+It ran in a build folder of its own from a top netlist synthesized in this session, at four threads, with the scripts of ``6f4a3f7``; its tree was built against the views of slice clock tree 10 (``SLICE_VIEW_STAGE=cts``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - notes
+   * - top 15, placed
+     - -13.2
+     -
+     - 27,135 in the placement's estimate (M6 22,756)
+     - top 14: +13.3 and 6,876 (M6 6,096)
+   * - top clock tree 17
+     - +7.4
+     - +1.3
+     -
+     - 6,556 hold buffers in func and 1,654 in shift; insertion 759.3 ps SS, 462.5 ps FF
+   * - top route 9, first global route
+     - -472.9 (before repair)
+     - -8.5 (before repair)
+     - 13,633 (M6 11,391)
+     - top route 7: 2,169 (M6 1,836); stopped in its repair, since the route overflowed
+
+The worst placed path runs from lane 5's unpack register in the east region to slice 5's ``miss_rsp_data[53]``, 13.2 ps short; the tree stage repaired it.
+
+Where the route overflowed
+--------------------------
+
+The overflowing gcells of top route 9's congestion report, summed in 82 um columns, lie almost all over slice 7 (x 1,230 to 1,312 um: 8,000 of 11,841 horizontal overflows), at every height and most at y 140 to 190 um, and fewer over slices 5 and 6; the east region itself has none.
+The nets named there are mostly repair buffers' nets (``netN``), with ``miss_rsp_data``, ``miss_req_data`` and ``cfg_req_valid`` of the crossbar.
+Their cells told the cause: the buffers on them stood in the north strip over slices 6 and 7.
+
+.. code-block:: text
+
+   net31191 place31190/A(BUFx3)@1209,186  place31191/Y(BUFx3)@1313,164
+   net38955 wire38954/A(BUFx16f)@1310,167 wire38955/Y(BUFx16f)@1247,189
+   net34815 wire40704/A(BUFx16f)@1309,133 place34815/Y(BUFx5)@1239,188
+
+Counted on clock tree 17, the north strip over slice 7 (x 1,148 to 1,312 um) held 974 ``wire`` and 624 ``place`` repeaters beside its 593 port buffers and 450 hold buffers, and the strip over slice 6 held 738; over slices 0 and 1 there were under 40.
+The links from the stages in channel 5 cross slices 6 and 7 to the east region, about 330 um, and repair gives each a repeater on the way.
+Over a slice the nearest legal site is in a strip, and with the pins now reaching the slice's north edge the links ran beside the north strip, so legalization put their repeaters there; every such link then climbed into the strip, whose horizontal layers the mesh ports' buffers already use, and came back down into the slice band and the east region.
+
+Fix: repeaters out of the strips
+--------------------------------
+
+Since ``9e6aab4`` a cell in a strip over a slice that serves only links (no die port, no slice pin other than ``miss_`` and ``cfg_``, no clock) moves to the channel or east region nearest to it, at the mean height of the pins that it connects, and the next legalization places it (``flow/top/strip_repeaters.tcl``): at the tree stage before the repairs and after them, and in the route stage after its repair on placement parasitics.
+
+Top clock tree 18 (from clock tree 17's tree) moved 3,898 cells before the repairs and 503 after them.
+Left unrepaired after the second move, it read -95.6 ps at setup and -11.9 ps at hold on placement parasitics: lane 2's unpack register to its stage 1 ran through repeaters that the move had put at both ends of slice 7, 66 to 72 ps of wire between each pair.
+Since ``bf39863`` the paths are repaired once more after that move (top clock tree 19).
