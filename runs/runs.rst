@@ -800,6 +800,76 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      -
      -
      -
+   * - slice 12
+     - slice_route_12_link_pins
+     - clean make with the link pins spread over the east edge: placed, tree, global route without overflow, detailed route running
+     - +78.6
+     - +0.2 (after repair; -30.1 before)
+     - 0
+     - -0.8 (after repair)
+     - 0
+     -
+     - 6,551, 49.06% placed; 53.17% routed
+   * - top 15
+     - top_14_link_repeaters
+     - placement against the placed slice 12 (link pins spread)
+     - -13.2
+     -
+     - -26.1
+     -
+     - 27,135 (estimate)
+     -
+     - 8,221, 82.86%
+   * - top clock tree 17
+     - top_14_link_repeaters
+     - clock tree of top 15, hold repair (6,556 and 1,654 in shift)
+     - +7.4
+     - not run
+     - 0
+     - +1.3
+     -
+     -
+     - 9,369, 83.28%
+   * - top route 9
+     - top_14_link_repeaters
+     - first global route of clock tree 17; stopped in its repair
+     -
+     - -472.9 (before repair)
+     - -62,192.0 (before repair)
+     - -8.5 (before repair)
+     - 13,633
+     -
+     - 9,369, 83.28%
+   * - top clock tree 18
+     - top_14_link_repeaters
+     - clock tree 17 again, link repeaters moved out of the strips, not repaired after the second move
+     - -95.6
+     - not run
+     - -282.5
+     - -11.9
+     -
+     -
+     - 9,425, 83.31%
+   * - top route 10
+     - top_14_link_repeaters
+     - first global route of clock tree 18, repeaters moved out of the strips once more; stopped in its repair
+     -
+     - -847.6 (before repair)
+     - -112,523.3 (before repair)
+     - -18.6 (before repair)
+     - 16,236
+     -
+     - 9,425, 83.31%
+   * - top clock tree 19
+     - top_14_link_repeaters
+     - clock tree 18 with the paths through moved repeaters repaired once more
+     - -18.5
+     - not run
+     - -24.0
+     - -11.9
+     -
+     -
+     - 9,425, 83.31%
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 
@@ -817,5 +887,7 @@ Top 11, top clock tree 10 and top route 5 ran in a build folder of their own fro
 Slice 11 ran ``make final-slice`` in a clean clone from an empty build folder with the scripts of ``1a09a0d`` (the first attempt, at ``f9ac07f``, stopped at the global route), at four threads and eight for detailed routing (slice_route_11_clean_make).
 Tops 12 to 14, top clock trees 11 to 13 and top routes 6 and 7 ran in build folders of their own from the synthesized netlist of top 9 (``-o``), against the views of slice ECO 6 (up to clock tree 12 with the FF view that had no arcs, from clock tree 13 on with the views written again and checked), at four threads, with the flow of ``f9ac07f`` and the floorplan and settings of ``4868df9`` before its commit (top 12 and 13 with that commit's earlier rules, top route 6 with the route stage of ``1a09a0d``); their estimates' overflow is that of the placement's routing estimate, which derates every layer by 25% (top_13_cell_homes).
 Top clock trees 14 to 16 and top route 8 ran the same way, with the tree script of ``4a42299`` and the changes that ``6a4b413`` (clock trees 15 and 16) and ``0926244`` (clock tree 16) then committed; top route 8 and slice 11's first ECO round were cut off when the machine was shut down, and their build folders were lost with it.
+Slice 12 ran ``make final-slice`` in a clean clone from an empty build folder with the scripts of ``6f4a3f7`` (the first attempt, at ``fe28815``, stopped at placement), at four threads and ten for detailed routing (slice_route_12_link_pins).
+Top 15, top clock trees 17 to 19 and top routes 9 and 10 ran in build folders of their own from a top netlist synthesized in the same session, against the views of the placed slice 12 (placement) and of its clock tree (the trees), at four threads, with the scripts of ``6f4a3f7``, clock tree 18 and route 10 with those of ``9e6aab4`` and clock tree 19 with those of ``bf39863`` (top_14_link_repeaters).
 The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 11, runs/remap_slice_route.png the finished slice ECO 6, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

@@ -55,3 +55,26 @@ Since ``9e6aab4`` a cell in a strip over a slice that serves only links (no die 
 Top clock tree 18 (from clock tree 17's tree) moved 3,898 cells before the repairs and 503 after them.
 Left unrepaired after the second move, it read -95.6 ps at setup and -11.9 ps at hold on placement parasitics: lane 2's unpack register to its stage 1 ran through repeaters that the move had put at both ends of slice 7, 66 to 72 ps of wire between each pair.
 Since ``bf39863`` the paths are repaired once more after that move (top clock tree 19).
+
+Top route 10, the first global route of clock tree 18, moved another 935 cells out of the strips after the stage's repair on placement parasitics, and overflowed more, not less:
+
+.. code-block:: text
+
+   M6             3263582       1032160           31.63%             7 /  1 / 13119
+   Total         16895761       3671960           21.73%            21 / 17 / 16236
+
+Its overflow moved west, from slice 7's east half to slices 5 to 7 (x 902 to 1,312 um), and stayed at y 100 to 190 um, the band of the link pins; 11,843 horizontal overflows against 11,841 on top route 9.
+The repeaters in the strip were a symptom: the links themselves all run in that band.
+M6 has 2,719 tracks over a slice's 174 um, about 2,180 after the grid's vias and the router's 5%, and over slice 7 it must carry the links of seven lanes, 208 a lane, about 1,460, besides the repeaters' own detours: two thirds of the whole height, while every link enters and leaves that crossing at the height of the link pins, y 109 to 185 um since slice 12.
+On top route 7 the pins stood at y 109 to 149 um, with room both above and below, and 1,836 M6 edges overflowed.
+The router's ten congestion iterations did not spread the links down over the slices' lower half.
+
+Both routes stopped in their repair on the overflowing route, which could not have been routed in detail; the strip step stays in the flow, since it keeps the mesh ports' strip for their own buffers, but it did not cut the overflow alone.
+
+Lane bands
+----------
+
+Each stage re-drives its lane's links, so the stages can spread them: since ``27336a0`` each lane's stage takes a band of its own in its channel, stacked from the south upwards in lane order over the lower three quarters of the slices' height (``lane_band_share``), and the rest of the channel, beside the link pins, holds the cfg stages and the logic that joins the channel.
+Channel 5 then gives lanes 0 to 4 bands of 26 um each between y 0.5 and 140.4 um, channel 3 lanes 0 to 2 bands of 43 um, and channel 1 lane 0 the whole lower part.
+Over slice 7 the five staged lanes then cross spread over the height, and lanes 5 and 6, which have no stage, in the pins' band.
+Top 16 is that floorplan, placed against the same views.
