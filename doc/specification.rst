@@ -539,6 +539,7 @@ The macros are placed in R0 or MY only, with a 2 um halo.
 The two tag banks sit in the north-west, ``MY`` against the west edge and ``R0`` beside it, facing a shared logic region of about 14 um where the tag compare and write-back buffers are placed.
 The predictor is in the south-west, facing east.
 The victim and fill buffers are stacked on the east edge, facing west, with the miss-link and ``cfg`` pins on the east edge above them.
+Those 208 pins are spread evenly over the whole edge above the fill buffer (y 98.5 to 173.6 um, 0.36 um apart), in the order that the pin placer gives them, because the top runs every slice's links east over the slices beyond it at the height of these pins.
 A central column of about 35 um carries the three 256-bit north-south paths (mesh write data to HBM3, HBM3 read data to the mesh, and fill data both ways), with M5 over the macros.
 Mesh pins are on the north edge above the column, HBM3 pins on the south edge below it, and ``clk`` at the middle of the south edge.
 A 12 um band in front of each macro's pin edge has at least 357 um2 free, against 308 um2 for five BUFx2 of hold padding on each of the 846 macro inputs.
@@ -564,12 +565,14 @@ The placed top (top 11 in runs/runs.rst) holds 5,995 um2 of standard cells in 13
 Placement fences, written as queries on the netlist, hold the region's contents and the link and ``cfg`` stages in place through global placement:
 
 - the east region takes ``u_crossbar.g_port*``, each lane's ``u_request`` and ``u_unpack``, the write-back bus turn, ``u_registers``, the AXI reset synchronizer and ``cfg`` stage 0;
-- channel c (between slices c and c+1) takes the link stages that the RTL puts there (lane k's stage s in channel k + 1 + k mod 2 + 2s) and ``cfg`` stage 1, 2 or 3 in channels 5, 3 and 1;
+- channel c (between slices c and c+1) takes the link stages that the RTL puts there (lane k's stage s in channel k + 1 + k mod 2 + 2s), each lane's stage in a band of its own, stacked from the south in lane order over the lower three quarters of the slices' height, and above them ``cfg`` stage 1, 2 or 3 in channels 5, 3 and 1;
 - logic without a unit name joins a fence when every fenced cell that it shares a net with lies in that fence, and otherwise the fence that most of its nets reach (nets to slice pins and ports are not counted), so that the fewest wires run between two fences; on a tie it joins the fence of the cells that it drives, and otherwise it is left to the placer (16 gates in top 14).
 
 Left to the placer, the gates between fences settled half-way along the links, the crossbar's pick loop among them (-418.6 ps at top clock tree 10); joining the region whenever a gate touched it took the link stages' resets to the region and back, and joining the fence of the loads ran both inputs of each response multiplexer over slice 7 (runs/top_13_cell_homes.rst).
 The region stops 2.16 um short of the core's east edge: the east ports' buffers, 1,272 of them, are made at placement and belong to no fence, and a fence keeps every other cell out, so the strip keeps them beside their pins.
 The fences are taken off after global placement, because the buffers that repair adds belong to none.
+Over slices 5 to 7 M6 is the only horizontal layer, with about 2,180 usable tracks over a slice's height, and over slice 7 it carries the links of seven lanes, about 1,460 wires; the lane bands make the staged lanes cross there spread over the height, where with every stage beside the link pins all of them crossed in the pins' band and the global route overflowed (runs/top_14_link_repeaters.rst).
+Repeaters that serve only links are moved from the strips over the slices to the nearest channel after the tree's repairs, so that the strips keep the ports' own buffers.
 The other port buffers are placed by the placer beside their pins, in the strips over each slice.
 The placed top 14 holds 5,691 um2 of standard cells in the region's rows, 42.7%, and 47.1% after its clock tree and hold padding.
 Each slice's scan chain leaves the die on the south edge beside that slice, and the top's own chains (8 and 9) leave by the east edge, so every scan port meets a half-period budget in the functional mode like a link port.

@@ -54,6 +54,26 @@ Since ``6f4a3f7`` the pins are spread after placement's pin placer only, and mak
 
 The tree's mean register arrival is 331.7 ps at SS and 189.7 ps at FF on placement parasitics (slice 11: 335.1 and 192.3).
 The views that the top was placed against (top 15) were written from the placed slice 12 and those for its tree from slice clock tree 10 (``SLICE_VIEW_STAGE=cts``); each view read back with all 2,009 (placed) and 2,012 (tree) timing groups.
-Detailed routing was in its third optimization iteration after 1 h 55 min when this record was written; the ECO rounds, the finish and the sign-off run of slice 12 had not run.
+Detailed routing ended with 0 violations and no antenna fault after 2 h 10 min at ten threads, beside the top's runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first ECO round
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+   * - extracted, before its edits
+     - -39.2
+     - -276.3
+     - +0.4
+   * - after four passes, on kept wires
+     - +4.5
+     - 0
+     - +1.6
+
+The clock slew at TT was at most 41.1 ps on the extracted routes (0 of 10,668 clock pins within 3 ps of 60 ps), so no clock driver changed.
+The edits changed 50 cells (11 swapped in place with the same pin shapes) and moved one pin off the M5 straps, and 152 nets were rerouted, 77 pins of them met on a gcell edge.
+The round's detailed route started at 1,542 violations and stood at 9 after its seventh iteration, 1 h 30 min in, when this round ended; the later rounds, the finish and the sign-off run of slice 12 had not run.
 
 What the spread did at the top is in top_14_link_repeaters: the links' repeaters, and not the pins, turned out to set the top's overflow.

@@ -78,3 +78,40 @@ Each stage re-drives its lane's links, so the stages can spread them: since ``27
 Channel 5 then gives lanes 0 to 4 bands of 26 um each between y 0.5 and 140.4 um, channel 3 lanes 0 to 2 bands of 43 um, and channel 1 lane 0 the whole lower part.
 Over slice 7 the five staged lanes then cross spread over the height, and lanes 5 and 6, which have no stage, in the pins' band.
 Top 16 is that floorplan, placed against the same views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS placed (ps)
+     - on the placement's routing estimate (ps)
+     - estimate's overflow (M6)
+     - cells (um2), utilization
+   * - top 14 (pins packed, all lanes' stages beside them)
+     - +13.3
+     - -595.9
+     - 6,876 (6,096)
+     - 7,700, 82.66%
+   * - top 15 (pins spread)
+     - -13.2
+     - not kept
+     - 27,135 (22,756)
+     - 8,221, 82.86%
+   * - top 16 (pins spread, lane bands)
+     - -0.3
+     - -377.8
+     - 4,539 (3,719)
+     - 8,269, 82.87%
+
+.. code-block:: text
+
+   floorplan: lane 0's stage in channel 5 in y 0.54 to 36.72 um
+   ...
+   floorplan: lane 4's stage in channel 5 in y 114.48 to 140.40 um
+   M6             2937889        642402           21.87%             4 /  0 / 3719
+   Total         14259452       3034991           21.28%            12 /  5 / 4539
+
+The bands cut the estimate's overflow to a sixth of top 15's and below top 14's, and M6's demand from 907,331 to 642,402.
+What overflows now lies in the last 82 um before the east region (x 1,230 to 1,312 um: 3,585 of 4,515 horizontal overflows), at every height and most in the two strips over slice 7 (y 0 to 20 and 160 to 196 um), where the links of all lanes turn into the region.
+The worst placed path, lane 5's request slot to slow-tier port 1's credit counter, is inside the east region.
+Top 16's tree and first global route were started at the end of this round and had not finished when it ended.

@@ -8,7 +8,7 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 The picture is the placed top of run top 11 in `runs/runs.rst`, drawn by `scripts/layout_picture.py`: the eight slices (grey) in one row, the crossbar core fenced into the 70 um east region, and the link stages in channels 1, 3 and 5. The finished slice of slice ECO 6 is in `runs/remap_slice_route.png`, and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
 
-**Status: the slice is signed off on its new outline; the top is not.** The slice's whole sign-off run on slice ECO 6 reads SIGNOFF PASS (runs/signoff_06_new_outline.rst): every check, both modes and all three corners, with the die of 26,679 um2 inside the new die-area goal, 53.32% utilization, setup +22.5 ps at SS, hold +4.1 ps, clock slew 44.3 ps at TT from the tree alone and IR drop 0.30%. The top's new floorplan now places its crossbar core with the logic between fences kept beside it (top 14, runs/top_13_cell_homes.rst): setup +13.3 ps placed and +10.5 ps after the tree and hold repair, against -418.6 ps before, and a global route with 2,169 overflowing edges against a route that never finished; the top has not been detail-routed on the new floorplan. The slice's FF view, which the top had read since slice ECO 6, had no timing arcs; it was written again, and every view is now checked as it is written. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), every miss of it stands in `signoff/pending`, and it holds the GDS of a slice whose outline is no longer the slice's.
+**Status: the slice was signed off on its previous pin placement; neither level is signed off on the current scripts.** The slice's whole sign-off run on slice ECO 6 reads SIGNOFF PASS (runs/signoff_06_new_outline.rst): every check, both modes and all three corners, with the die of 26,679 um2 inside the new die-area goal, 53.32% utilization, setup +22.5 ps at SS, hold +4.1 ps, clock slew 44.3 ps at TT from the tree alone and IR drop 0.30%. Since then the slice's link pins are spread over its east edge for the top's routing, so `make` now builds a different slice: slice 12, a clean `make final-slice` of the current scripts, is placed (+78.6 ps), has its tree (+11.9 ps) and a global route without overflow (+0.2 ps) and was in detailed routing when this round ended; its ECO rounds, finish and sign-off run have not been made (runs/slice_route_12_link_pins.rst). The top has not been detail-routed on its new floorplan: its global route overflows over slices 5 to 7, where the links of seven lanes cross on M6, the only horizontal layer there (2,169 edges on top route 7, 13,633 and 16,236 after the link pins were spread, runs/top_14_link_repeaters.rst); each lane's link stage now takes a band of its own in its channel so that the links cross spread over the height: placed, that top (top 16) reads -0.3 ps and a routing estimate of 4,539 overflowing edges, against 27,135 without the bands and 6,876 on top 14; it has not been routed. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), and every miss of it stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit `e8abfa0`, the last commit that changed `rtl/`. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test. A crossbar-only bench that reported 21 errors on slice 0's streamed reads was itself wrong, not the crossbar (doc/testbench.rst), so the RTL did not change. The crossbar lanes, weighed against the routed top's overflow, were judged at global route and stayed off the RTL (runs/top_09_crossbar_lanes.rst).
 
@@ -17,11 +17,11 @@ The picture is the placed top of run top 11 in `runs/runs.rst`, drawn by `script
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | core clock at SS_restricted, slice | 1.25 ns | +22.5 ps in sign-off, +14.3 ps in the flow's extraction (`_60244_/QN` to `u_miss_link.miss_req_data[26]`) | slice ECO 6 | met |
-| core clock at SS_restricted, top | 1.25 ns | +10.5 ps after the tree and hold repair, -27.9 ps after its last legalization (one `cfg` wire to slice 7); -779.1 ps on the first global route before repair (from clock tree 13; `cfg` stages to slice pins round the busy spots); -1,807.8 ps in the last sign-off run | top clock tree 16; top route 7; top route 4 | open |
+| core clock at SS_restricted, top | 1.25 ns | +7.4 ps after the tree on the spread link pins (top clock tree 17); +10.5 ps after the tree and hold repair, -27.9 ps after its last legalization (one `cfg` wire to slice 7); -779.1 ps on the first global route before repair (from clock tree 13; `cfg` stages to slice pins round the busy spots); -1,807.8 ps in the last sign-off run | top clock trees 17 and 16; top route 7; top route 4 | open |
 | hold at FF_restricted, slice | no violation | +4.1 ps in sign-off and extracted | slice ECO 6 | met |
 | hold, top | no violation | +5.0 ps in both modes after the tree (3,849 buffers); -7.5 ps on the first global route; -494.5 ps at SS, -517.1 ps at FF in the last sign-off run | top clock tree 13; top route 7; top route 4 | open |
 | routing, slice | no DRC beyond a stock block's | 0 router violations; sign-off LVS, routing and DRC pass | slice ECO 6 | met |
-| routing, top | no DRC beyond a stock block's | global route with 2,169 overflowing edges (1,836 on M6 over the slices); 161,922 router violations and 1,437 LVS shorts in the last sign-off run | top route 7; top route 4 | open |
+| routing, top | no DRC beyond a stock block's | global route with 2,169 overflowing edges (1,836 on M6 over the slices) on packed link pins, 16,236 (13,119 on M6) on spread ones; 4,539 in the placement's estimate with each lane's stage in its own band (against 6,876 for top 14); 161,922 router violations and 1,437 LVS shorts in the last sign-off run | top route 7; top route 10; top 16; top route 4 | open |
 | clock slew at TT, slice | 60 ps | 44.3 ps from the tree (59.5 ps on slice ECO 5 after ECO resizing) | slice ECO 6 | met |
 | slice port registers | within 45 ps of the slice's mean (plan), 62.5 ps (sign-off) | 45.2 ps at SS, 22.6 ps at FF | slice ECO 6, sign-off and `make clock-report-slice` | sign-off met; the plan's 45 ps missed by 0.2 ps |
 | top clock | slices' pins within 10 ps, top's register mean within 10 ps of the slices', at SS and FF; about 600 ps to a slice pin; 60 ps slew at TT | on placement parasitics: slices' pins within 1.4 ps (SS) and 1.0 ps (FF) of their mean, the top's register mean 1.2 ps (SS) and 5.3 ps (FF) from the slices', 447.7 ps to a slice pin, clock slew at most 53.3 ps at TT; extracted figures need a routed top | top clock tree 16, `scripts/clock_report.py` | open |
@@ -41,7 +41,7 @@ The picture is the placed top of run top 11 in `runs/runs.rst`, drawn by `script
 | slice size (estimate) | about 25,000 cells | 37,706 synthesized at `MISS_ENTRIES` 12 (34,290 logic cells by the size check, whose bar is 75,000) | `make synth` | estimate exceeded, see below |
 | top size (estimate) | about 16,000 cells | 28,725 synthesized (25,549 logic cells, bar 48,000) | `make synth` | estimate exceeded, see below |
 
-Slice figures come from slice 10, slice clock tree 8, slice route 6 and slice ECO 6 (flow scripts of commit `bddf673`, the ECO's rounds 2 to 4 and finish with those of `f619075`; runs/slice_route_10_outline.rst), and the slice's sign-off figures from its whole run at commit `f619075` (runs/signoff_06_new_outline.rst). Top figures on the new floorplan come from top 14, top clock trees 12 and 13 and top route 7 (flow of `f9ac07f` with the floorplan, settings and route stage of `27e83cd`, views of slice ECO 6 written again; runs/top_13_cell_homes.rst); the top's sign-off figures are still those of its whole run on top route 4 at commit `1d2f207` (runs/signoff_05_eco_rounds.rst). The top's mutant and coverage figures come from the CI run of commit `1373384`. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
+Slice figures come from slice 10, slice clock tree 8, slice route 6 and slice ECO 6 (flow scripts of commit `bddf673`, the ECO's rounds 2 to 4 and finish with those of `f619075`; runs/slice_route_10_outline.rst), and the slice's sign-off figures from its whole run at commit `f619075` (runs/signoff_06_new_outline.rst). Top figures on the new floorplan come from top 14, top clock trees 12 and 13 and top route 7 (flow of `f9ac07f` with the floorplan, settings and route stage of `27e83cd`, views of slice ECO 6 written again; runs/top_13_cell_homes.rst); the top's sign-off figures are still those of its whole run on top route 4 at commit `1d2f207` (runs/signoff_05_eco_rounds.rst). Slice 12 and tops 15 and 16, with top clock trees 17 to 19 and top routes 9 and 10, ran with the scripts of `6f4a3f7` to `27336a0` as runs/runs.rst says for each (runs/slice_route_12_link_pins.rst, runs/top_14_link_repeaters.rst). The top's mutant and coverage figures come from the CI run of commit `1373384`. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
 ## Closed and open
 
@@ -63,13 +63,13 @@ Closed:
 
 Open:
 
-- The top has not been detail-routed on the new floorplan. Its global route on top 14 and clock tree 13 (top route 7) leaves 2,169 overflowing edges, 1,836 of them on M6 over the slices, where the links of all slices to the west run in the 40 um band (y 98 to 138 um) that holds every slice's link and `cfg` pins on its east edge; about 200 pins a slice share some 600 M6 tracks there. Spreading those pins over the east edge is a change to the slice's pin placement, and so a new slice run; it has not been made. Its whole sign-off run is the one of top route 4, on the first pass's floorplan, and its misses stand in `signoff/pending`.
-- The top's setup: the pick loop's -418.6 ps (top clock tree 10) came from gates left to the placer half-way along the links; with the logic between fences joined to the fence that most of its nets reach, top 14 placed at +13.3 ps, and its tree, with the channel bands and the lock-up latches moved (top clock tree 16), reads +10.5 ps before its last legalization and -27.9 ps after it, on one `cfg` wire to slice 7. On the first global route (from clock tree 13) the `cfg` stages' paths to the slices' pins miss by up to 779.1 ps before repair, on wires routed round the busy spots, and 4,443 pins miss the slew limit there; the route stage's setup repair on the route's parasitics made no progress in 30 minutes (the resizer routes every changed net again on the whole die, as repair_design did in 35 minutes on top route 6), and the top's ECO stage has not been written.
+- The top has not been detail-routed on the new floorplan. Over slices 5 to 7 M6 is the only horizontal layer, about 2,180 usable tracks over a slice's height, and over slice 7 it carries the links of seven lanes, about 1,460 wires. With every slice's link pins packed into y 98 to 138 um of its east edge, the global route on top 14 and clock tree 13 (top route 7) left 2,169 overflowing edges, 1,836 on M6. Spreading the pins over the edge's whole open range (y 98.5 to 173.6 um, slice 12) made it worse: 13,633 (top route 9) and, with the links' repeaters also moved out of the north strip, where legalization had put 1,598 of them over slice 7, 16,236 (top route 10), since every link still entered and left the crossing in the pins' band, now beside the north strip. Each lane's stage now takes a band of its own in its channel, so that the staged lanes cross spread over the height (top 16, runs/top_14_link_repeaters.rst). Placed, top 16 reads -0.3 ps and its routing estimate 4,539 overflowing edges (3,719 on M6), against 27,135 on top 15 and 6,876 on top 14; what overflows now lies in the last 82 um before the east region, most in the strips over slice 7 where every lane turns into the region. Its tree and global route had not finished when this round ended. The top's whole sign-off run is the one of top route 4, on the first pass's floorplan, and its misses stand in `signoff/pending`.
+- The top's setup: the pick loop's -418.6 ps (top clock tree 10) came from gates left to the placer half-way along the links; with the logic between fences joined to the fence that most of its nets reach, top 14 placed at +13.3 ps, and its tree, with the channel bands and the lock-up latches moved (top clock tree 16), reads +10.5 ps before its last legalization and -27.9 ps after it, on one `cfg` wire to slice 7. On the first global route (from clock tree 13) the `cfg` stages' paths to the slices' pins miss by up to 779.1 ps before repair, on wires routed round the busy spots, and 4,443 pins miss the slew limit there; the route stage's setup repair on the route's parasitics made no progress in 30 minutes (the resizer routes every changed net again on the whole die, as repair_design did in 35 minutes on top route 6). The top's ECO stage is written (`make eco-top`: the slice's rounds of extraction, TT clock slew, edits on kept wires and detailed route, in two rounds ahead of finish) and has not run, since no top has been routed in detail on this floorplan. Top clock tree 17, on the spread pins, read +7.4 ps and hold +1.3 ps after the tree.
 - The top's clock targets on extracted parasitics wait for a routed top. On placement parasitics every one holds on top clock tree 16: the slices' pins within 1.4 ps of their mean at SS and 1.0 ps at FF, the top's register mean 1.2 ps (SS) and 5.3 ps (FF) from the slices', a slice pin 447.7 ps from the clock port, and at most 53.3 ps of clock slew at TT, after the taps' flops along the channels were cut into 40 um bands (clock tree 13 read 197.4 ps on leaves up to 145 um long).
 - The top holds the GDS of slice ECO 4 in top route 4, whose outline is no longer the slice's, so its levels check finds no passing slice run on its GDS.
 - The slice's FF view written from slice ECO 6 had its 1,355 pins and no timing arc, in the build and in the hand-off, so the tops built on it (tops 12 to 14, top clock trees 11 and 12) saw no slice pin at FF, and hold misses that a whole view does not show appeared: on the same placement, 5,077 endpoints missed hold before repair on clock tree 12 and 685 on clock tree 13, and none of the 4,700 port-to-slice feedthroughs that missed on clock tree 11 misses on clock tree 13. Written again from the same database it carries all 2,012 arcs, and `flow/views.tcl` now stops on a view without arcs (`scripts/check_view.py`); why the first view came out empty was not found.
 - The slice's port registers lie 45.2 ps from its mean at SS (the HBM3 response input registers), 0.2 ps over the revised plan's 45 ps; sign-off's 62.5 ps port skew passes. The tree has no step that aims at the 45 ps.
-- Slice ECO 6 ran its global route in two steps (the stage, then the rejected route rerouted by hand) and its first ECO round before the pin step was committed. A clean `make final-slice` from an empty build folder (slice 11, runs/slice_route_11_clean_make.rst) first stopped at its global route, because a route without overflow writes no congestion report; with the overflow read from the router's table it placed, built its tree, routed globally without overflow (+9.3 ps) and in detail to 0 violations, and its first ECO round was still routing when this round ended, so its remaining rounds, finish and sign-off run have not been made.
+- Slice ECO 6 ran its global route in two steps (the stage, then the rejected route rerouted by hand) and its first ECO round before the pin step was committed. Its build folder, and those of slice 11 (a clean make cut off in its first ECO round) and of the tops built on it, were lost when the machine was shut down. Slice 12, a clean `make final-slice` of the current scripts with the link pins spread, routed globally without overflow (+0.2 ps, hold -0.8 ps) and was in detailed routing when this round ended; its ECO rounds, finish and whole sign-off run have not been made, and until they pass, no slice built by the current scripts is signed off (runs/slice_route_12_link_pins.rst).
 - Scan chain 8 runs by clock group with lock-up latches in every tree since top clock tree 11, and hold in shift is repaired at the tree (+5.0 ps in shift). Its order puts some group changes 170 to 365 um apart; since top clock tree 16 the tree script moves such a latch beside the flop after it and clocks it from that flop's clock, which closed the two latch paths (setup -27.9 ps left, on a `cfg` wire the last legalization lengthened), with the scan shift check passing on that tree's netlist. No route has been run from clock tree 16.
 - Flat timing across the hierarchy, the project's scripts on the final databases of both levels, and the review findings DR-15 to DR-18 wait for a finished top; doc/design_review.rst lists them as planned.
 - Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
@@ -92,7 +92,7 @@ The tools come with the machine: `signoff` (the project's sign-off command, whic
 | `make scan-check`, `make xcheck` | scan shift through every chain, four-state reset check |
 | `make cts-slice`, `make route-slice`, `make final-slice` | the slice's scan stage and clock tree, global and detailed route, fill, extraction and GDS |
 | `make eco-slice` | the ECO stage on the routed slice, ahead of finish |
-| `make cts-top`, `make route-top`, `make final-top` | the same for the top |
+| `make cts-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, with its ECO stage |
 | `make workload-figures` | the workload's throughput and latency against the goals |
 | `make views-slice` | the slice's LEF and Liberty for the top, one corner a session (`SLICE_VIEW_STAGE=cts` for early views from the clock tree stage) |
 | `make flat-timing`, `make cell-reports`, `make floorplan-check-remap_slice` | flat timing across the hierarchy with each level's SPEF, withdrawn cells and SLVT share of every netlist, floorplan and scan targets at final |
