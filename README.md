@@ -8,7 +8,7 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 The picture is the placed top of run top 11 in `runs/runs.rst`, drawn by `scripts/layout_picture.py`: the eight slices (grey) in one row, the crossbar core fenced into the 70 um east region, and the link stages in channels 1, 3 and 5. The finished slice of slice ECO 6 is in `runs/remap_slice_route.png`, and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
 
-**Status: the slice was signed off on its previous pin placement; neither level is signed off on the current scripts.** The slice's whole sign-off run on slice ECO 6 reads SIGNOFF PASS (runs/signoff_06_new_outline.rst): every check, both modes and all three corners, with the die of 26,679 um2 inside the new die-area goal, 53.32% utilization, setup +22.5 ps at SS, hold +4.1 ps, clock slew 44.3 ps at TT from the tree alone and IR drop 0.30%. Since then the slice's link pins are spread over its east edge for the top's routing, so `make` now builds a different slice: slice 12, a clean `make final-slice` of the current scripts, is placed (+78.6 ps), has its tree (+11.9 ps) and a global route without overflow (+0.2 ps) and was in detailed routing when this round ended; its ECO rounds, finish and sign-off run have not been made (runs/slice_route_12_link_pins.rst). The top has not been detail-routed on its new floorplan: its global route overflows over slices 5 to 7, where the links of seven lanes cross on M6, the only horizontal layer there (2,169 edges on top route 7, 13,633 and 16,236 after the link pins were spread, runs/top_14_link_repeaters.rst); each lane's link stage now takes a band of its own in its channel so that the links cross spread over the height: placed, that top (top 16) reads -0.3 ps and a routing estimate of 4,539 overflowing edges, against 27,135 without the bands and 6,876 on top 14; it has not been routed. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), and every miss of it stands in `signoff/pending`.
+**Status: the slice was signed off on its previous pin placement; neither level is signed off on the current scripts.** The slice's whole sign-off run on slice ECO 6 reads SIGNOFF PASS (runs/signoff_06_new_outline.rst): every check, both modes and all three corners, with the die of 26,679 um2 inside the new die-area goal, 53.32% utilization, setup +22.5 ps at SS, hold +4.1 ps, clock slew 44.3 ps at TT from the tree alone and IR drop 0.30%. Since then the slice's link pins are spread over its east edge for the top's routing, so `make` now builds a different slice: slice 12, a clean `make final-slice` of the current scripts, is placed (+78.6 ps), has its tree (+11.9 ps), a global route without overflow (+0.2 ps) and a detailed route with 0 violations, and its first ECO round (-39.2 ps extracted, +4.5 ps after its edits on kept wires) was routing when this round ended; its later ECO rounds, finish and sign-off run have not been made (runs/slice_route_12_link_pins.rst). The top has not been detail-routed on its new floorplan: its global route overflows over slices 5 to 7, where the links of seven lanes cross on M6, the only horizontal layer there (2,169 edges on top route 7, 13,633 and 16,236 after the link pins were spread, runs/top_14_link_repeaters.rst); each lane's link stage now takes a band of its own in its channel so that the links cross spread over the height: placed, that top (top 16) reads -0.3 ps and a routing estimate of 4,539 overflowing edges, against 27,135 without the bands and 6,876 on top 14; it has not been routed. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), and every miss of it stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit `e8abfa0`, the last commit that changed `rtl/`. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test. A crossbar-only bench that reported 21 errors on slice 0's streamed reads was itself wrong, not the crossbar (doc/testbench.rst), so the RTL did not change. The crossbar lanes, weighed against the routed top's overflow, were judged at global route and stayed off the RTL (runs/top_09_crossbar_lanes.rst).
 
@@ -69,7 +69,7 @@ Open:
 - The top holds the GDS of slice ECO 4 in top route 4, whose outline is no longer the slice's, so its levels check finds no passing slice run on its GDS.
 - The slice's FF view written from slice ECO 6 had its 1,355 pins and no timing arc, in the build and in the hand-off, so the tops built on it (tops 12 to 14, top clock trees 11 and 12) saw no slice pin at FF, and hold misses that a whole view does not show appeared: on the same placement, 5,077 endpoints missed hold before repair on clock tree 12 and 685 on clock tree 13, and none of the 4,700 port-to-slice feedthroughs that missed on clock tree 11 misses on clock tree 13. Written again from the same database it carries all 2,012 arcs, and `flow/views.tcl` now stops on a view without arcs (`scripts/check_view.py`); why the first view came out empty was not found.
 - The slice's port registers lie 45.2 ps from its mean at SS (the HBM3 response input registers), 0.2 ps over the revised plan's 45 ps; sign-off's 62.5 ps port skew passes. The tree has no step that aims at the 45 ps.
-- Slice ECO 6 ran its global route in two steps (the stage, then the rejected route rerouted by hand) and its first ECO round before the pin step was committed. Its build folder, and those of slice 11 (a clean make cut off in its first ECO round) and of the tops built on it, were lost when the machine was shut down. Slice 12, a clean `make final-slice` of the current scripts with the link pins spread, routed globally without overflow (+0.2 ps, hold -0.8 ps) and was in detailed routing when this round ended; its ECO rounds, finish and whole sign-off run have not been made, and until they pass, no slice built by the current scripts is signed off (runs/slice_route_12_link_pins.rst).
+- Slice ECO 6 ran its global route in two steps (the stage, then the rejected route rerouted by hand) and its first ECO round before the pin step was committed. Its build folder, and those of slice 11 (a clean make cut off in its first ECO round) and of the tops built on it, were lost when the machine was shut down. Slice 12, a clean `make final-slice` of the current scripts with the link pins spread, routed globally without overflow (+0.2 ps, hold -0.8 ps) and in detail to 0 violations, and its first ECO round was routing when this round ended; its later ECO rounds, finish and whole sign-off run have not been made, and until they pass, no slice built by the current scripts is signed off (runs/slice_route_12_link_pins.rst).
 - Scan chain 8 runs by clock group with lock-up latches in every tree since top clock tree 11, and hold in shift is repaired at the tree (+5.0 ps in shift). Its order puts some group changes 170 to 365 um apart; since top clock tree 16 the tree script moves such a latch beside the flop after it and clocks it from that flop's clock, which closed the two latch paths (setup -27.9 ps left, on a `cfg` wire the last legalization lengthened), with the scan shift check passing on that tree's netlist. No route has been run from clock tree 16.
 - Flat timing across the hierarchy, the project's scripts on the final databases of both levels, and the review findings DR-15 to DR-18 wait for a finished top; doc/design_review.rst lists them as planned.
 - Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
