@@ -56,7 +56,7 @@ Closed:
 - The top's logic between fences joins the fence that most of its nets reach, and the east ports' buffers have a strip beside their pins (top 14): placed setup went from -1,265.7 ps to +13.3 ps and the routing estimate's overflow from 646,881 to 6,876, judged against two other rules (runs/top_13_cell_homes.rst). The hold padding after the tree fell to 3,849 buffers on whole slice views.
 - The top's scan chains in runs by clock group with lock-up latches, checked by the scan shift check on the placed top, and hold repair in shift at the tree stage (flow/scan.tcl, flow/top/shift_hold.tcl).
 - Restricted library script, synthesis, SDC by level and mode, floorplan, power grid, placement, scan stitching, clock trees, routing, fill, extraction and GDS of both levels, and the views of the slice for the top, written one corner a session, with the slice's mean register arrival beside them.
-- The hand-off views of the slice remade from slice ECO 6 (`make handoff-slice`: GDS, database, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, cell report, restricted-library script and its dont-use list); the top's are still those of top route 3.
+- The hand-off views of the slice remade from slice ECO 6 (`make handoff-slice`: GDS, database, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, cell report, restricted-library script and its dont-use list); the top's are still those of top route 3. Both were lost with their build folders when the machine was shut down, and the slice's must be made again from the slice that passes next.
 - The project's own checks, each seen to fail on a bad input in `make script-tests` (60 cases): the four-state reset check now also runs with the reset tree asserted at start, so a flop whose only reset comes through the distributed reset is seen; the flow's stop checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an open supply) each fail on a small bad case; the floorplan check holds the channels and reports the east region; the clock report holds the block-wide clock targets; the scan shift check simulates lock-up latches; every partition view is read back as it is written and must carry timing arcs, and clock tree arcs after the tree (`scripts/check_view.py`).
 - The project's scripts on slice ECO 6: floorplan check at final (passes, 53.32%), cell report (0 withdrawn, SLVT 3.2%), clock report (misses the 45 ps port-register target by 0.2 ps at SS, see Open).
 - Make stages rerun when the content of their sources changes, not their dates (`mk/content.mk`).
