@@ -6,7 +6,7 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 ![Placed top](runs/remap_engine_place.png)
 
-The picture is the placed top of run top 11 in `runs/runs.rst`, drawn by `scripts/layout_picture.py`: the eight slices (grey) in one row, the crossbar core fenced into the 70 um east region, and the link stages in channels 1, 3 and 5. The finished slice of slice ECO 6 is in `runs/remap_slice_route.png`, and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
+The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `scripts/layout_picture.py` (`make pictures`) at commit `27336a0`: the eight slices (grey) in one row, the crossbar core in the 70 um east region, and the link stages in channels 1, 3 and 5, each lane's stage in a band of its own. The finished slice of slice ECO 6 is in `runs/remap_slice_route.png`, and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
 
 **Status: the slice was signed off on its previous pin placement; neither level is signed off on the current scripts.** The slice's whole sign-off run on slice ECO 6 reads SIGNOFF PASS (runs/signoff_06_new_outline.rst): every check, both modes and all three corners, with the die of 26,679 um2 inside the new die-area goal, 53.32% utilization, setup +22.5 ps at SS, hold +4.1 ps, clock slew 44.3 ps at TT from the tree alone and IR drop 0.30%. Since then the slice's link pins are spread over its east edge for the top's routing, so `make` now builds a different slice: slice 12, a clean `make final-slice` of the current scripts, is placed (+78.6 ps), has its tree (+11.9 ps), a global route without overflow (+0.2 ps) and a detailed route with 0 violations, and its first ECO round (-39.2 ps extracted, +4.5 ps after its edits on kept wires) was routing when this round ended; its later ECO rounds, finish and sign-off run have not been made (runs/slice_route_12_link_pins.rst). The top has not been detail-routed on its new floorplan: its global route overflows over slices 5 to 7, where the links of seven lanes cross on M6, the only horizontal layer there (2,169 edges on top route 7, 13,633 and 16,236 after the link pins were spread, runs/top_14_link_repeaters.rst); each lane's link stage now takes a band of its own in its channel so that the links cross spread over the height: placed, that top (top 16) reads -0.3 ps and a routing estimate of 4,539 overflowing edges, against 27,135 without the bands and 6,876 on top 14; it has not been routed. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), and every miss of it stands in `signoff/pending`.
 
