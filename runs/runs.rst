@@ -880,6 +880,16 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 4,539 (estimate)
      -
      - 8,269, 82.87%
+   * - top clock tree 20
+     - top_14_link_repeaters
+     - clock tree of top 16, hold repair (11,553 and 1 in shift); its global route (top route 11) unfinished
+     - -46.2
+     - not run
+     - -111.6
+     - +3.3
+     -
+     -
+     - 9,712, 83.41%
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 
@@ -898,6 +908,6 @@ Slice 11 ran ``make final-slice`` in a clean clone from an empty build folder wi
 Tops 12 to 14, top clock trees 11 to 13 and top routes 6 and 7 ran in build folders of their own from the synthesized netlist of top 9 (``-o``), against the views of slice ECO 6 (up to clock tree 12 with the FF view that had no arcs, from clock tree 13 on with the views written again and checked), at four threads, with the flow of ``f9ac07f`` and the floorplan and settings of ``4868df9`` before its commit (top 12 and 13 with that commit's earlier rules, top route 6 with the route stage of ``1a09a0d``); their estimates' overflow is that of the placement's routing estimate, which derates every layer by 25% (top_13_cell_homes).
 Top clock trees 14 to 16 and top route 8 ran the same way, with the tree script of ``4a42299`` and the changes that ``6a4b413`` (clock trees 15 and 16) and ``0926244`` (clock tree 16) then committed; top route 8 and slice 11's first ECO round were cut off when the machine was shut down, and their build folders were lost with it.
 Slice 12 ran ``make final-slice`` in a clean clone from an empty build folder with the scripts of ``6f4a3f7`` (the first attempt, at ``fe28815``, stopped at placement), at four threads and ten for detailed routing (slice_route_12_link_pins).
-Top 15, top clock trees 17 to 19 and top routes 9 and 10 ran in build folders of their own from a top netlist synthesized in the same session, against the views of the placed slice 12 (placement) and of its clock tree (the trees), at four threads, with the scripts of ``6f4a3f7``, clock tree 18 and route 10 with those of ``9e6aab4`` and clock tree 19 with those of ``bf39863``, and top 16 with those of ``27336a0`` from the same netlist and views (top_14_link_repeaters).
+Top 15, top clock trees 17 to 19 and top routes 9 and 10 ran in build folders of their own from a top netlist synthesized in the same session, against the views of the placed slice 12 (placement) and of its clock tree (the trees), at four threads, with the scripts of ``6f4a3f7``, clock tree 18 and route 10 with those of ``9e6aab4`` and clock tree 19 with those of ``bf39863``, and top 16 and its clock tree 20 with those of ``27336a0`` from the same netlist and views (top_14_link_repeaters).
 The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 16, runs/remap_slice_route.png the finished slice ECO 6, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

@@ -114,4 +114,8 @@ Top 16 is that floorplan, placed against the same views.
 The bands cut the estimate's overflow to a sixth of top 15's and below top 14's, and M6's demand from 907,331 to 642,402.
 What overflows now lies in the last 82 um before the east region (x 1,230 to 1,312 um: 3,585 of 4,515 horizontal overflows), at every height and most in the two strips over slice 7 (y 0 to 20 and 160 to 196 um), where the links of all lanes turn into the region.
 The worst placed path, lane 5's request slot to slow-tier port 1's credit counter, is inside the east region.
-Top 16's tree and first global route were started at the end of this round and had not finished when it ended.
+Top clock tree 20 is top 16's tree (scripts of ``27336a0``): setup -46.2 ps and hold +3.3 ps after its last legalization on placement parasitics, insertion 748.2 ps at SS and 454.8 ps at FF.
+Its hold repair needed 11,553 buffers in func (4,813 endpoints under the margin before repair, worst -106.5 ps), against 6,556 on clock tree 17 and 3,849 on clock tree 13; why the bands nearly doubled the padding was not read.
+Its second strip move took 3,306 cells out of the strips, most of them that padding.
+The worst setup paths run from the reset tree's leaf ``u_core_reset_tree.reset_n_out[8]`` to lane 0's stage 0 (-46.2 ps) and to ``u_config.return_error[3]`` (-28.9 ps): one reset leaf serves a lane's band low in channel 1 and the cfg stage above it.
+Its first global route (top route 11) was still in its router's extra iterations when this round ended, so top 16 has no global-route figure.

@@ -63,7 +63,7 @@ Closed:
 
 Open:
 
-- The top has not been detail-routed on the new floorplan. Over slices 5 to 7 M6 is the only horizontal layer, about 2,180 usable tracks over a slice's height, and over slice 7 it carries the links of seven lanes, about 1,460 wires. With every slice's link pins packed into y 98 to 138 um of its east edge, the global route on top 14 and clock tree 13 (top route 7) left 2,169 overflowing edges, 1,836 on M6. Spreading the pins over the edge's whole open range (y 98.5 to 173.6 um, slice 12) made it worse: 13,633 (top route 9) and, with the links' repeaters also moved out of the north strip, where legalization had put 1,598 of them over slice 7, 16,236 (top route 10), since every link still entered and left the crossing in the pins' band, now beside the north strip. Each lane's stage now takes a band of its own in its channel, so that the staged lanes cross spread over the height (top 16, runs/top_14_link_repeaters.rst). Placed, top 16 reads -0.3 ps and its routing estimate 4,539 overflowing edges (3,719 on M6), against 27,135 on top 15 and 6,876 on top 14; what overflows now lies in the last 82 um before the east region, most in the strips over slice 7 where every lane turns into the region. Its tree and global route had not finished when this round ended. The top's whole sign-off run is the one of top route 4, on the first pass's floorplan, and its misses stand in `signoff/pending`.
+- The top has not been detail-routed on the new floorplan. Over slices 5 to 7 M6 is the only horizontal layer, about 2,180 usable tracks over a slice's height, and over slice 7 it carries the links of seven lanes, about 1,460 wires. With every slice's link pins packed into y 98 to 138 um of its east edge, the global route on top 14 and clock tree 13 (top route 7) left 2,169 overflowing edges, 1,836 on M6. Spreading the pins over the edge's whole open range (y 98.5 to 173.6 um, slice 12) made it worse: 13,633 (top route 9) and, with the links' repeaters also moved out of the north strip, where legalization had put 1,598 of them over slice 7, 16,236 (top route 10), since every link still entered and left the crossing in the pins' band, now beside the north strip. Each lane's stage now takes a band of its own in its channel, so that the staged lanes cross spread over the height (top 16, runs/top_14_link_repeaters.rst). Placed, top 16 reads -0.3 ps and its routing estimate 4,539 overflowing edges (3,719 on M6), against 27,135 on top 15 and 6,876 on top 14; what overflows now lies in the last 82 um before the east region, most in the strips over slice 7 where every lane turns into the region. Its tree (top clock tree 20) reads -46.2 ps at setup, on one reset leaf that serves a lane's band and a cfg stage, and +3.3 ps at hold after 11,553 hold buffers, nearly twice clock tree 17's; its global route had not finished when this round ended. The top's whole sign-off run is the one of top route 4, on the first pass's floorplan, and its misses stand in `signoff/pending`.
 - The top's setup: the pick loop's -418.6 ps (top clock tree 10) came from gates left to the placer half-way along the links; with the logic between fences joined to the fence that most of its nets reach, top 14 placed at +13.3 ps, and its tree, with the channel bands and the lock-up latches moved (top clock tree 16), reads +10.5 ps before its last legalization and -27.9 ps after it, on one `cfg` wire to slice 7. On the first global route (from clock tree 13) the `cfg` stages' paths to the slices' pins miss by up to 779.1 ps before repair, on wires routed round the busy spots, and 4,443 pins miss the slew limit there; the route stage's setup repair on the route's parasitics made no progress in 30 minutes (the resizer routes every changed net again on the whole die, as repair_design did in 35 minutes on top route 6). The top's ECO stage is written (`make eco-top`: the slice's rounds of extraction, TT clock slew, edits on kept wires and detailed route, in two rounds ahead of finish) and has not run, since no top has been routed in detail on this floorplan. Top clock tree 17, on the spread pins, read +7.4 ps and hold +1.3 ps after the tree.
 - The top's clock targets on extracted parasitics wait for a routed top. On placement parasitics every one holds on top clock tree 16: the slices' pins within 1.4 ps of their mean at SS and 1.0 ps at FF, the top's register mean 1.2 ps (SS) and 5.3 ps (FF) from the slices', a slice pin 447.7 ps from the clock port, and at most 53.3 ps of clock slew at TT, after the taps' flops along the channels were cut into 40 um bands (clock tree 13 read 197.4 ps on leaves up to 145 um long).
 - The top holds the GDS of slice ECO 4 in top route 4, whose outline is no longer the slice's, so its levels check finds no passing slice run on its GDS.
