@@ -433,6 +433,17 @@ proc after_pins_remap_slice {} {
 proc after_pins_remap_engine {} {
 }
 
+# After the placement stage's first repair, ahead of its legalization.
+proc after_repair_remap_slice {} {
+}
+
+# The repeaters that repair_design gives the links over the slices would be legalized into the strips,
+# so they move to the channels first, as at the later stages (flow/top/strip_repeaters.tcl).
+proc after_repair_remap_engine {} {
+    source flow/top/strip_repeaters.tcl
+    move_strip_repeaters
+}
+
 # The pin placer keeps pins off the tracks under the supply straps but not off the tracks beside
 # each, where an M5 pin can stand 12 nm from the strap against the 24 nm of M5.S.1, or 60 nm against
 # the 72 nm that M5 keeps from a wide wire. Each strap's span on the north and south edges, widened by

@@ -27,7 +27,14 @@ pin_constraints_$level
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -min_distance $pin_min_tracks -min_distance_in_tracks
 after_pins_$level
-global_placement -timing_driven -routability_driven -density $place_density
+# Timing-driven global placement keeps the buffers of its own repair unless told otherwise, and a new
+# buffer joins no fence, so the placer puts it outside every fence (see place_keep_resize_overflow in
+# the top's settings).
+set global_args {}
+if {[info exists place_keep_resize_overflow]} {
+    lappend global_args -keep_resize_below_overflow $place_keep_resize_overflow
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$global_args
 
 global_connect
 require_supplies_connected
@@ -57,6 +64,7 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L] 0]
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0]
+after_repair_$level
 detailed_placement
 
 # TIMING REPAIR

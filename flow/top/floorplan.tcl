@@ -82,6 +82,8 @@ foreach west_inst [lrange $slices 0 end-1] east_inst [lrange $slices 1 end] chan
     dict set channel_boxes $channel [list $west_edge [lindex $core_box 1] $east_edge [lindex $core_box 3]]
 }
 
+# Bits per stage of the cfg arrays that synthesis widens to two stages a word (see below).
+set cfg_widened_arrays {stage_valid 8 return_valid 1}
 set east_patterns {u_crossbar.g_port* u_crossbar.g_lane*.u_request* u_crossbar.g_lane*.u_unpack*
     u_crossbar.writeback* u_registers.* u_axi_reset_sync.*}
 set home [dict create]
@@ -96,8 +98,23 @@ foreach inst [$block getInsts] {
             break
         }
     }
-    # cfg stage 0 is at the east end and stages 1 to 3 in channels 5, 3 and 1
-    if {[regexp {^u_config\.[a-z_]+\\?\[([0-3])\\?\]} $name -> stage]} {
+    # cfg stage 0 is at the east end and stages 1 to 3 in channels 5, 3 and 1. Synthesis widens the two
+    # arrays of the reset's block from four words to two, so their flops are named [word][bit] with word
+    # w holding stages 2w and 2w+1 side by side (stage_valid[1][8] is stage 3's first bit, reset by
+    # channel 1's reset leaf); taken as a stage number, the word put stages 1 to 3 of them one channel
+    # or two off (top 17: stage 3's valid bits in channel 5, 650 um from slices 0 and 1).
+    if {[regexp {^u_config\.([a-z_]+)\\?\[([0-9]+)\\?\](?:\\?\[([0-9]+)\\?\])?} $name -> array first second]} {
+        if {[dict exists $cfg_widened_arrays $array]} {
+            if {$second eq ""} {
+                error "cfg register $name: expected a widened array's \[word\]\[bit\] name"
+            }
+            set stage [expr {2 * $first + $second / [dict get $cfg_widened_arrays $array]}]
+        } else {
+            set stage $first
+        }
+        if {$stage > 3} {
+            error "cfg register $name: stage $stage out of range"
+        }
         dict set home $name [expr {$stage == 0 ? "east" : 7 - 2 * $stage}]
     }
     # lane k's stage s sits in channel FIRST + 2 s, FIRST being k + 1 + k % 2, as the RTL places them;
@@ -211,6 +228,56 @@ foreach majority {0 1} {
             break
         }
     }
+}
+
+# KEPT REGISTERS
+# Registers that synthesis keeps apart, the reset tree's leaves, are meant to stand beside their loads,
+# but their output nets are too wide for the rules above, so the placer put them between their loads
+# and the tree's root: on top 17 the leaves of channels 1 and 3 stood at x 847 um, over slice 5, and
+# channel 5's in the east region, and channel 1's leaf set the worst setup path after the tree (top
+# clock tree 20: -46.2 ps to lane 0's stage in channel 1, 516 um away). Each such register joins the
+# home where most of its loads are, a lane's band counting as its channel, and one whose loads have no
+# home (a slice's reset pin, the tree's root) stays with the placer.
+set kept_homes [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set kept 0
+    foreach pattern $synth_keep_registers {
+        if {[string match $pattern.* $name]} {
+            set kept 1
+        }
+    }
+    if {!$kept || [dict exists $home $name]} {
+        continue
+    }
+    set counts [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set other_name [[$other getInst] getName]
+            if {![$other isOutputSignal] && [dict exists $home $other_name]} {
+                dict incr counts [lindex [split [dict get $home $other_name] :] 0]
+            }
+        }
+    }
+    set best ""
+    set most 0
+    dict for {where count} $counts {
+        if {$count > $most} {
+            set best $where
+            set most $count
+        }
+    }
+    if {$best ne ""} {
+        dict set home $name $best
+        dict set kept_homes $name $best
+    }
+}
+dict for {name where} $kept_homes {
+    puts "floorplan: kept register $name joins $where"
 }
 
 # LANE BANDS
