@@ -433,6 +433,15 @@ proc after_pins_remap_slice {} {
 proc after_pins_remap_engine {} {
 }
 
+# After global placement, while the fences still stand.
+proc after_global_remap_slice {} {
+}
+
+proc after_global_remap_engine {} {
+    source flow/top/fence_buffers.tcl
+    move_into_fences
+}
+
 # After the placement stage's first repair, ahead of its legalization.
 proc after_repair_remap_slice {} {
 }

@@ -27,14 +27,7 @@ pin_constraints_$level
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -min_distance $pin_min_tracks -min_distance_in_tracks
 after_pins_$level
-# Timing-driven global placement keeps the buffers of its own repair unless told otherwise, and a new
-# buffer joins no fence, so the placer puts it outside every fence (see place_keep_resize_overflow in
-# the top's settings).
-set global_args {}
-if {[info exists place_keep_resize_overflow]} {
-    lappend global_args -keep_resize_below_overflow $place_keep_resize_overflow
-}
-global_placement -timing_driven -routability_driven -density $place_density {*}$global_args
+global_placement -timing_driven -routability_driven -density $place_density
 
 global_connect
 require_supplies_connected
@@ -48,6 +41,8 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
 # FENCES
 # The top's fences hold its cells through global placement only. A fence keeps every other cell out,
 # and the buffers that repair adds belong to none, so legalization failed on 3,046 of them (DPL-0036).
+# The buffers that global placement added outside the fences for nets inside one move into it first.
+after_global_$level
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group

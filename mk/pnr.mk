@@ -56,7 +56,7 @@ $(TOP_DIR)/pdn/pdn.odb: $(TOP_DIR)/floorplan/floorplan.odb $(call content,flow/t
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_engine $(OPENROAD_RUN) flow/top/pdn.tcl 2>&1 | tee $(@D)/pdn.log
 
-$(TOP_DIR)/place/place.odb: $(TOP_DIR)/pdn/pdn.odb $(call content,flow/place.tcl flow/top/strip_repeaters.tcl constraints/remap_engine_func.sdc) $(TOP_COMMON)
+$(TOP_DIR)/place/place.odb: $(TOP_DIR)/pdn/pdn.odb $(call content,flow/place.tcl flow/top/fence_buffers.tcl flow/top/strip_repeaters.tcl constraints/remap_engine_func.sdc) $(TOP_COMMON)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=remap_engine $(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(@D)/place.log
 

@@ -68,12 +68,6 @@ set m9_strap_pitch     21.6
 # PLACEMENT
 set place_corners  {SS_restricted}
 set place_density  0.60
-# Timing-driven global placement repaired with the fences in force and kept its 9,202 buffers, which
-# belong to no fence, so the placer put them outside all fences: the buffers of nets inside the east
-# region went into the strips over slice 7 beside it, and the estimate's worst overflow lay there
-# (599 of 2,145 congested gcells in x 1,271 to 1,312 um, y 0 to 20 um on top 17). The placer's repair
-# stays virtual, and repair_design buffers the nets once the fences are lifted.
-set place_keep_resize_overflow 0
 set func_sdc       constraints/remap_engine_func.sdc
 set setup_margin   0.0
 set place_route_repair 0
