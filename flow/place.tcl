@@ -20,6 +20,13 @@ unset_case_analysis [get_ports $scan_enable]
 buffer_ports -inputs -outputs
 global_connect
 
+# Where the settings say so, the timing-driven placer's own repair skips the scan enable, whose tree
+# the repair below builds: on the top it stopped on the enable's port buffer (RSZ-2008).
+set hold_scan_enable [expr {[info exists place_hold_scan_enable] && $place_hold_scan_enable}]
+if {$hold_scan_enable} {
+    set_case_analysis 0 [get_ports $scan_enable]
+}
+
 # GLOBAL PLACEMENT
 # A first pass without pins gives the pin placer cell positions to order each edge's pins by.
 global_placement -skip_io -density $place_density
@@ -53,6 +60,9 @@ foreach region [$block getRegions] {
 
 # Timing repair starts from a fresh timing graph, so the global-placement slack is in the log.
 report_worst_slack -max -digits 1
+if {$hold_scan_enable} {
+    unset_case_analysis [get_ports $scan_enable]
+}
 
 # ELECTRICAL REPAIR
 repair_design

@@ -68,6 +68,9 @@ set m9_strap_pitch     21.6
 # PLACEMENT
 set place_corners  {SS_restricted}
 set place_density  0.60
+# Global placement's own repair skips the scan enable: on top 18 it stopped twice on the enable's
+# port buffer (RSZ-2008, wire step options empty), with its buffers kept and with them virtual.
+set place_hold_scan_enable 1
 set func_sdc       constraints/remap_engine_func.sdc
 set setup_margin   0.0
 set place_route_repair 0
