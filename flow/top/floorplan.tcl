@@ -72,8 +72,8 @@ set east_x [expr {$row_end + $slice_halo}]
 # keeps every other cell out, so the region stops short of the core's east edge by a strip for them.
 # In top 11 the region reached the edge, and its 1,272 port buffers were placed west of it, up to
 # 235 um from their pins (output10255 at x 1,142.7 um), in the strips where the links enter the region.
-set east_fence [fence east_region [list $east_x [lindex $core_box 1] \
-    [expr {[lindex $core_box 2] - $east_port_strip}] [lindex $core_box 3]]]
+set east_box [list $east_x [lindex $core_box 1] [expr {[lindex $core_box 2] - $east_port_strip}] [lindex $core_box 3]]
+set east_fence [fence east_region $east_box]
 set channel_boxes [dict create]
 set channel_fences [dict create]
 foreach west_inst [lrange $slices 0 end-1] east_inst [lrange $slices 1 end] channel [lrange [lsort -integer [lmap inst $slices {regexp -inline {[0-9]+$} [$inst getName]}]] 0 end-1] {
@@ -170,6 +170,13 @@ proc home_nets {inst home {loads_only 0}} {
 
 # The fence that a cell between fences joins: the one that most of its nets reach, so that the fewest
 # nets run between the two, and on a tie the one that its outputs drive.
+# The middle of a home's fence in x: a channel's (a lane's band shares its channel's), or the east region's.
+proc home_centre_x {where} {
+    global channel_boxes east_box
+    set box [expr {$where eq "east" ? $east_box : [dict get $channel_boxes [lindex [split $where :] 0]]}]
+    return [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
+}
+
 proc majority_home {inst home} {
     set best {}
     set most 0
@@ -186,6 +193,37 @@ proc majority_home {inst home} {
     }
     if {[llength $best] <= 1} {
         return $best
+    }
+    # A tie between fences for a cell that also reaches slice pins goes to the fence nearest those
+    # pins: an inverter of cfg stage 2's QN, which feeds slices 2 and 3 and stage 3, went with stage 3
+    # to channel 1 by the rule below, and stage 2's bit ran from channel 3 to channel 1 and back (top 18,
+    # -224.9 ps on the routing estimate).
+    set pins_x {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] isBlock]} {
+                lassign [$other getAvgXY] found x y
+                if {$found} {
+                    lappend pins_x [expr {$x / 1000.0}]
+                }
+            }
+        }
+    }
+    if {[llength $pins_x] > 0} {
+        set pins_mean [expr {[tcl::mathop::+ {*}$pins_x] / [llength $pins_x]}]
+        set nearest ""
+        foreach where $best {
+            set distance [expr {abs([home_centre_x $where] - $pins_mean)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $where
+                set nearest_distance $distance
+            }
+        }
+        return $nearest
     }
     set driven {}
     foreach where [neighbour_homes $inst $home 1] {
