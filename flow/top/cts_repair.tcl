@@ -11,11 +11,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 apply_dont_use
 
 # TIMING REPAIR
-# The port budgets follow the registers' mean arrival, so the constraints are read once more.
+# The port budgets follow the registers' mean arrival, so the constraints are read once more, and again
+# once the wires have their parasitics: read only before them, the SDC chose its reference register for
+# the mean on clock arrivals without wires, and on top clock tree 22 that register stood 30.7 ps before
+# the top's mean at FF, so every die input was launched early and 5,028 inputs missed hold before
+# repair (11,732 buffers).
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
 report_clock_skew -setup -digits 1 > $report_dir/skew_before_repair.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,6 +1,8 @@
 # OpenROAD times one SDC at a time, so the shift constraints replace the functional ones for a hold
 # pass of their own, and the functional ones are read back for the stages after it.
 proc read_mode {sdc} {
+    # the wires' parasitics first, so that the SDC's reference register for the mean is chosen on them
+    estimate_parasitics -placement
     read_constraints $sdc
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
