@@ -890,6 +890,76 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      -
      -
      - 9,712, 83.41%
+   * - slice 13
+     - slice_route_12_link_pins
+     - slice 12's clean make again, with the same figures to detailed route (0 violations, 1 h 49 min at ten threads), then four ECO rounds (the first changed 50 cells, the others nothing) and finish; SIGNOFF PASS (signoff_07_slice13)
+     - +78.6
+     - +0.2 at global route; +9.7 extracted
+     - 0
+     - +1.1 extracted
+     - 0
+     - 0 after detailed route and ECO
+     - 6,551, 49.06% placed; 7,636.7, 53.18% at final
+   * - top 17
+     - top_15_fence_buffers
+     - top 16 placed again against the placed slice 13
+     - +9.7
+     - -570.9
+     - 0
+     -
+     - 2,632 (estimate)
+     -
+     - 8,248, 82.87%
+   * - top 18
+     - top_15_fence_buffers
+     - placer's buffers moved into the fences they serve, cfg bits and reset leaves in their channels
+     - +75.6
+     - -224.9
+     - 0
+     -
+     - 703 (estimate)
+     -
+     - 8,248, 82.88%
+   * - top clock tree 21
+     - top_15_fence_buffers
+     - clock tree of top 18 built by mistake against the placed slice's views (no tree in them): slices' registers 329.4 ps later than the top's, not used further
+     - +12.8
+     - not run
+     - 0
+     - +5.1
+     -
+     -
+     - 9,175, 83.21%
+   * - top clock tree 22
+     - top_15_fence_buffers
+     - clock tree of top 18 against slice clock tree 11's views (the tree of slice 13), hold repair (11,732 and 0 in shift)
+     - +10.7
+     - not run
+     - 0
+     - +5.1
+     -
+     -
+     - 9,712, 83.41%
+   * - top clock tree 23
+     - top_15_fence_buffers
+     - clock tree 22's tree, its repairs again with the SDC read once more on the wires' parasitics (10,974 hold buffers, 0 in shift)
+     - +11.2
+     - not run
+     - 0
+     - +4.7
+     -
+     -
+     - 83.39%
+   * - top 19
+     - top_15_fence_buffers
+     - top 18 with a cell tied between two fences joining the one nearest its slice pins
+     - +47.9
+     - -107.6
+     - 0
+     -
+     - 468 (estimate)
+     -
+     - 82.85%
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 
@@ -909,5 +979,7 @@ Tops 12 to 14, top clock trees 11 to 13 and top routes 6 and 7 ran in build fold
 Top clock trees 14 to 16 and top route 8 ran the same way, with the tree script of ``4a42299`` and the changes that ``6a4b413`` (clock trees 15 and 16) and ``0926244`` (clock tree 16) then committed; top route 8 and slice 11's first ECO round were cut off when the machine was shut down, and their build folders were lost with it.
 Slice 12 ran ``make final-slice`` in a clean clone from an empty build folder with the scripts of ``6f4a3f7`` (the first attempt, at ``fe28815``, stopped at placement), at four threads and ten for detailed routing (slice_route_12_link_pins).
 Top 15, top clock trees 17 to 19 and top routes 9 and 10 ran in build folders of their own from a top netlist synthesized in the same session, against the views of the placed slice 12 (placement) and of its clock tree (the trees), at four threads, with the scripts of ``6f4a3f7``, clock tree 18 and route 10 with those of ``9e6aab4`` and clock tree 19 with those of ``bf39863``, and top 16 and its clock tree 20 with those of ``27336a0`` from the same netlist and views (top_14_link_repeaters).
+Slice 13 ran ``make final-slice`` in a clean clone from an empty build folder with the scripts of ``937833f``, at four threads and ten for detailed routing, after the machine had been replaced; it repeats slice 12 figure for figure to its first ECO round (slice_route_12_link_pins).
+Tops 17 to 19 and top clock trees 21 and 22 ran in build folders of their own from a top netlist synthesized in the same session, against the views of the placed slice 13 (placement) and of slice clock tree 11, slice 13's tree (clock tree 22), at four threads: top 17 with the scripts of ``937833f``, top 18 and its trees with those of ``2ce612a`` (its placement with the scan enable's case analysis unconditional, the same for the top), and top 19 with those of ``3923dab``; top clock tree 23 reran clock tree 22's repair stage with the scripts of ``37ee0dc`` (top_15_fence_buffers).
 The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 16, runs/remap_slice_route.png the finished slice ECO 6, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

@@ -77,3 +77,41 @@ The edits changed 50 cells (11 swapped in place with the same pin shapes) and mo
 The round's detailed route started at 1,542 violations and stood at 9 after its seventh iteration, 1 h 30 min in, when this round ended; the later rounds, the finish and the sign-off run of slice 12 had not run.
 
 What the spread did at the top is in top_14_link_repeaters: the links' repeaters, and not the pins, turned out to set the top's overflow.
+
+Slice 13: the same clean make to the end
+----------------------------------------
+
+The machine was replaced before slice 12's first ECO round ended, and its build folder was lost.
+Slice 13 is ``make final-slice DR_THREADS=10`` again, in a clean clone of ``937833f`` (whose slice scripts are those of ``6f4a3f7``) from an empty build folder, at four threads and ten for detailed routing, beside the top's runs.
+It repeated slice 12 figure for figure through its first ECO round's edits: placed +78.6 ps, tree +11.9 ps (331.7 ps at SS and 189.7 ps at FF), global route +0.2 ps and hold -0.8 ps without overflow, detailed route with 0 violations and no antenna fault (1 h 49 min), extracted -39.2 ps (TNS -276.3 ps, hold +0.4 ps), and +4.5 ps and +1.6 ps on kept wires after the edits of 50 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - notes
+   * - first ECO round, extracted before its edits
+     - -39.2
+     - -276.3
+     - +0.4
+     - 50 cells changed, 152 nets rerouted; its detailed route went from 1,542 violations to 0 in 1 h 16 min
+   * - second ECO round, extracted
+     - +9.7
+     - 0
+     - +1.1
+     - clock slew at TT at most 41.1 ps (0 of 10,668 clock pins over 57 ps); no cell or net changed
+   * - third and fourth rounds
+     - +9.7
+     - 0
+     - +1.1
+     - no cell or net changed, the routed database kept
+   * - finish (fill, extraction, GDS)
+     - +9.7
+     - 0
+     - +1.1
+     - 51,408 cells, 7,636.7 um2; insertion 311.0 ps at SS, 180.6 ps at FF on the extracted parasitics
+
+The finished slice 13 is what the current scripts build; its sign-off run is in signoff_07_slice13.rst.

@@ -107,3 +107,44 @@ The ``cfg`` path shows a third home to mend: synthesis drives the slices' ``cfg_
 
 Such a gate, between two stages and driving slice pins, belongs with its driver's stage; that rule is not yet written.
 Top clock tree 21 is top 18's tree.
+
+Top 19
+------
+
+Since ``3923dab`` a cell tied between two fences that also reaches slice pins joins the fence nearest those pins.
+Top 19 is top 18 with that rule (38 cells left channel 1's upper part): placed +47.9 ps, -107.6 ps and TNS -1,457.5 ps on the estimate, and 468 overflowing edges (M6 362).
+Its worst estimated paths are lane 5's unpack register to slice 5 (-107.6 ps) and lane 1's second stage to its request slots in the east region (-101.9 ps); the ``cfg`` paths left the list.
+It has no tree yet.
+
+Top clock trees 21 to 23
+------------------------
+
+Top clock tree 21 was top 18's tree built by mistake against the placed slice's views, which have no tree: the tree balanced the top's registers to the slices' clock pins, so the slices' registers stood 329.4 ps after the top's at SS (``scripts/clock_report.py``), and it showed only 714 endpoints under the hold margin before repair.
+It is not used further.
+
+Top clock tree 22 is top 18's tree against the views of slice 13's tree (``SLICE_VIEW_STAGE=cts``).
+On placement parasitics, where the clock report counts every target as missed until the top is extracted: the slices' clock pins lie within 1.4 ps (SS) and 1.2 ps (FF) of their mean, the top's register mean 9.6 ps before the slices' at SS and 4.9 ps after at FF, a slice pin 432.0 ps from the clock port, and the clock slew at most 59.9 ps at TT.
+Setup +10.7 ps and hold +5.1 ps after the repairs, insertion 752.7 ps at SS and 457.9 ps at FF.
+Hold repair found 5,293 endpoints and inserted 11,732 buffers (clock tree 20: 11,553), and the second strip move took 3,704 cells out of the strips.
+
+Where the hold padding goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The endpoints under the margin before repair, read from clock tree 22's tree in a session of its own, are the die inputs: 256 ``mesh*_req_data`` and 256 ``hbm*_rsp_data`` bits of each slice (about -26 ps each), their address and control bits, and the 512 slow-tier response bits to the port engines' ``beat_data`` registers (-86.5 ps).
+
+.. code-block:: text
+
+   FF_restricted, mesh5_req_data[242] to u_slice_5:
+     427.2   input external delay, at the SDC's reference register (g_lane[4].u_request.g_entry[5].flit[10])
+     440.5   data at the slice pin, through the port buffer
+     280.1   slice clock pin; + 8.0 uncertainty + 178.7 the view's hold time = 466.8 required   slack -26.2
+   SS_restricted, slow0_rsp_data[221] to u_crossbar.g_port[0].u_engine.beat_data[221]:
+     701.3   input external delay, at the same reference register
+     725.0   data at the register, through the port buffer
+     797.8   register clock, behind the beat gate and three buffer levels; + 8.0 + 5.7 = 811.5 required   slack -86.4
+
+Every input has a minimum delay of zero at the top's mean arrival, and the reference register for that mean, chosen by the SDC's ``at_mean_arrival``, stood at 427.2 ps at FF against the top's mean of 457.9 ps: the tree stage read the SDC before the wires had parasitics, so the register nearest the mean was chosen on arrivals without wires.
+Since ``37ee0dc`` the stage reads the SDC again once they have them.
+Top clock tree 23 reran clock tree 22's repairs so: 4,479 inputs under the margin before repair instead of 5,028, and 10,974 buffers instead of 11,732, setup +11.2 ps and hold +4.7 ps.
+The rest is real: a slice's view asks for its data no earlier than about 3 ps before its own register mean, plus the 8 ps hold uncertainty, so with a zero minimum delay at the top's mean the port buffer's 12 ps would have left about +4 ps on the path above, still under the 5 ps margin; and the port engines' beat registers sit 96 ps after the reference, behind a clock gate whose branch the tree does not balance to the mean.
+Balancing that gated branch, and weighing the margin against the slices' own input budgets, are the next steps; the route, ECO and finish stages still read the SDC before their parasitics.
