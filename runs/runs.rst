@@ -981,5 +981,5 @@ Slice 12 ran ``make final-slice`` in a clean clone from an empty build folder wi
 Top 15, top clock trees 17 to 19 and top routes 9 and 10 ran in build folders of their own from a top netlist synthesized in the same session, against the views of the placed slice 12 (placement) and of its clock tree (the trees), at four threads, with the scripts of ``6f4a3f7``, clock tree 18 and route 10 with those of ``9e6aab4`` and clock tree 19 with those of ``bf39863``, and top 16 and its clock tree 20 with those of ``27336a0`` from the same netlist and views (top_14_link_repeaters).
 Slice 13 ran ``make final-slice`` in a clean clone from an empty build folder with the scripts of ``937833f``, at four threads and ten for detailed routing, after the machine had been replaced; it repeats slice 12 figure for figure to its first ECO round (slice_route_12_link_pins).
 Tops 17 to 19 and top clock trees 21 and 22 ran in build folders of their own from a top netlist synthesized in the same session, against the views of the placed slice 13 (placement) and of slice clock tree 11, slice 13's tree (clock tree 22), at four threads: top 17 with the scripts of ``937833f``, top 18 and its trees with those of ``2ce612a`` (its placement with the scan enable's case analysis unconditional, the same for the top), and top 19 with those of ``3923dab``; top clock tree 23 reran clock tree 22's repair stage with the scripts of ``37ee0dc`` (top_15_fence_buffers).
-The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 16, runs/remap_slice_route.png the finished slice ECO 6, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
+The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 16, runs/remap_slice_route.png the finished slice 13, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

@@ -6,9 +6,9 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 ![Placed top](runs/remap_engine_place.png)
 
-The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `scripts/layout_picture.py` (`make pictures`) at commit `27336a0`: the eight slices (grey) in one row, the crossbar core in the 70 um east region, and the link stages in channels 1, 3 and 5, each lane's stage in a band of its own. The finished slice of slice ECO 6 is in `runs/remap_slice_route.png`, and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
+The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `scripts/layout_picture.py` (`make pictures`) at commit `27336a0`: the eight slices (grey) in one row, the crossbar core in the 70 um east region, and the link stages in channels 1, 3 and 5, each lane's stage in a band of its own. The finished slice 13 is in `runs/remap_slice_route.png` (drawn from its final DEF at commit `626f02f`), and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
 
-**Status: the slice built by the current scripts is finished, and its whole sign-off run is reported in runs/signoff_07_slice13.rst; the top is not signed off.** Slice 13 is a clean `make final-slice` (scripts of `937833f`, the slice's of `6f4a3f7`) from an empty build folder: placed +78.6 ps, tree +11.9 ps, global route without overflow, detailed route with 0 violations, and after its first ECO round +9.7 ps of setup and +1.1 ps of hold on the extracted parasitics, with no change in rounds 2 to 4, 53.18% utilization at final and its port registers within 24.3 ps of its mean at SS (runs/slice_route_12_link_pins.rst). The top has not been detail-routed on its new floorplan. Three causes of its global-route overflow and its worst paths were found and fixed this round (runs/top_15_fence_buffers.rst): global placement's own buffers stood outside every fence, those of the east region's nets in the strips beside it; the reset tree's leaves for channels 1 and 3 stood over slice 5; and the floorplan read the widened `cfg` valid arrays' word index as the stage. With them, the placed top (top 18) reads +75.6 ps, -224.9 ps on its routing estimate and 703 overflowing edges, against +9.7 ps, -570.9 ps and 2,632 on the same netlist and views before (top 17); a fourth rule, for a gate tied between two fences, gave top 19 -107.6 ps and 468 edges. Top 18's tree (top clock tree 22) reads +10.7 ps and +5.1 ps of hold after 11,732 hold buffers, which the die inputs' zero minimum delay against the slices' and port engines' late port registers takes; its first global route (top route 12) is reported in runs/runs.rst. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), and every miss of it stands in `signoff/pending`.
+**Status: the slice built by the current scripts is signed off (SIGNOFF PASS on slice 13, runs/signoff_07_slice13.rst); the top is not signed off.** Slice 13 is a clean `make final-slice` (scripts of `937833f`, the slice's of `6f4a3f7`) from an empty build folder: placed +78.6 ps, tree +11.9 ps, global route without overflow, detailed route with 0 violations, and after its first ECO round +9.7 ps of setup and +1.1 ps of hold on the extracted parasitics, with no change in rounds 2 to 4, 53.18% utilization at final and its port registers within 24.3 ps of its mean at SS (runs/slice_route_12_link_pins.rst). The top has not been detail-routed on its new floorplan. Three causes of its global-route overflow and its worst paths were found and fixed this round (runs/top_15_fence_buffers.rst): global placement's own buffers stood outside every fence, those of the east region's nets in the strips beside it; the reset tree's leaves for channels 1 and 3 stood over slice 5; and the floorplan read the widened `cfg` valid arrays' word index as the stage. With them, the placed top (top 18) reads +75.6 ps, -224.9 ps on its routing estimate and 703 overflowing edges, against +9.7 ps, -570.9 ps and 2,632 on the same netlist and views before (top 17); a fourth rule, for a gate tied between two fences, gave top 19 -107.6 ps and 468 edges. Top 18's tree (top clock tree 22) reads +10.7 ps and +5.1 ps of hold after 11,732 hold buffers, which the die inputs' zero minimum delay against the slices' and port engines' late port registers takes; its first global route (top route 12) is reported in runs/runs.rst. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), and every miss of it stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit `e8abfa0`, the last commit that changed `rtl/`. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test. A crossbar-only bench that reported 21 errors on slice 0's streamed reads was itself wrong, not the crossbar (doc/testbench.rst), so the RTL did not change. The crossbar lanes, weighed against the routed top's overflow, were judged at global route and stayed off the RTL (runs/top_09_crossbar_lanes.rst).
 
