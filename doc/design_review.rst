@@ -221,7 +221,7 @@ Every row is open until the run that covers it has been made.
      - Sign-off holds each level to its own mean, so no check covers the 62.5 ps window across the block. A slice passes with port registers 62.5 ps from its mean and clock pins 20 ps apart, so a register can stand 72.5 ps from the block's mean. The slice budgets had no term for the gap between the top's register mean and the slices', and at FF the gap was not bounded.
      - high
      - Slices' clock pins within 10 ps of their mean and the top's register mean within 10 ps of the slices' register mean, at SS and FF. A slice's port registers within 45 ps of its own mean. Slice budgets hold the 20 ps by which the means may differ. The block is checked as a whole by the clock report and flat timing.
-     - planned, open: block-wide targets of ``scripts/clock_report.py`` at SS and FF; ``scripts/flat_timing.py`` at SS and FF. The slice's part runs: the port registers of slice ECO 6 against its mean (``make clock-report-slice``). The top's waits for a routed top.
+     - planned, open: block-wide targets of ``scripts/clock_report.py`` at SS and FF; ``scripts/flat_timing.py`` at SS and FF. The slice's part runs: the port registers of slice 13 against its mean (``make clock-report-slice``: 24.3 ps at SS, 13.6 ps at FF, within the 45 ps). The top's block-wide figures run on placement parasitics after the tree (top clock tree 22 in runs/top_15_fence_buffers.rst) and wait for a routed top to be judged.
    * - DR-17
      - Case analysis on the scan enable leaves the scan paths in functional timing, because the kit's scan flops carry SI setup and hold checks with no condition. A scan input on the west edge is then timed at 800 MHz across the die (-1.8 ns in the first pass), and sign-off refuses a false path on a clocked port.
      - high
@@ -231,7 +231,7 @@ Every row is open until the run that covers it has been made.
      - The plan's example slice outline of 153 x 174 um gives 53.4% at the first pass's cell area, because the division by 0.53 gave the core and not the die, and 174 um is not a whole number of 0.27 um rows.
      - high
      - At least 26,300 um2 of core, about 154.2 x 174.15 um (645 rows), inside the slice's die-area goal of 26,600 to 28,000 um2.
-     - ``scripts/check_floorplan.py`` item ``utilization`` at final: 53.32% on slice ECO 6 (runs/slice_route_10_outline.rst)
+     - ``scripts/check_floorplan.py`` item ``utilization`` at final: 53.18% on slice 13, the clean make of the current scripts that sign-off passed (runs/signoff_07_slice13.rst); 53.32% on slice ECO 6 (runs/slice_route_10_outline.rst)
 
 
 Protocol model findings
