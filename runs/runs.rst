@@ -950,6 +950,16 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      -
      -
      - 83.39%
+   * - top route 12
+     - top_15_fence_buffers
+     - first global route of clock tree 22; still in the router's extra iterations, in a third round, when this round ended (78 min), no figure
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - top 19
      - top_15_fence_buffers
      - top 18 with a cell tied between two fences joining the one nearest its slice pins

@@ -148,3 +148,6 @@ Since ``37ee0dc`` the stage reads the SDC again once they have them.
 Top clock tree 23 reran clock tree 22's repairs so: 4,479 inputs under the margin before repair instead of 5,028, and 10,974 buffers instead of 11,732, setup +11.2 ps and hold +4.7 ps.
 The rest is real: a slice's view asks for its data no earlier than about 3 ps before its own register mean, plus the 8 ps hold uncertainty, so with a zero minimum delay at the top's mean the port buffer's 12 ps would have left about +4 ps on the path above, still under the 5 ps margin; and the port engines' beat registers sit 96 ps after the reference, behind a clock gate whose branch the tree does not balance to the mean.
 Balancing that gated branch, and weighing the margin against the slices' own input budgets, are the next steps; the route, ECO and finish stages still read the SDC before their parasitics.
+
+Top route 12, the first global route of top clock tree 22 (route stage of ``2ce612a``, four threads), was still in its router's extra iterations after 78 minutes, in their third round of ten, when this round ended, as top route 11 had been; it has no figure.
+The route stage's repair and detailed routing have therefore not run on this floorplan.

@@ -8,7 +8,7 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `scripts/layout_picture.py` (`make pictures`) at commit `27336a0`: the eight slices (grey) in one row, the crossbar core in the 70 um east region, and the link stages in channels 1, 3 and 5, each lane's stage in a band of its own. The finished slice 13 is in `runs/remap_slice_route.png` (drawn from its final DEF at commit `626f02f`), and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
 
-**Status: the slice built by the current scripts is signed off (SIGNOFF PASS on slice 13, runs/signoff_07_slice13.rst); the top is not signed off.** Slice 13 is a clean `make final-slice` (scripts of `937833f`, the slice's of `6f4a3f7`) from an empty build folder: placed +78.6 ps, tree +11.9 ps, global route without overflow, detailed route with 0 violations, and after its first ECO round +9.7 ps of setup and +1.1 ps of hold on the extracted parasitics, with no change in rounds 2 to 4, 53.18% utilization at final and its port registers within 24.3 ps of its mean at SS (runs/slice_route_12_link_pins.rst). The top has not been detail-routed on its new floorplan. Three causes of its global-route overflow and its worst paths were found and fixed this round (runs/top_15_fence_buffers.rst): global placement's own buffers stood outside every fence, those of the east region's nets in the strips beside it; the reset tree's leaves for channels 1 and 3 stood over slice 5; and the floorplan read the widened `cfg` valid arrays' word index as the stage. With them, the placed top (top 18) reads +75.6 ps, -224.9 ps on its routing estimate and 703 overflowing edges, against +9.7 ps, -570.9 ps and 2,632 on the same netlist and views before (top 17); a fourth rule, for a gate tied between two fences, gave top 19 -107.6 ps and 468 edges. Top 18's tree (top clock tree 22) reads +10.7 ps and +5.1 ps of hold after 11,732 hold buffers, which the die inputs' zero minimum delay against the slices' and port engines' late port registers takes; its first global route (top route 12) is reported in runs/runs.rst. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), and every miss of it stands in `signoff/pending`.
+**Status: the slice built by the current scripts is signed off (SIGNOFF PASS on slice 13, runs/signoff_07_slice13.rst); the top is not signed off.** Slice 13 is a clean `make final-slice` (scripts of `937833f`, the slice's of `6f4a3f7`) from an empty build folder: placed +78.6 ps, tree +11.9 ps, global route without overflow, detailed route with 0 violations, and after its first ECO round +9.7 ps of setup and +1.1 ps of hold on the extracted parasitics, with no change in rounds 2 to 4, 53.18% utilization at final and its port registers within 24.3 ps of its mean at SS (runs/slice_route_12_link_pins.rst). The top has not been detail-routed on its new floorplan. Three causes of its global-route overflow and its worst paths were found and fixed this round (runs/top_15_fence_buffers.rst): global placement's own buffers stood outside every fence, those of the east region's nets in the strips beside it; the reset tree's leaves for channels 1 and 3 stood over slice 5; and the floorplan read the widened `cfg` valid arrays' word index as the stage. With them, the placed top (top 18) reads +75.6 ps, -224.9 ps on its routing estimate and 703 overflowing edges, against +9.7 ps, -570.9 ps and 2,632 on the same netlist and views before (top 17); a fourth rule, for a gate tied between two fences, gave top 19 -107.6 ps and 468 edges. Top 18's tree (top clock tree 22) reads +10.7 ps and +5.1 ps of hold after 11,732 hold buffers, which the die inputs' zero minimum delay against the slices' and port engines' late port registers takes; its first global route (top route 12) was still in its router's extra iterations after 78 minutes when this round ended, so it has no figure. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), and every miss of it stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit `e8abfa0`, the last commit that changed `rtl/`. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test. A crossbar-only bench that reported 21 errors on slice 0's streamed reads was itself wrong, not the crossbar (doc/testbench.rst), so the RTL did not change. The crossbar lanes, weighed against the routed top's overflow, were judged at global route and stayed off the RTL (runs/top_09_crossbar_lanes.rst).
 
@@ -63,7 +63,7 @@ Closed:
 
 Open:
 
-- The top has not been detail-routed on the new floorplan. Over slices 5 to 7 M6 is the only horizontal layer, about 2,180 usable tracks over a slice's height, and over slice 7 it carries the links of seven lanes, about 1,460 wires. With every slice's link pins packed into y 98 to 138 um of its east edge, the global route on top 14 and clock tree 13 (top route 7) left 2,169 overflowing edges, 1,836 on M6. Spreading the pins over the edge's whole open range (y 98.5 to 173.6 um, slice 12) made it worse: 13,633 (top route 9) and, with the links' repeaters also moved out of the north strip, where legalization had put 1,598 of them over slice 7, 16,236 (top route 10), since every link still entered and left the crossing in the pins' band, now beside the north strip. Each lane's stage now takes a band of its own in its channel, so that the staged lanes cross spread over the height (top 16, runs/top_14_link_repeaters.rst). Placed, top 16 reads -0.3 ps and its routing estimate 4,539 overflowing edges (3,719 on M6), against 27,135 on top 15 and 6,876 on top 14; what overflows now lies in the last 82 um before the east region, most in the strips over slice 7 where every lane turns into the region. Its tree (top clock tree 20) reads -46.2 ps at setup, on one reset leaf that serves a lane's band and a cfg stage, and +3.3 ps at hold after 11,553 hold buffers, nearly twice clock tree 17's; its global route had not finished when this round ended. The top's whole sign-off run is the one of top route 4, on the first pass's floorplan, and its misses stand in `signoff/pending`. Top 17 is top 16 placed again on this round's machine against the placed slice 13; its estimate overflowed 2,632 edges, 599 of its 2,145 congested gcells in the south strip's corner beside the east region, where global placement's own buffers for nets inside the region stood: the placer repairs while the fences are in force, and a buffer that it adds joins no fence, so it was placed outside all of them. Since `9861cf2` such cells that serve one fence alone move into it before the fences are lifted, the reset tree's leaves join the home of their loads, and the widened `cfg` valid arrays get their real channel; top 18 then read +75.6 ps placed, -224.9 ps and 703 edges (491 on M6) on its estimate, and top 19, with a cell tied between two fences joining the one nearest its slice pins, -107.6 ps and 468 (362 on M6). Top clock tree 22 (top 18's tree against slice 13's tree views) reads +10.7 ps and +5.1 ps of hold; its first global route (top route 12) is reported in runs/runs.rst (runs/top_15_fence_buffers.rst).
+- The top has not been detail-routed on the new floorplan. Over slices 5 to 7 M6 is the only horizontal layer, about 2,180 usable tracks over a slice's height, and over slice 7 it carries the links of seven lanes, about 1,460 wires. With every slice's link pins packed into y 98 to 138 um of its east edge, the global route on top 14 and clock tree 13 (top route 7) left 2,169 overflowing edges, 1,836 on M6. Spreading the pins over the edge's whole open range (y 98.5 to 173.6 um, slice 12) made it worse: 13,633 (top route 9) and, with the links' repeaters also moved out of the north strip, where legalization had put 1,598 of them over slice 7, 16,236 (top route 10), since every link still entered and left the crossing in the pins' band, now beside the north strip. Each lane's stage now takes a band of its own in its channel, so that the staged lanes cross spread over the height (top 16, runs/top_14_link_repeaters.rst). Placed, top 16 reads -0.3 ps and its routing estimate 4,539 overflowing edges (3,719 on M6), against 27,135 on top 15 and 6,876 on top 14; what overflows now lies in the last 82 um before the east region, most in the strips over slice 7 where every lane turns into the region. Its tree (top clock tree 20) reads -46.2 ps at setup, on one reset leaf that serves a lane's band and a cfg stage, and +3.3 ps at hold after 11,553 hold buffers, nearly twice clock tree 17's; its global route had not finished when this round ended. The top's whole sign-off run is the one of top route 4, on the first pass's floorplan, and its misses stand in `signoff/pending`. Top 17 is top 16 placed again on this round's machine against the placed slice 13; its estimate overflowed 2,632 edges, 599 of its 2,145 congested gcells in the south strip's corner beside the east region, where global placement's own buffers for nets inside the region stood: the placer repairs while the fences are in force, and a buffer that it adds joins no fence, so it was placed outside all of them. Since `9861cf2` such cells that serve one fence alone move into it before the fences are lifted, the reset tree's leaves join the home of their loads, and the widened `cfg` valid arrays get their real channel; top 18 then read +75.6 ps placed, -224.9 ps and 703 edges (491 on M6) on its estimate, and top 19, with a cell tied between two fences joining the one nearest its slice pins, -107.6 ps and 468 (362 on M6). Top clock tree 22 (top 18's tree against slice 13's tree views) reads +10.7 ps and +5.1 ps of hold; its first global route (top route 12) was still in its router's extra iterations after 78 minutes when this round ended, as top route 11 was, so neither has a figure (runs/top_15_fence_buffers.rst).
 - The top's setup: the pick loop's -418.6 ps (top clock tree 10) came from gates left to the placer half-way along the links; with the logic between fences joined to the fence that most of its nets reach, top 14 placed at +13.3 ps, and its tree, with the channel bands and the lock-up latches moved (top clock tree 16), reads +10.5 ps before its last legalization and -27.9 ps after it, on one `cfg` wire to slice 7. On the first global route (from clock tree 13) the `cfg` stages' paths to the slices' pins miss by up to 779.1 ps before repair, on wires routed round the busy spots, and 4,443 pins miss the slew limit there; the route stage's setup repair on the route's parasitics made no progress in 30 minutes (the resizer routes every changed net again on the whole die, as repair_design did in 35 minutes on top route 6). The top's ECO stage is written (`make eco-top`: the slice's rounds of extraction, TT clock slew, edits on kept wires and detailed route, in two rounds ahead of finish) and has not run, since no top has been routed in detail on this floorplan. Top clock tree 17, on the spread pins, read +7.4 ps and hold +1.3 ps after the tree.
 - The top's clock targets on extracted parasitics wait for a routed top. On placement parasitics every one holds on top clock tree 16: the slices' pins within 1.4 ps of their mean at SS and 1.0 ps at FF, the top's register mean 1.2 ps (SS) and 5.3 ps (FF) from the slices', a slice pin 447.7 ps from the clock port, and at most 53.3 ps of clock slew at TT, after the taps' flops along the channels were cut into 40 um bands (clock tree 13 read 197.4 ps on leaves up to 145 um long).
 - The top holds the GDS of slice ECO 4 in top route 4, whose outline is no longer the slice's, so its levels check finds no passing slice run on its GDS.
