@@ -61,4 +61,4 @@ The project's own scripts on slice 13's final databases, run in the same clone:
    PASS: no withdrawn cell, SLVT 3.2%
 
 The port registers now lie within the plan's 45 ps of the mean (slice ECO 6: 45.2 ps at SS), with the same tree script: the link pins' spread moved the registers that set that figure.
-The top is not yet built on this slice: its views for the top (``SLICE_VIEW_STAGE=final``) and its hand-off views were not written in this round.
+The top is not yet built on this slice. Its views for the top were written from the finished slice after this run (``make views-slice``, each read back with its 2,012 timing groups), and its hand-off views were not made.

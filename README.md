@@ -69,7 +69,7 @@ Open:
 - The top holds the GDS of slice ECO 4 in top route 4, whose outline is no longer the slice's, so its levels check finds no passing slice run on its GDS.
 - The slice's FF view written from slice ECO 6 had its 1,355 pins and no timing arc, in the build and in the hand-off, so the tops built on it (tops 12 to 14, top clock trees 11 and 12) saw no slice pin at FF, and hold misses that a whole view does not show appeared: on the same placement, 5,077 endpoints missed hold before repair on clock tree 12 and 685 on clock tree 13, and none of the 4,700 port-to-slice feedthroughs that missed on clock tree 11 misses on clock tree 13. Written again from the same database it carries all 2,012 arcs, and `flow/views.tcl` now stops on a view without arcs (`scripts/check_view.py`); why the first view came out empty was not found.
 - The hold padding at the top's tree: on top clock tree 22, 5,028 endpoints were under the 5 ps margin before repair (4,479 on clock tree 23), and 11,732 buffers (10,974) were inserted. They are the die inputs: 2,048 `mesh*_req_data` and 2,048 `hbm*_rsp_data` pins of the slices (about -26 ps), their address and control bits, and the 512 slow-tier response inputs to the port engines' `beat_data` registers (-86.5 ps). Every input has a minimum delay of zero at the top's mean arrival; a slice's view asks for its data no earlier than about its own register mean, and the port engines' beat registers sit behind a clock gate and three buffer levels, 96 ps after the SDC's reference register. The tree does not yet balance that gated branch to the mean. The SDC's reference register was also chosen before the wires had parasitics, 30.7 ps before the top's mean at FF on clock tree 22; since `37ee0dc` the tree stage reads the SDC again once they have them, which cut the padding by 6%. The route, ECO and finish stages still read the SDC before their parasitics.
-- Slice ECO 6 ran its global route in two steps (the stage, then the rejected route rerouted by hand) and its first ECO round before the pin step was committed, and its build folder and those of slices 11 and 12 were lost when the machine was shut down or replaced. Slice 13 is the clean `make final-slice` of the current scripts with the link pins spread, to the end: its first ECO round took it from -39.2 ps extracted to +9.7 ps and +1.1 ps of hold, and rounds 2 to 4 changed nothing (runs/slice_route_12_link_pins.rst); its whole sign-off run is in runs/signoff_07_slice13.rst. Its views for the top (`SLICE_VIEW_STAGE=final`) and its hand-off views have not been written from it yet.
+- Slice ECO 6 ran its global route in two steps (the stage, then the rejected route rerouted by hand) and its first ECO round before the pin step was committed, and its build folder and those of slices 11 and 12 were lost when the machine was shut down or replaced. Slice 13 is the clean `make final-slice` of the current scripts with the link pins spread, to the end: its first ECO round took it from -39.2 ps extracted to +9.7 ps and +1.1 ps of hold, and rounds 2 to 4 changed nothing (runs/slice_route_12_link_pins.rst); its whole sign-off run is in runs/signoff_07_slice13.rst. Its views for the top (`make views-slice`, from the finished slice) were written at the end of this round, each read back with its 2,012 timing groups, in its build folder; no top has been built on them yet, and its hand-off views have not been made.
 - Scan chain 8 runs by clock group with lock-up latches in every tree since top clock tree 11, and hold in shift is repaired at the tree (+5.0 ps in shift). Its order puts some group changes 170 to 365 um apart; since top clock tree 16 the tree script moves such a latch beside the flop after it and clocks it from that flop's clock, which closed the two latch paths (setup -27.9 ps left, on a `cfg` wire the last legalization lengthened), with the scan shift check passing on that tree's netlist. No route has been run from clock tree 16.
 - Flat timing across the hierarchy, the project's scripts on the final databases of both levels, and the review findings DR-15 to DR-18 wait for a finished top; doc/design_review.rst lists them as planned.
 - Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
