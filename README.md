@@ -75,7 +75,7 @@ Open:
 - Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
 - The kit's FF RVT Liberty gives XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 an unconditional arc per input that SS and TT lack, which OpenSTA dropped in two-corner sessions (STA-1111). `scripts/restricted_lib.py` drops such an arc where conditional arcs cover the same pins, so FF hold on these cells reads slightly less pessimistic than the kit file as shipped; only the FF RVT SIMPLE library changed.
 - The sign-off DRC reads a sample of windows (54 of 270 on the slice, 512 of 2,560 on the top), so windows it did not read can hold markers.
-- CI on a clean clone of commit `37ee0dc`, whose code is that of this README's commit, passed in 32.1 minutes (1,923 s, 9 steps passed) beside a slice sign-off run at eight jobs, a top global route and a top tree stage; commit `2ce612a` passed in 26.3 minutes (1,580 s) beside the slice's ECO route at ten threads and two top runs. On a clean clone of commit `c7391c9` it took 18.4 minutes (1,101 s, 9 steps passed), with no other job on the machine but a hand-off copy. The 20-minute aim is thus met only on a quiet machine. Each level's bench build is the longest path, and Verilator spends 859 of its 889 s in its gate optimization when the top's bench is built alone with `--stats`. The same build takes 36 s with `-fno-gate`, and under 30 s with the HBM3 partner model, `response_router` or `miss_status` left out, but sign-off builds the bench with its own options.
+- CI on a clean clone of commit `5f6dff6`, whose code is that of this README's commit, passed in 33.3 minutes (1,998 s, 9 steps passed), with only the slice's three view sessions beside it for their first minutes, its two function steps taking 1,982 s; commit `37ee0dc` passed in 32.1 minutes (1,923 s) beside a slice sign-off run at eight jobs, a top global route and a top tree stage; commit `2ce612a` passed in 26.3 minutes (1,580 s) beside the slice's ECO route at ten threads and two top runs. On a clean clone of commit `c7391c9` it took 18.4 minutes (1,101 s, 9 steps passed), with no other job on the machine but a hand-off copy. The 20-minute aim is missed on this round's machine; why the function steps took 33 minutes with the machine nearly idle, against 18.4 minutes on `c7391c9`, was not found. Each level's bench build is the longest path, and Verilator spends 859 of its 889 s in its gate optimization when the top's bench is built alone with `--stats`. The same build takes 36 s with `-fno-gate`, and under 30 s with the HBM3 partner model, `response_router` or `miss_status` left out, but sign-off builds the bench with its own options.
 - The slice is 1.5 times and the top 1.8 times the cell estimate. The excess in the slice is mostly the two 256-bit, eight-entry flop queues behind the mesh request and HBM3 response credits; at the top it is the per-slice request and unpack buffers of the crossbar. Every value of `MISS_ENTRIES` from 12 to 24 is far above the estimate, so it is set to 12, the nearest.
 - doc/integration.rst gives the neighbours' clock window as ±31 ps, a figure derived before the revised clock targets (45 ps for a slice's port registers and 20 ps between the two means); it has not been rederived, and the top's insertion figures there are those after the tree on placement parasitics.
 - Release 1.0 (a clean `make signoff` and `signoff run --release` at both levels) has not been made, since the top is not signed off.
