@@ -128,10 +128,11 @@ set shift_hold_buffer_percent 5      ;# beside hold_buffer_percent; the shift pa
 set route_adjustment   0.15
 set upper_route_layers M6-M7
 set upper_route_adjustment 0.05
+set slice_transition_layer M6     ;# the router halves it over the slices' M5 obstruction
 set route_iterations   10
 set route_repair       1             ;# slew, capacitance and timing on global-route parasitics
 set route_wns_limit    25            ;# ps, setup WNS at global route that detailed routing starts from
-set detail_route_iterations 0        ;# last pass; the first pass alone took 85 minutes on the overflowing top
+set detail_route_iterations 30       ;# as the slice's; the router stops early once it has no violation
 set antenna_iterations 5
 
 # FINISH

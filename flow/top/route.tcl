@@ -38,6 +38,44 @@ proc report_route_figures {file overflow} {
     close $channel
 }
 
+# M6 OVER THE SLICES
+# The global router halves a layer's capacity wherever the layer below is obstructed and the layer's vias
+# are wide, to leave room for vias there. M6 qualifies, so over the slices' M5 obstruction it counted half
+# of M6, although no signal via goes below M6 over a slice. M6 is raised so that the slices get their share
+# back, and cut again outside them by the same factor.
+proc relieve_slice_transition_layer {} {
+    global slice_transition_layer upper_route_adjustment
+    set raise [expr {1.0 - 2.0 * (1.0 - $upper_route_adjustment)}]
+    set_global_routing_layer_adjustment $slice_transition_layer $raise
+    set block [ord::get_db_block]
+    set scale [expr {double([$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    set boxes {}
+    foreach inst [instances_of remap_slice] {
+        lappend boxes [bbox_um $inst]
+    }
+    set boxes [lsort -real -index 0 $boxes]
+    set die_y0 [expr {[$die yMin] / $scale}]
+    set die_y1 [expr {[$die yMax] / $scale}]
+    set x [expr {[$die xMin] / $scale}]
+    set regions {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 > $x} {
+            lappend regions [list $x $die_y0 $x0 $die_y1]
+        }
+        lappend regions [list $x0 $die_y0 $x1 $y0] [list $x0 $y1 $x1 $die_y1]
+        set x $x1
+    }
+    if {$x < [$die xMax] / $scale} {
+        lappend regions [list $x $die_y0 [expr {[$die xMax] / $scale}] $die_y1]
+    }
+    foreach region $regions {
+        set_global_routing_region_adjustment $region -layer $slice_transition_layer -adjustment 0.5
+    }
+    puts "route: $slice_transition_layer raised by [expr {-$raise}] and cut by half in [llength $regions] regions outside the slices"
+}
+
 proc incremental_legalize {} {
     global_route -start_incremental
     detailed_placement
@@ -71,6 +109,7 @@ if {$stage eq "global"} {
     detailed_placement -max_displacement {150 30}
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
     set_global_routing_layer_adjustment $upper_route_layers $upper_route_adjustment
+    relieve_slice_transition_layer
     pin_access
     tee -variable route_output "global_route -verbose -allow_congestion -congestion_iterations $route_iterations \
         -congestion_report_file $report_dir/congestion.rpt"
