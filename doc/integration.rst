@@ -126,8 +126,9 @@ In scan shift both clock ports must carry the same 10 ns clock in phase, so the 
 Insertion delay and the neighbours' window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port budgets count from the mean clock arrival at the block's own port registers, so the block's insertion delay is part of the port contract.
-The table gives that mean arrival from each clock pin, as the top's sign-off run reports it on extracted parasitics.
+The port budgets count from the mean clock arrival at the block's own registers, so the block's insertion delay is part of the port contract.
+The table gives that mean arrival from each clock pin.
+The figures come from the top's tree on placement parasitics (top clock tree 24), since no top on the current floorplan has been routed, and they will move when it is.
 
 .. list-table::
    :header-rows: 1
@@ -135,27 +136,30 @@ The table gives that mean arrival from each clock pin, as the top's sign-off run
    * - corner
      - ``clk`` insertion delay (ps)
      - ``axi_clk`` insertion delay (ps)
-     - neighbours' window (ps)
    * - ``SS_restricted``
-     - 790.4 ps after the tree (top clock tree 10, placement parasitics)
-     - not yet measured
-     - ±31
+     - 757.7
+     - 753.5
    * - ``TT_restricted``
-     - not yet measured
-     - not yet measured
-     - ±31
+     - not measured
+     - not measured
    * - ``FF_restricted``
-     - 480.1 ps after the tree (top clock tree 10, placement parasitics)
-     - not yet measured
-     - ±31
+     - 461.4
+     - 451.7
 
-Every neighbour (mesh stops, HBM3 controllers, slow-tier ports, the register master) must clock its registers on these ports within the window around the block's insertion delay at each corner, measured from the same point of the chip's clock tree that feeds the block's clock pin.
-The window is half the 62.5 ps by which sign-off lets the block's own port registers stand from their mean.
-The block's port registers' spread at the top has not been measured on a routed top of the current floorplan.
-A neighbour whose clock is late takes the difference from its setup budget, and one whose clock is early takes it from hold, because every input has a minimum delay of zero.
+A neighbour (mesh stop, HBM3 controller, slow-tier port or register master) is timed against this mean.
+Every input has a minimum delay of zero at the mean, so a neighbour's data must not change before the block's mean clock arrival, and every output is held until the mean at least.
+A neighbour whose clock is late by some amount takes it from its own share of the setup budget.
+One whose clock is early by some amount must cover it with its own clock-to-output and wire delay, since the block keeps only its 5 ps hold-repair margin beyond the zero minimum delay.
+So the window for a neighbour's clock is set by its own timing, not by the block: late by at most its setup slack within the budget in the next section, early by at most its minimum clock-to-output and wire.
+Sign-off's 62.5 ps port-skew limit is the block's own check and gives no window, because the block's skew is already inside the budgets.
 
-The slice's own tree, from its ``clk`` pin to the mean of its port registers, is 320.4 ps at SS, 234.9 ps at TT and 187.9 ps at FF on extracted parasitics (slice ECO 6, in sign-off).
-Its port registers lie within 45.2 ps of their mean at SS and 22.6 ps at FF in its sign-off run (slice ECO 6).
+The block's registers stand around that mean by its clock targets.
+The slices' clock pins lie within 10 ps of their mean and the top's register mean within 10 ps of the slices' register mean, so the slice's port budgets are the top's less the top's buffer and wire and less 20 ps.
+Inside a slice, its port registers lie within 45 ps of the slice's own mean.
+On top clock tree 24 the slices' registers stood within 2.2 ps of each other at SS and their mean 0.7 ps after the top's.
+
+The slice's own tree, from its ``clk`` pin to the mean of its registers, is 311.0 ps at SS and 180.6 ps at FF on extracted parasitics (slice 13).
+Its port registers lie within 24.3 ps of their mean at SS and 13.6 ps at FF (slice 13, ``make clock-report-slice``).
 
 
 Port timing
