@@ -572,6 +572,8 @@ Left to the placer, the gates between fences settled half-way along the links, t
 The region stops 2.16 um short of the core's east edge: the east ports' buffers, 1,272 of them, are made at placement and belong to no fence, and a fence keeps every other cell out, so the strip keeps them beside their pins.
 The fences are taken off after global placement, because the buffers that repair adds belong to none.
 Over slices 5 to 7 M6 is the only horizontal layer, with about 2,180 usable tracks over a slice's height, and over slice 7 it carries the links of seven lanes, about 1,460 wires; the lane bands make the staged lanes cross there spread over the height, where with every stage beside the link pins all of them crossed in the pins' band and the global route overflowed (runs/top_14_link_repeaters.rst).
+The global router halves a layer's capacity wherever the layer below is obstructed and the layer's vias are wide, and M6 over a slice's M5 obstruction meets that rule, so it saw about 1,100 tracks there.
+No signal via goes below M6 over a slice, so the route stage raises M6 by 0.9 and cuts it by half outside the slices, which gives M6 the same 5% reserve everywhere (runs/top_16_route_capacity.rst).
 Repeaters that serve only links are moved from the strips over the slices to the nearest channel after the tree's repairs, so that the strips keep the ports' own buffers.
 The other port buffers are placed by the placer beside their pins, in the strips over each slice.
 The placed top 14 holds 5,691 um2 of standard cells in the region's rows, 42.7%, and 47.1% after its clock tree and hold padding.

@@ -992,13 +992,13 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 83.15%
    * - top route 14
      - top_16_route_capacity
-     - global route of clock tree 24 with M6 restored over the slices, accepted
+     - global route of clock tree 24 with M6 restored over the slices, accepted; detailed route stopped in its third pass
      -
      - +14.2 (-69.8 before repair)
      - 0
      - +4.8
      - 0
-     -
+     - 32,367 after the first pass, 9,258 after the second
      - 9,017, 83.15%
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
@@ -1021,6 +1021,6 @@ Slice 12 ran ``make final-slice`` in a clean clone from an empty build folder wi
 Top 15, top clock trees 17 to 19 and top routes 9 and 10 ran in build folders of their own from a top netlist synthesized in the same session, against the views of the placed slice 12 (placement) and of its clock tree (the trees), at four threads, with the scripts of ``6f4a3f7``, clock tree 18 and route 10 with those of ``9e6aab4`` and clock tree 19 with those of ``bf39863``, and top 16 and its clock tree 20 with those of ``27336a0`` from the same netlist and views (top_14_link_repeaters).
 Slice 13 ran ``make final-slice`` in a clean clone from an empty build folder with the scripts of ``937833f``, at four threads and ten for detailed routing, after the machine had been replaced; it repeats slice 12 figure for figure to its first ECO round (slice_route_12_link_pins).
 Tops 17 to 19 and top clock trees 21 and 22 ran in build folders of their own from a top netlist synthesized in the same session, against the views of the placed slice 13 (placement) and of slice clock tree 11, slice 13's tree (clock tree 22), at four threads: top 17 with the scripts of ``937833f``, top 18 and its trees with those of ``2ce612a`` (its placement with the scan enable's case analysis unconditional, the same for the top), and top 19 with those of ``3923dab``; top clock tree 23 reran clock tree 22's repair stage with the scripts of ``37ee0dc`` (top_15_fence_buffers).
-Top clock tree 24 and top routes 13 and 14 ran in a build folder of their own on top 19's placement, against the views of the finished slice 13 (``make views-slice`` in slice 13's build folder), at four threads, the tree with the scripts of ``b2e3831`` and the global routes with the route stage of ``b2e3831`` (top route 13) and of ``05b6761`` before its commit (top route 14); the other global routes in top_16_route_capacity ran a copy of the route stage without its repair (top_16_route_capacity).
+Top clock tree 24 and top routes 13 and 14 ran in a build folder of their own on top 19's placement, against the views of the finished slice 13 (``make views-slice`` in slice 13's build folder), at four threads, the tree with the scripts of ``b2e3831`` and the global routes with the route stage of ``b2e3831`` (top route 13) and of ``05b6761`` before its commit (top route 14), whose detailed route ran at twelve threads with ``make route-top``; the other global routes in top_16_route_capacity ran a copy of the route stage without its repair (top_16_route_capacity).
 The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 16, runs/remap_slice_route.png the finished slice 13, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

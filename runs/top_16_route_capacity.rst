@@ -104,8 +104,26 @@ The repair resized 47 cells and added 61 hold buffers, and the route reads +14.2
 The route's parasitics still show 578 pins over the 320 ps slew limit, most at the inputs of link repeaters after long wires (up to 545.8 ps at ``wire37723/A``).
 The route stage leaves slew on routed wires to the ECO stage.
 
+Detailed route
+--------------
+
+Detailed routing of top route 14 ran at twelve threads with 30 passes allowed (``make route-top``, ``DR_THREADS=12``).
+The first pass took 1 h 17 min and left 32,367 violations, the second 1 h 20 min and left 9,258, and the run was stopped in its third pass when this round ended, so it has no database.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 9258.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Short                0    615     32    397      9    396      4     40      1     34      0
+   eolKeepOut           0   1887      0    627      0   1194      0    159      0     36      0
+   Metal Spacing      215    199      0    967      0    240      0     24      0     77      0
+
+Nearly all of them are on M2 to M4, where the cells are, and about 200 on M6 over the slices.
+Where they lie on the die was not seen, because the router writes its report only every ten passes.
+
 Not checked
 -----------
 
 - The placement's routing estimate (``flow/place.tcl``) still routes without the M6 correction, so its overflow figures overstate the congestion over the slices, as every earlier top's did.
+- The ECO stage, finish, extraction and sign-off of this top have not run.
 - The ECO stage's incremental route on the routed top carries the raised M6 adjustment in the database but not the cut outside the slices.

@@ -8,7 +8,7 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `scripts/layout_picture.py` (`make pictures`) at commit `27336a0`: the eight slices (grey) in one row, the crossbar core in the 70 um east region, and the link stages in channels 1, 3 and 5, each lane's stage in a band of its own. The finished slice 13 is in `runs/remap_slice_route.png` (drawn from its final DEF at commit `626f02f`), and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
 
-**Status: the slice built by the current scripts is signed off (SIGNOFF PASS on slice 13, runs/signoff_07_slice13.rst); the top is not signed off.** Slice 13 is a clean `make final-slice` (scripts of `937833f`, the slice's of `6f4a3f7`) from an empty build folder: placed +78.6 ps, tree +11.9 ps, global route without overflow, detailed route with 0 violations, and after its first ECO round +9.7 ps of setup and +1.1 ps of hold on the extracted parasitics, with no change in rounds 2 to 4, 53.18% utilization at final and its port registers within 24.3 ps of its mean at SS (runs/slice_route_12_link_pins.rst). The top has not been detail-routed on its new floorplan. Three causes of its global-route overflow and its worst paths were found and fixed this round (runs/top_15_fence_buffers.rst): global placement's own buffers stood outside every fence, those of the east region's nets in the strips beside it; the reset tree's leaves for channels 1 and 3 stood over slice 5; and the floorplan read the widened `cfg` valid arrays' word index as the stage. With them, the placed top (top 18) reads +75.6 ps, -224.9 ps on its routing estimate and 703 overflowing edges, against +9.7 ps, -570.9 ps and 2,632 on the same netlist and views before (top 17); a fourth rule, for a gate tied between two fences, gave top 19 -107.6 ps and 468 edges. Top 18's tree (top clock tree 22) reads +10.7 ps and +5.1 ps of hold after 11,732 hold buffers, which the die inputs' zero minimum delay against the slices' and port engines' late port registers takes; its first global route (top route 12) was still in its router's extra iterations after 78 minutes when this round ended, so it has no figure. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), and every miss of it stands in `signoff/pending`.
+**Status: the slice built by the current scripts is signed off (SIGNOFF PASS on slice 13, runs/signoff_07_slice13.rst); the top is not signed off.** Slice 13 is a clean `make final-slice` (scripts of `937833f`, the slice's of `6f4a3f7`) from an empty build folder: placed +78.6 ps, tree +11.9 ps, global route without overflow, detailed route with 0 violations, and after its first ECO round +9.7 ps of setup and +1.1 ps of hold on the extracted parasitics, with no change in rounds 2 to 4, 53.18% utilization at final and its port registers within 24.3 ps of its mean at SS (runs/slice_route_12_link_pins.rst). The top now routes globally without overflow (top route 14, runs/top_16_route_capacity.rst). Its global routes had overflowed over slices 5 to 7 on every floorplan, because the global router halves M6 wherever M5 below it is obstructed, which is all of every slice, and M6 is the only horizontal layer there; the route stage now gives M6 its room back over the slices, and the same tree's route went from 394 overflowing edges and -220.1 ps before repair in 15 minutes to none and -69.8 ps in 3 minutes, +14.2 ps of setup and +4.8 ps of hold after repair. The tree under it (top clock tree 24, top 19's placement) is the first built against the finished slice's views: the tree-stage views had put the slices' registers 20.7 ps later at SS than the finished slice, and hold padding fell from 10,974 buffers to 3,506. Its detailed route, at twelve threads and 30 passes, went from 32,367 violations after the first pass (1 h 17 min) to 9,258 after the second (1 h 20 min), most on M2 to M4 among the cells, and was stopped there when this round ended, so the top has no finished route and no extracted figure yet. The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), and every miss of it stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit `e8abfa0`, the last commit that changed `rtl/`. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test. A crossbar-only bench that reported 21 errors on slice 0's streamed reads was itself wrong, not the crossbar (doc/testbench.rst), so the RTL did not change. The crossbar lanes, weighed against the routed top's overflow, were judged at global route and stayed off the RTL (runs/top_09_crossbar_lanes.rst).
 
@@ -17,16 +17,16 @@ The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `script
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | core clock at SS_restricted, slice | 1.25 ns | +9.7 ps in sign-off and in the flow's extraction | slice 13, sign-off 7 | met |
-| core clock at SS_restricted, top | 1.25 ns | +75.6 ps placed and -224.9 ps on the placement's routing estimate (top 18; top 19: +47.9 and -107.6 ps); +10.7 ps after the tree and hold repair on placement parasitics (top clock tree 22; +11.2 ps on clock tree 23); -1,807.8 ps in the last sign-off run | tops 18 and 19, top clock trees 22 and 23; top route 4 | open |
+| core clock at SS_restricted, top | 1.25 ns | +14.2 ps on the global route after its repair (-69.8 ps before it), +20.0 ps after the tree and hold repair on placement parasitics; top 19 placed at +47.9 ps; -1,807.8 ps in the last sign-off run | top route 14, top clock tree 24, top 19; top route 4 | open |
 | hold at FF_restricted, slice | no violation | +1.1 ps in sign-off and extracted | slice 13, sign-off 7 | met |
-| hold, top | no violation | +5.1 ps in both modes after the tree (11,732 buffers; +4.7 ps with 10,974 on clock tree 23); -494.5 ps at SS, -517.1 ps at FF in the last sign-off run | top clock trees 22 and 23; top route 4 | open |
+| hold, top | no violation | +4.8 ps on the global route (61 buffers added there), +5.1 ps in both modes after the tree (3,506 buffers); -494.5 ps at SS, -517.1 ps at FF in the last sign-off run | top route 14, top clock tree 24; top route 4 | open |
 | routing, slice | no DRC beyond a stock block's | 0 router violations; sign-off LVS, routing and DRC pass | slice 13, sign-off 7 | met |
-| routing, top | no DRC beyond a stock block's | global route with 2,169 overflowing edges (1,836 on M6 over the slices) on packed link pins, 16,236 (13,119 on M6) on spread ones; 4,539 in the placement's estimate with each lane's stage in its own band (against 6,876 for top 14); 161,922 router violations and 1,437 LVS shorts in the last sign-off run | top route 7; top route 10; top 16; top route 4 | open |
+| routing, top | no DRC beyond a stock block's | global route without overflow (394 overflowing edges, 364 on M6, before M6 was given back over the slices); detailed route 32,367 router violations after its first pass and 9,258 after its second, stopped there; 161,922 router violations and 1,437 LVS shorts in the last sign-off run | top route 14; top route 13; top route 4 | open |
 | clock slew at TT, slice | 60 ps | 41.1 ps from the tree (no clock driver changed by the ECO rounds) | slice 13, sign-off 7 | met |
 | slice port registers | within 45 ps of the slice's mean (plan), 62.5 ps (sign-off) | 24.3 ps at SS, 13.6 ps at FF (`make clock-report-slice`); 24.3 ps port skew in sign-off | slice 13, sign-off 7 | met |
-| top clock | slices' pins within 10 ps, top's register mean within 10 ps of the slices', at SS and FF; about 600 ps to a slice pin; 60 ps slew at TT | on placement parasitics (`scripts/clock_report.py`, which counts them as missed until extracted): slices' pins within 1.4 ps (SS) and 1.2 ps (FF) of their mean, the top's register mean 9.6 ps before (SS) and 4.9 ps after (FF) the slices', 432.0 ps to a slice pin, clock slew at most 59.9 ps at TT; extracted figures need a routed top | top clock tree 22 | open |
+| top clock | slices' pins within 10 ps, top's register mean within 10 ps of the slices', at SS and FF; about 600 ps to a slice pin; 60 ps slew at TT | on placement parasitics (`scripts/clock_report.py`, which counts them as missed until extracted): slices' pins within 1.2 ps (SS) and 1.1 ps (FF) of their mean, the slices' registers 0.7 ps after (SS) and 8.3 ps before (FF) the top's mean, 448.6 ps to a slice pin, clock slew at most 61.3 ps at TT (one pin over 60 ps); extracted figures need a routed top | top clock tree 24 | open |
 | slice clock insertion delay |  | 311.0 ps SS, 180.6 ps FF (extracted) | slice 13 | measured |
-| top clock insertion delay |  | 752.7 ps SS, 457.9 ps FF after the tree on placement parasitics | top clock tree 22 | measured |
+| top clock insertion delay |  | 757.7 ps SS, 461.4 ps FF after the tree on placement parasitics | top clock tree 24 | measured |
 | hit throughput, one slice | at least 25.6 GB/s | 25.6 GB/s (`bench_hit_gbps`) | sign-off bench of slice ECO 6's run | met |
 | hit issue latency | at most 4 cycles | 3 cycles (`bench_hit_issue_cycles`) | sign-off bench | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | slice 30/30 and 19/20 in sign-off 7; top 29/30 and 18/20 | slice 13's sign-off run; CI of `1373384` | met |
@@ -41,7 +41,7 @@ The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `script
 | slice size (estimate) | about 25,000 cells | 37,706 synthesized at `MISS_ENTRIES` 12 (34,290 logic cells by the size check, whose bar is 75,000) | `make synth` | estimate exceeded, see below |
 | top size (estimate) | about 16,000 cells | 28,725 synthesized (25,549 logic cells, bar 48,000) | `make synth` | estimate exceeded, see below |
 
-Slice figures come from slice 13, a clean `make final-slice` at commit `937833f` (the slice's scripts are those of `6f4a3f7`; the later commits change only the top's branches of the shared scripts), and its whole sign-off run with `--record` in the same clone (runs/slice_route_12_link_pins.rst, runs/signoff_07_slice13.rst). Top figures come from tops 17 to 19 and top clock trees 22 and 23 (runs/top_15_fence_buffers.rst), placed against the views of the placed slice 13 and built against those of its tree, at the commits that runs/runs.rst gives for each; the top's sign-off figures are still those of its whole run on top route 4 at commit `1d2f207` (runs/signoff_05_eco_rounds.rst). The top's mutant and coverage figures come from the CI run of commit `1373384`. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
+Slice figures come from slice 13, a clean `make final-slice` at commit `937833f` (the slice's scripts are those of `6f4a3f7`; the later commits change only the top's branches of the shared scripts), and its whole sign-off run with `--record` in the same clone (runs/slice_route_12_link_pins.rst, runs/signoff_07_slice13.rst). Top figures come from top 19 (placed against the views of the placed slice 13, runs/top_15_fence_buffers.rst), top clock tree 24 and top routes 13 and 14, built against the views of the finished slice 13 (runs/top_16_route_capacity.rst), at the commits that runs/runs.rst gives for each; the top's sign-off figures are still those of its whole run on top route 4 at commit `1d2f207` (runs/signoff_05_eco_rounds.rst). The top's mutant and coverage figures come from the CI run of commit `1373384`. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
 ## Closed and open
 
@@ -56,28 +56,28 @@ Closed:
 - The top's logic between fences joins the fence that most of its nets reach, and the east ports' buffers have a strip beside their pins (top 14): placed setup went from -1,265.7 ps to +13.3 ps and the routing estimate's overflow from 646,881 to 6,876, judged against two other rules (runs/top_13_cell_homes.rst). The hold padding after the tree fell to 3,849 buffers on whole slice views.
 - The top's scan chains in runs by clock group with lock-up latches, checked by the scan shift check on the placed top, and hold repair in shift at the tree stage (flow/scan.tcl, flow/top/shift_hold.tcl).
 - Restricted library script, synthesis, SDC by level and mode, floorplan, power grid, placement, scan stitching, clock trees, routing, fill, extraction and GDS of both levels, and the views of the slice for the top, written one corner a session, with the slice's mean register arrival beside them.
-- The hand-off views of the slice remade from slice ECO 6 (`make handoff-slice`: GDS, database, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, cell report, restricted-library script and its dont-use list); the top's are still those of top route 3. Both were lost with their build folders when the machine was shut down, and the slice's must be made again from the slice that passes next.
+- The hand-off views of the slice remade from slice 13 (`make handoff-slice` in slice 13's clone of `937833f`: GDS, database, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, cell report, restricted-library script and its list of withdrawn cells) in `build/handoff/remap_slice`; the top's are still those of top route 3 and were lost with their build folder. No hand-off view is committed.
 - The project's own checks, each seen to fail on a bad input in `make script-tests` (60 cases): the four-state reset check now also runs with the reset tree asserted at start, so a flop whose only reset comes through the distributed reset is seen; the flow's stop checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an open supply) each fail on a small bad case; the floorplan check holds the channels and reports the east region; the clock report holds the block-wide clock targets; the scan shift check simulates lock-up latches; every partition view is read back as it is written and must carry timing arcs, and clock tree arcs after the tree (`scripts/check_view.py`).
 - The project's scripts on slice 13's final databases: floorplan check at final (passes, 53.18%), cell report (0 withdrawn, SLVT 3.2%), clock report (port registers within 24.3 ps of the mean at SS and 13.6 ps at FF, against the plan's 45 ps: met).
 - Make stages rerun when the content of their sources changes, not their dates (`mk/content.mk`).
 
 Open:
 
-- The top has not been detail-routed on the new floorplan. Over slices 5 to 7 M6 is the only horizontal layer, about 2,180 usable tracks over a slice's height, and over slice 7 it carries the links of seven lanes, about 1,460 wires. With every slice's link pins packed into y 98 to 138 um of its east edge, the global route on top 14 and clock tree 13 (top route 7) left 2,169 overflowing edges, 1,836 on M6. Spreading the pins over the edge's whole open range (y 98.5 to 173.6 um, slice 12) made it worse: 13,633 (top route 9) and, with the links' repeaters also moved out of the north strip, where legalization had put 1,598 of them over slice 7, 16,236 (top route 10), since every link still entered and left the crossing in the pins' band, now beside the north strip. Each lane's stage now takes a band of its own in its channel, so that the staged lanes cross spread over the height (top 16, runs/top_14_link_repeaters.rst). Placed, top 16 reads -0.3 ps and its routing estimate 4,539 overflowing edges (3,719 on M6), against 27,135 on top 15 and 6,876 on top 14; what overflows now lies in the last 82 um before the east region, most in the strips over slice 7 where every lane turns into the region. Its tree (top clock tree 20) reads -46.2 ps at setup, on one reset leaf that serves a lane's band and a cfg stage, and +3.3 ps at hold after 11,553 hold buffers, nearly twice clock tree 17's; its global route had not finished when this round ended. The top's whole sign-off run is the one of top route 4, on the first pass's floorplan, and its misses stand in `signoff/pending`. Top 17 is top 16 placed again on this round's machine against the placed slice 13; its estimate overflowed 2,632 edges, 599 of its 2,145 congested gcells in the south strip's corner beside the east region, where global placement's own buffers for nets inside the region stood: the placer repairs while the fences are in force, and a buffer that it adds joins no fence, so it was placed outside all of them. Since `9861cf2` such cells that serve one fence alone move into it before the fences are lifted, the reset tree's leaves join the home of their loads, and the widened `cfg` valid arrays get their real channel; top 18 then read +75.6 ps placed, -224.9 ps and 703 edges (491 on M6) on its estimate, and top 19, with a cell tied between two fences joining the one nearest its slice pins, -107.6 ps and 468 (362 on M6). Top clock tree 22 (top 18's tree against slice 13's tree views) reads +10.7 ps and +5.1 ps of hold; its first global route (top route 12) was still in its router's extra iterations after 78 minutes when this round ended, as top route 11 was, so neither has a figure (runs/top_15_fence_buffers.rst).
-- The top's setup: the pick loop's -418.6 ps (top clock tree 10) came from gates left to the placer half-way along the links; with the logic between fences joined to the fence that most of its nets reach, top 14 placed at +13.3 ps, and its tree, with the channel bands and the lock-up latches moved (top clock tree 16), reads +10.5 ps before its last legalization and -27.9 ps after it, on one `cfg` wire to slice 7. On the first global route (from clock tree 13) the `cfg` stages' paths to the slices' pins miss by up to 779.1 ps before repair, on wires routed round the busy spots, and 4,443 pins miss the slew limit there; the route stage's setup repair on the route's parasitics made no progress in 30 minutes (the resizer routes every changed net again on the whole die, as repair_design did in 35 minutes on top route 6). The top's ECO stage is written (`make eco-top`: the slice's rounds of extraction, TT clock slew, edits on kept wires and detailed route, in two rounds ahead of finish) and has not run, since no top has been routed in detail on this floorplan. Top clock tree 17, on the spread pins, read +7.4 ps and hold +1.3 ps after the tree.
-- The top's clock targets on extracted parasitics wait for a routed top. On placement parasitics every one holds on top clock tree 16: the slices' pins within 1.4 ps of their mean at SS and 1.0 ps at FF, the top's register mean 1.2 ps (SS) and 5.3 ps (FF) from the slices', a slice pin 447.7 ps from the clock port, and at most 53.3 ps of clock slew at TT, after the taps' flops along the channels were cut into 40 um bands (clock tree 13 read 197.4 ps on leaves up to 145 um long).
+- The top's detailed route on the new floorplan: top route 14, from a global route without overflow, went from 32,367 violations after the first pass to 9,258 after the second (most of them end-of-line keep-outs, shorts and spacing on M2 to M4 among the cells, about 200 on M6), and was stopped when this round ended, so its database is lost and the stage must run again. Every global route of the top before top route 14 overflowed over slices 5 to 7 (2,169 edges on top route 7, 16,236 on top route 10, 394 on top route 13), and the placement's routing estimate showed the same. The cause was the global router's own model: it halves a layer's capacity wherever the layer below is obstructed and the layer's vias are wide, and M6 meets that rule over the slices' M5 obstruction, so over every slice it counted half of the only horizontal layer, although no signal via goes below M6 there. Since `05b6761` the route stage raises M6 by 0.9 and cuts it by half again outside the slices (runs/top_16_route_capacity.rst). The placement's estimate (`flow/place.tcl`) still routes without that correction, so the overflow figures of tops 14 to 19 overstate their congestion. Three other ideas were judged on the same tree and did not help: CUGR (8,988 nets with overflow), slew and capacitance margins ahead of the route (467 edges, 4,437 more buffers), 50 router passes (cut off after 64 minutes), and removing every other M8 strap pair, whose via stacks take two M6 rows in every 10.8 um over a slice (281 edges against 384, 1.2% more M6).
+- The top's setup: on top route 14's global route two endpoints missed before repair, lane 2's unpack select to its stage in channel 5 (-69.8 ps) and lane 1's (-5.6 ps); the route stage's repair resized 47 cells and the route reads +14.2 ps. Its parasitics show 578 pins over the 320 ps slew limit, most at link repeaters' inputs after long wires (up to 545.8 ps), which the route stage leaves to the ECO stage's driver sizing; whether that is enough has not been seen. The top's ECO stage (`make eco-top`) has not run on a routed top of this floorplan.
+- The top's clock targets on extracted parasitics wait for a routed top. On placement parasitics after top clock tree 24 the slices' pins lie within 1.2 ps (SS) and 1.1 ps (FF) of their mean and the register means 0.7 ps (SS) and 8.3 ps (FF) apart, within their 10 ps; a slice pin is 448.6 ps from the clock port; one register clock pin of 11,962 reads 61.3 ps of clock slew at TT, over the 60 ps limit (`rsp_valid_out` of lane 0's stage 2). The top's own registers spread from 715.1 to 830.6 ps at SS, the late end being the port engines' beat registers behind their clock gate.
 - The top holds the GDS of slice ECO 4 in top route 4, whose outline is no longer the slice's, so its levels check finds no passing slice run on its GDS.
 - The slice's FF view written from slice ECO 6 had its 1,355 pins and no timing arc, in the build and in the hand-off, so the tops built on it (tops 12 to 14, top clock trees 11 and 12) saw no slice pin at FF, and hold misses that a whole view does not show appeared: on the same placement, 5,077 endpoints missed hold before repair on clock tree 12 and 685 on clock tree 13, and none of the 4,700 port-to-slice feedthroughs that missed on clock tree 11 misses on clock tree 13. Written again from the same database it carries all 2,012 arcs, and `flow/views.tcl` now stops on a view without arcs (`scripts/check_view.py`); why the first view came out empty was not found.
-- The hold padding at the top's tree: on top clock tree 22, 5,028 endpoints were under the 5 ps margin before repair (4,479 on clock tree 23), and 11,732 buffers (10,974) were inserted. They are the die inputs: 2,048 `mesh*_req_data` and 2,048 `hbm*_rsp_data` pins of the slices (about -26 ps), their address and control bits, and the 512 slow-tier response inputs to the port engines' `beat_data` registers (-86.5 ps). Every input has a minimum delay of zero at the top's mean arrival; a slice's view asks for its data no earlier than about its own register mean, and the port engines' beat registers sit behind a clock gate and three buffer levels, 96 ps after the SDC's reference register. The tree does not yet balance that gated branch to the mean. The SDC's reference register was also chosen before the wires had parasitics, 30.7 ps before the top's mean at FF on clock tree 22; since `37ee0dc` the tree stage reads the SDC again once they have them, which cut the padding by 6%. The route, ECO and finish stages still read the SDC before their parasitics.
+- The hold padding at the top's tree: built against the views of slice 13's tree stage (top clock trees 22 and 23), 4,479 to 5,028 endpoints were under the 5 ps margin before repair and 10,974 to 11,732 buffers were inserted; those views put the slices' registers 20.7 ps later at SS and 9.1 ps at FF than the finished slice does. Against the finished slice's views (top clock tree 24) 695 endpoints were under the margin and 3,506 buffers went in. Every die input has a zero minimum delay at the top's mean, so what is left is the 5% derate on the top's 750 ps of clock tree and the port engines' late beat registers (about -86 ps on the slow-tier response inputs on clock tree 22), which the tree does not yet balance to the mean.
 - Slice ECO 6 ran its global route in two steps (the stage, then the rejected route rerouted by hand) and its first ECO round before the pin step was committed, and its build folder and those of slices 11 and 12 were lost when the machine was shut down or replaced. Slice 13 is the clean `make final-slice` of the current scripts with the link pins spread, to the end: its first ECO round took it from -39.2 ps extracted to +9.7 ps and +1.1 ps of hold, and rounds 2 to 4 changed nothing (runs/slice_route_12_link_pins.rst); its whole sign-off run is in runs/signoff_07_slice13.rst. Its views for the top (`make views-slice`, from the finished slice) were written at the end of this round, each read back with its 2,012 timing groups, in its build folder; no top has been built on them yet, and its hand-off views have not been made.
 - Scan chain 8 runs by clock group with lock-up latches in every tree since top clock tree 11, and hold in shift is repaired at the tree (+5.0 ps in shift). Its order puts some group changes 170 to 365 um apart; since top clock tree 16 the tree script moves such a latch beside the flop after it and clocks it from that flop's clock, which closed the two latch paths (setup -27.9 ps left, on a `cfg` wire the last legalization lengthened), with the scan shift check passing on that tree's netlist. No route has been run from clock tree 16.
 - Flat timing across the hierarchy, the project's scripts on the final databases of both levels, and the review findings DR-15 to DR-18 wait for a finished top; doc/design_review.rst lists them as planned.
 - Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
 - The kit's FF RVT Liberty gives XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 an unconditional arc per input that SS and TT lack, which OpenSTA dropped in two-corner sessions (STA-1111). `scripts/restricted_lib.py` drops such an arc where conditional arcs cover the same pins, so FF hold on these cells reads slightly less pessimistic than the kit file as shipped; only the FF RVT SIMPLE library changed.
 - The sign-off DRC reads a sample of windows (54 of 270 on the slice, 512 of 2,560 on the top), so windows it did not read can hold markers.
-- CI on a clean clone of commit `5f6dff6`, whose code is that of this README's commit, passed in 33.3 minutes (1,998 s, 9 steps passed), with only the slice's three view sessions beside it for their first minutes, its two function steps taking 1,982 s; commit `37ee0dc` passed in 32.1 minutes (1,923 s) beside a slice sign-off run at eight jobs, a top global route and a top tree stage; commit `2ce612a` passed in 26.3 minutes (1,580 s) beside the slice's ECO route at ten threads and two top runs. On a clean clone of commit `c7391c9` it took 18.4 minutes (1,101 s, 9 steps passed), with no other job on the machine but a hand-off copy. The 20-minute aim is missed on this round's machine; why the function steps took 33 minutes with the machine nearly idle, against 18.4 minutes on `c7391c9`, was not found. Each level's bench build is the longest path, and Verilator spends 859 of its 889 s in its gate optimization when the top's bench is built alone with `--stats`. The same build takes 36 s with `-fno-gate`, and under 30 s with the HBM3 partner model, `response_router` or `miss_status` left out, but sign-off builds the bench with its own options.
+- CI on a clean clone of commit `364a9ea`, whose code is that of this README's commit, passed in 30.6 minutes (9 steps passed), its function steps taking 1,770 s (slice) and 1,815 s (top), beside the top's detailed route at twelve threads; commits `5f6dff6`, `37ee0dc` and `2ce612a` passed in 33.3, 32.1 and 26.3 minutes, and `c7391c9` in 18.4 minutes on an earlier machine. The 20-minute aim is missed on this machine, and nothing that the project may set brings it under: each level's function step builds the whole engine's testbench with Verilator, and on a clean clone of `b2e3831`, with both levels' `--only bench` runs side by side and little else on the machine, that build took 1,547 s (top) and 1,529 s (slice) in one Verilator thread, and each step 27.4 and 27.2 minutes. `signoff` has no setting for the bench's compiler options or threads (`-j 14` gave the same Verilator command as `-j 6`), and between runs the same build ranged from 1,337 to 1,845 s of CPU with no change to its inputs, so the machine's speed sets it. Verilator spends most of that time in its gate optimization: the top's bench took 36 s with `-fno-gate`, and under 30 s with the HBM3 partner model, `response_router` or `miss_status` left out, but sign-off builds the bench with its own options.
 - The slice is 1.5 times and the top 1.8 times the cell estimate. The excess in the slice is mostly the two 256-bit, eight-entry flop queues behind the mesh request and HBM3 response credits; at the top it is the per-slice request and unpack buffers of the crossbar. Every value of `MISS_ENTRIES` from 12 to 24 is far above the estimate, so it is set to 12, the nearest.
-- doc/integration.rst gives the neighbours' clock window as ±31 ps, a figure derived before the revised clock targets (45 ps for a slice's port registers and 20 ps between the two means); it has not been rederived, and the top's insertion figures there are those after the tree on placement parasitics.
+- doc/integration.rst now derives the neighbours' clock window from the zero minimum delays and the budgets instead of the earlier ±31 ps, and its insertion figures are those of top clock tree 24 on placement parasitics, not yet of a routed top.
 - Release 1.0 (a clean `make signoff` and `signoff run --release` at both levels) has not been made, since the top is not signed off.
 
 ## Use
