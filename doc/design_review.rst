@@ -113,8 +113,8 @@ Lesser faults
    * - L-2
      - The drop along a slice's M5 straps between the top's vias was counted at neither level.
      - high
-     - The slice's analysis feeds its straps only where the top's vias land.
-     - not covered yet: no IR analysis has run
+     - The slice's IR check is fed only where the top's vias land, every 10.8 um along each strap (``signoff/remap_slice_feeds.toml``, written from the top's grid by ``scripts/slice_feed_points.tcl``).
+     - the slice's sign-off power and IR checks on slice 13 fed at those 464 points a net: 0.33% (2.28 mV), against 0.31% fed over the whole pins in its whole sign-off run; ``make slice-feeds-check`` holds the list to the built top's grid and fails on a changed point
    * - L-3
      - LRU-only updates dirtied metadata lines, so almost every tag-cache miss wrote back.
      - medium
@@ -149,7 +149,7 @@ Lesser faults
      - The top's 2% IR share depends on where its feed points are.
      - medium
      - The integration notes ask for feeds along the whole strip.
-     - not covered yet: no IR analysis has run
+     - the top's sign-off IR check, which feeds every M9 pin: top route 4, on the first pass's grid, read 30.6% on VSS (failed, ``signoff/pending``); open until a sign-off run of a routed top on the current floorplan
 
 
 Second review
@@ -193,7 +193,7 @@ Second review
      - Port delays had no stated reference to the block's clock insertion delay.
      - high
      - Budgets count from the mean clock arrival at the port registers. The integration notes give the insertion delay per corner and the window for the neighbours' clocks.
-     - constraints (``at_mean_arrival`` in both functional SDCs); timing sign-off of port budgets, not run yet on a clock tree
+     - constraints (``at_mean_arrival`` in both functional SDCs); the slice's port budgets pass in slice 13's whole sign-off run on its built tree (runs/signoff_07_slice13.rst); the top's wait for a sign-off run of a routed top on the current floorplan
 
 
 Review of the revised floorplan

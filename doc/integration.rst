@@ -311,7 +311,7 @@ The latches add no shift cycle, so every chain is as many cycles long as it has 
 Power
 -----
 
-The block's supply grid is on M8 and M9 (M8 straps every 10.8 um, M9 every 21.6 um), and its supply pins are the M9 straps.
+The block's supply grid is on M8 and M9 (M8 straps of each net every 10.8 um, M9 every 21.6 um), and its supply pins are the M9 straps.
 The slices are fed from the M8 straps by stacked vias to their M5 straps.
 
 The static IR-drop limit of 3% a rail (19 mV at 0.63 V) is shared as 2% for the top's grid and 1% inside a slice, because the two drops add.
@@ -332,11 +332,11 @@ The top's analysis feeds every M9 pin, so the chip must land its supply on the M
      - no signed-off top
    * - slice
      - 1%
-     - 0.28% VDD, 0.30% VSS
-     - 30.10 mW
-     - slice ECO 6, sign-off
+     - 0.33% VDD, 0.32% VSS
+     - 30.06 mW
+     - slice 13, sign-off's power and IR checks fed at the top's vias
 
-The slice's analysis feeds its M5 straps only where the top's vias land, every 21.6 um along a strap.
+The slice's IR check is fed only where the top's stacked vias land on its M5 supply pins, every 10.8 um along each strap (``signoff/remap_slice_feeds.toml``, written from the top's grid by ``make slice-feeds``); fed over the whole pins, slice 13's whole sign-off run read 0.31%.
 Macro power for the analysis is 3 mW a tag-cache macro, 2.5 mW a line-buffer macro and 1 mW a predictor, 12 mW a slice. Logic power comes from the workload run's activity.
 
 

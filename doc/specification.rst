@@ -590,16 +590,19 @@ Power grid and IR drop
 ----------------------
 
 Slices use M1 and M2 rails and M5 straps (0.12 um wide, 5.4 um pitch) with their supply pins on M5, and route signals on M1 to M5.
-The top routes signals on M1 to M7 and carries its grid on M8 (2 um straps every 10.8 um) and M9 (every 21.6 um), joined by stacked vias to the slices' M5 straps and to its own M5 straps in the channels.
+The top routes signals on M1 to M7 and carries its grid on M8 (1 um straps, each net every 10.8 um, narrow because their via stacks block the M6 tracks below them) and M9 (2 um straps every 21.6 um), joined by stacked vias to the slices' M5 straps and to its own M5 straps in the channels.
 The static IR-drop limit of 3% a rail (19 mV at the slow corner's 0.63 V) is shared out as 2% for the top and 1% inside a slice, because the two drops add.
-The slice's own analysis feeds its straps only where the top's vias land, every 21.6 um along a strap, so the drop along the straps is counted at the slice level.
+The slice's sign-off IR check is fed only where the top's stacked vias land on the slice's M5 supply pins: every 10.8 um along each strap, 16 points on each of the 29 straps of a net, the same on all eight slices.
+The points are written from the top's power grid by ``scripts/slice_feed_points.tcl`` into ``signoff/remap_slice_feeds.toml`` (``make slice-feeds``), which the slice's sign-off configuration includes as ``power.sources``, and ``make slice-feeds-check`` (a step of ``make signoff``) writes them again from the built top and fails on any difference.
+Fed over the whole length of its pins instead, as the sign-off command does without sources, the check would count no drop along the straps between the vias.
 
 Macro power for the analysis is 3 mW a tag bank, 2.5 mW a line buffer and 1 mW for the predictor, 12 mW a slice.
 A first-order check of the slice's share, as an estimate:
 
-- An M5 strap 0.12 um wide has about 3.9 ohm/um. A slice has 29 straps per net over 172.8 um, and a segment between feeds is 21.6 um, so a slice current I, spread evenly, drops I x 3.9 x 21.6² / 8 / (29 x 172.8) = 0.045 ohm x I at the middle of a segment.
+- An M5 strap 0.12 um wide has about 3.9 ohm/um. A slice has 29 straps per net over 172.8 um, and a segment between feeds is 10.8 um, so a slice current I, spread evenly, drops I x 3.9 x 10.8² / 8 / (29 x 172.8) = 0.011 ohm x I at the middle of a segment.
 - The M1 and M2 rails between straps 5.4 um apart add about 0.001 ohm x I.
-- The slice's 6.3 mV thus allows about 135 mA a slice (about 85 mW), against 19 mA for the macros alone.
+- The slice's 6.3 mV thus allows about 510 mA a slice (about 320 mW), against 19 mA for the macros alone.
+- The sign-off check fed at the vias reads 0.33% (2.28 mV) on slice 13 at its 30.06 mW, against 0.31% (2.17 mV) in its whole sign-off run fed over the whole pins (runs/signoff_07_slice13.rst).
 
 The logic's share comes from the workload run's activity at sign-off.
 The top's 2% depends on where its supply feed points are, which the integration notes leave to the chip.

@@ -3,11 +3,26 @@
 # target fails at the end if any did.
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SCRIPT_DIR := $(BUILD)/scripts
-SIGNOFF_STEPS := signoff-remap_slice signoff-remap_engine scan-check xcheck flat-timing cell-reports \
+SIGNOFF_STEPS := slice-feeds-check signoff-remap_slice signoff-remap_engine scan-check xcheck flat-timing cell-reports \
     floorplan-check-remap_slice floorplan-check-remap_engine workload-figures clock-report-slice \
     clock-report-top
 
-.PHONY: signoff $(SIGNOFF_STEPS) script-tests
+.PHONY: signoff $(SIGNOFF_STEPS) script-tests slice-feeds
+
+# SLICE FEED POINTS
+# The slice's IR check is fed where the top's stacked vias land on its M5 supply pins. The list in
+# signoff/remap_slice_feeds.toml is generated from the top's power grid (make slice-feeds), and the
+# check writes it again from the built top and fails on any difference.
+SLICE_FEEDS_ARGS = DB=$(BUILD)/remap_engine/pdn/pdn.odb $(OPENROAD) -threads 1 -exit -no_init scripts/slice_feed_points.tcl
+
+slice-feeds: $(BUILD)/remap_engine/pdn/pdn.odb
+	OUT=signoff/remap_slice_feeds.toml $(SLICE_FEEDS_ARGS)
+
+slice-feeds-check: $(BUILD)/remap_engine/pdn/pdn.odb
+	mkdir -p $(SCRIPT_DIR)
+	OUT=$(SCRIPT_DIR)/remap_slice_feeds.toml $(SLICE_FEEDS_ARGS)
+	diff -u signoff/remap_slice_feeds.toml $(SCRIPT_DIR)/remap_slice_feeds.toml
+	@echo "slice-feeds-check: signoff/remap_slice_feeds.toml matches the top's power grid"
 
 signoff: final-slice $(BUILD)/remap_engine/final/final.gds
 	@failed=""; \
