@@ -32,8 +32,13 @@ $(TOP_DIR)/route/global_route.odb: $(TOP_DIR)/cts/cts.odb $(call content,flow/to
 	set -o pipefail; LEVEL=remap_engine ROUTE_STAGE=global ACCEPT_GLOBAL_ROUTE=$(ACCEPT_GLOBAL_ROUTE) \
 	    $(ROUTE_OPENROAD) flow/top/route.tcl 2>&1 | tee $(@D)/global_route.log
 
-$(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/global_route.odb
-	set -o pipefail; LEVEL=remap_engine ROUTE_STAGE=detailed $(DR_OPENROAD) flow/top/route.tcl 2>&1 \
+# The detailed route runs in two sessions, each a stage with its own database (flow/top/route.tcl).
+$(TOP_DIR)/route/route_partial.odb: $(TOP_DIR)/route/global_route.odb
+	set -o pipefail; LEVEL=remap_engine ROUTE_STAGE=detailed_first $(DR_OPENROAD) flow/top/route.tcl 2>&1 \
+	    | tee $(@D)/route_partial.log
+
+$(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/route_partial.odb
+	set -o pipefail; LEVEL=remap_engine ROUTE_STAGE=detailed_continue $(DR_OPENROAD) flow/top/route.tcl 2>&1 \
 	    | tee $(@D)/route.log
 
 # ECO ON THE ROUTED TOP

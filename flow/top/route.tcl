@@ -5,6 +5,8 @@ read_libraries $route_corners
 set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "global"}]
 if {$stage eq "global"} {
     load_checkpoint cts cts
+} elseif {$stage eq "detailed_continue"} {
+    load_checkpoint route route_partial
 } else {
     load_checkpoint route global_route
 }
@@ -189,12 +191,26 @@ if {$stage eq "global"} {
 }
 
 # ANTENNAS BEFORE DETAILED ROUTE
-if {[check_antennas -report_file $report_dir/antenna_global.rpt] > 0} {
+if {$stage ne "detailed_continue" && [check_antennas -report_file $report_dir/antenna_global.rpt] > 0} {
     repair_antennas -iterations $antenna_iterations
     check_placement -verbose
 }
 
-# DETAILED ROUTE
+# DETAILED ROUTE, IN TWO SESSIONS
+# The top's whole detailed route took about six and a half hours at fourteen threads (top route 15:
+# two full passes of 1 h 38 min each, then passes that take fewer violations at a time), more than a
+# run can have before it must stop. The first session routes $detail_route_first_iterations passes
+# and saves its database with the violations left, writing the router's markers after each pass; the
+# second starts from that database and routes on to the end. Both are make stages
+# (route_partial.odb, then route.odb), so an interrupted second session starts again from the first's.
+if {$stage eq "detailed_first"} {
+    detailed_route -output_drc $report_dir/route_partial_drc.rpt \
+        -droute_end_iter $detail_route_first_iterations -drc_report_iter_step 1 -verbose 1
+    global_connect
+    require_supplies_connected
+    save_checkpoint route route_partial
+    exit
+}
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/maze.log \
     -droute_end_iter $detail_route_iterations -drc_report_iter_step 10 -verbose 1
 
