@@ -892,7 +892,7 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 9,712, 83.41%
    * - slice 13
      - slice_route_12_link_pins
-     - slice 12's clean make again, with the same figures to detailed route (0 violations, 1 h 49 min at ten threads), then four ECO rounds (the first changed 50 cells, the others nothing) and finish; SIGNOFF PASS (signoff_07_slice13)
+     - slice 12's clean make again, with the same figures to detailed route (0 violations, 1 h 49 min at ten threads), then four ECO rounds (the first changed 50 cells, the others nothing) and finish; SIGNOFF PASS (signoff_07_slice13), and again with the IR check fed at the top's vias (signoff_08_slice13_feeds)
      - +78.6
      - +0.2 at global route; +9.7 extracted
      - 0
@@ -1002,14 +1002,44 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 9,017, 83.15%
    * - top route 15
      - top_17_route_slew
-     - global route of clock tree 24 with repeaters at 150 um, the resistance-aware router and 40% of M2 in the strips over the slices, accepted (5 slew misses, worst 340.3 ps); detailed route at twelve threads stopped in its third pass
+     - global route of clock tree 24 with repeaters at 150 um, the resistance-aware router and 40% of M2 in the strips over the slices, accepted (5 slew misses, worst 340.3 ps); detailed route at twelve threads stopped in its third pass, and again at fourteen threads in its tenth (top_18_route_density)
      -
      - +26.7 (+26.7 before repair)
      - 0
      - +5.3
      - 0
-     - 37,404 after the first pass, 12,829 after the second
+     - 37,404 after the first pass, 12,829 after the second, 607 after the ninth
      - 10,280, 83.63%
+   * - top 20
+     - top_18_route_density
+     - top 19 with one site of padding on each side of every cell, in both global placements and every legalization (scratch, not in the flow)
+     - +8.7
+     - not run
+     - 0
+     -
+     -
+     -
+     - 8,125, 82.82%
+   * - top clock tree 25
+     - top_18_route_density
+     - clock tree of top 20, padded, hold repair (3,579)
+     - +11.7
+     - not run
+     - 0
+     - +5.1
+     -
+     -
+     - 8,967, 83.14%
+   * - top route 16
+     - top_18_route_density
+     - global route of clock tree 25 with the route stage of ``fa41056``, padded; 20 slew misses (worst 428.9 ps); no detailed route
+     -
+     - +15.3 (+6.2 before repair)
+     - 0
+     - +5.3
+     - 0
+     -
+     - 10,242, 83.61%
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 
@@ -1033,5 +1063,6 @@ Slice 13 ran ``make final-slice`` in a clean clone from an empty build folder wi
 Tops 17 to 19 and top clock trees 21 and 22 ran in build folders of their own from a top netlist synthesized in the same session, against the views of the placed slice 13 (placement) and of slice clock tree 11, slice 13's tree (clock tree 22), at four threads: top 17 with the scripts of ``937833f``, top 18 and its trees with those of ``2ce612a`` (its placement with the scan enable's case analysis unconditional, the same for the top), and top 19 with those of ``3923dab``; top clock tree 23 reran clock tree 22's repair stage with the scripts of ``37ee0dc`` (top_15_fence_buffers).
 Top clock tree 24 and top routes 13 and 14 ran in a build folder of their own on top 19's placement, against the views of the finished slice 13 (``make views-slice`` in slice 13's build folder), at four threads, the tree with the scripts of ``b2e3831`` and the global routes with the route stage of ``b2e3831`` (top route 13) and of ``05b6761`` before its commit (top route 14), whose detailed route ran at twelve threads with ``make route-top``; the other global routes in top_16_route_capacity ran a copy of the route stage without its repair (top_16_route_capacity).
 Top route 15 ran in the same build folder with the route stage of ``fa41056`` (``make route-top`` with the tree and earlier stages marked old, ``-o``), its global route at four threads and its detailed route at twelve; the other global routes in top_17_route_slew ran a copy of the route stage up to its repair at two threads (top_17_route_slew).
+Top route 15's detailed route ran a second time from its saved global route at fourteen threads, and top 20, top clock tree 25 and top route 16 ran a scratch copy of the scripts of ``fa41056`` with cell padding added, from top 19's floorplan and power grid, at four threads beside it (top_18_route_density).
 The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 16, runs/remap_slice_route.png the finished slice 13, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.
