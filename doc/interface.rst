@@ -332,7 +332,7 @@ A write-back is the header and eight data flits, flit k carrying line bits [64k+
    * - [63]
      - 1 for a write-back (request only)
    * - [44:40]
-     - tag of a read, returned in its fill
+     - tag of a read, returned in its fill; zero in a write-back
    * - [39:0]
      - line address (request only)
 
@@ -510,7 +510,8 @@ The register port is an AXI4-Lite slave on ``axi_clk`` with the usual channels:
 ``axil_rvalid``, ``axil_rready``, ``axil_rdata`` [31:0] and ``axil_rresp`` [1:0].
 ``awprot`` and ``arprot`` are ignored. Responses are OKAY (0) or SLVERR (2).
 
-The bridge handles one transfer at a time. When a read and a write are both waiting, it alternates between them.
+The bridge handles one transfer at a time, from its address handshake to its response handshake, so a master that holds ``BREADY`` or ``RREADY`` low also holds off the next access.
+It decides at the ``axi_clk`` edge before the handshake. When ``ARVALID`` and both ``AWVALID`` and ``WVALID`` are high at that edge, it takes the kind that it did not take last, and a read first after ``axi_rst_n``.
 A write whose ``wstrb`` is not 4'b1111 is refused with SLVERR.
 
 
@@ -520,6 +521,7 @@ Registers
 Address bits [10:8] select the slice and bits [7:2] the register. Bits [1:0] are ignored.
 An address with bit 11 set, an unlisted offset, a write to a read-only register or a refused write gets SLVERR and changes nothing.
 Every register belongs to its slice and lives in the core clock domain.
+Write data bits outside a register's fields are ignored, and they read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +540,7 @@ Every register belongs to its slice and lives in the core clock domain.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``READY`` (reset sweep done), bit 1 ``ENABLED``, bit 2 ``CLEAR_BUSY``, bit 3 ``IDLE`` (no request, miss, write-back or metadata transfer in flight)
+     - bit 0 ``READY`` (reset sweep done), bit 1 ``ENABLED``, bit 2 ``CLEAR_BUSY``, bit 3 ``IDLE`` (no request, miss, write-back or metadata transfer in flight, and 0 while ``CLEAR_BUSY`` is 1)
    * - 0x08
      - ``SETS_LOG2``
      - RW
@@ -639,7 +641,7 @@ Core reset alone:
 
 Register-port reset alone:
 
-- An accepted access is dropped without a response, as AXI4-Lite allows for a reset of the slave.
+- An accepted access is dropped without a response, as AXI4-Lite allows for a reset of the slave. A dropped write may or may not have taken effect.
 - A configuration response still on its way back is discarded. The minimum length covers the longest round trip (under 40 ``clk`` cycles), so no stale response can reach a later access.
 - Configuration and traffic are not affected.
 

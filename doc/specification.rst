@@ -155,7 +155,7 @@ A request waits and replays when:
 - the request directly ahead (in update while this one is in compare) is in the same set and changes more than its recency order
 - the slot misses in the tag cache, or was in transit when the row was read
 - the line matched an entry that is no longer line-pending at update
-- it would be the fifth read merged into an entry, a second write merged into one, or a merged write with no free fill line
+- it would be a fifth read for an entry, a second write merged into one, or a merged write with no free fill line
 - the line is the victim of an entry whose write-back has not left on the miss link
 - it misses with all four ways pending
 - it misses and needs an entry while the table is full
@@ -170,7 +170,7 @@ An entry holds the line, the way being filled, the victim's tag, the line-pendin
 - A read miss allocates an entry. The victim is the least recent way outside the mask of ways with a line-pending entry in the set. The new tag is written into the row at allocation, clean. The slow-tier read and the fill-buffer line use the entry index.
 - A write miss with a clean victim needs no entry. The row takes the new tag, dirty, and the write goes to HBM3 in decision order like a write hit. A write miss with a dirty victim allocates an entry only to track the victim (not line-pending).
 - A dirty victim is read from HBM3 into the victim buffer ahead of any write to its way, and written back on the miss link. Lookups match the victim line until its last flit has left.
-- A read that matches a line-pending entry merges, up to four reads.
+- A read that matches a line-pending entry merges, up to four reads an entry, the read that allocated it included.
 - A write that matches a line-pending entry takes a second fill-buffer line from lines ``MISS_ENTRIES`` to 31 and marks the way dirty in the row at once. Its data is moved into that line in scheduler order. Reads merged ahead of it are served from the fill, reads behind it from the write's line, and the write's line is what is installed. A second write to the same entry waits until the entry has installed.
 - The install (the fill or the write's line, to ``(way << n) | set``) is pushed into the scheduler queue once the fill has arrived and any merged write has moved. Pushing it clears line-pending, so later requests to the line hit behind it in HBM3 order.
 - An entry retires when it is neither line- nor victim-pending, its install has read its data and every merged read has been served.
