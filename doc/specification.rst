@@ -126,7 +126,7 @@ Cycle numbers count from the cycle in which a flit is at the mesh request pins.
      - wait or commit, victim choice, row and predictor updates into the write-back buffers, miss-status commands; the speculative read is on the HBM3 pins with its valid gated by the registered compare result
 
 The pipeline never stalls once a request is in it.
-It admits a request in the lookup stage only when the sweep is done, no metadata read-out or install uses the banks, the target bank's write-back buffer is not full, and the HBM3 scheduler and acknowledgement queues have room beyond what the requests in compare and update may take.
+It admits a request in the lookup stage only when the sweep is done, no metadata read-out or install uses the banks, the target bank's write-back buffer has a free row for the request and for each request ahead of it in that bank's compare and update stages, and the HBM3 scheduler and acknowledgement queues have room beyond what the requests in compare and update may take.
 
 - Read hit on the predicted way. The read is on the HBM3 pins in cycle 3, within the four-cycle target. Its two beats return through the HBM3 response queue to the mesh. One hit every two cycles fills the mesh response link, which is 25.6 GB/s.
 - Read hit on another way. The speculative read leaves with its valid low and uses no credit. The read is reissued from the update stage with the same tag and is on the pins in cycle 4. The predictor row is updated.
@@ -143,9 +143,11 @@ Each tag bank and the predictor has a two-row write-back buffer.
 An updated row waits there until a cycle in which its macro is neither read nor written, and is then drained.
 The compare stage merges every buffered row over the macro row read in the lookup cycle.
 An update to a row already in the buffer replaces it in place.
-A recency-only update that finds the buffer full is dropped, because a stale recency order is harmless, and so is a predictor update.
-An essential update (a tag installed or a dirty bit set) that finds the buffer full with no copy of its row makes the request wait.
-Recency changes alone do not mark the slot dirty.
+Because admission reserves a tag-bank buffer row for every request in flight to the bank, every row update finds room, recency-only updates included.
+A bank whose buffer has no room for the request in lookup drains instead of being read.
+A predictor update that finds the predictor's buffer full is dropped, because a stale prediction costs only a reissue.
+Every row change marks the slot dirty, a change of the recency order alone included, so the order reaches HBM3 with the metadata line.
+A request directly behind a recency-only update of its own set does not wait. It takes the new order as it enters the update stage.
 
 Wait reasons
 ~~~~~~~~~~~~
@@ -159,7 +161,6 @@ A request waits and replays when:
 - the line is the victim of an entry whose write-back has not left on the miss link
 - it misses with all four ways pending
 - it misses and needs an entry while the table is full
-- it needs an essential row update while the write-back buffer is full
 
 Miss-status table
 ~~~~~~~~~~~~~~~~~
@@ -196,6 +197,8 @@ Read tags 0x00 to 0x1F are mesh reads, 0x40 + entry victim reads and 0x80 the me
 
 HBM3 read beats pass an input register into an 8-entry response queue, which the 8 response credits cover.
 The head goes to the victim buffer, the tag banks or the mesh.
+Read data for the mesh is granted the output register only when both beats are in the queue or the second is in the input register, because the controller may enter its reset between the beats while the mesh stop is still running.
+In the same way, a write or a data move starts only when both of its beats are in the mesh write-data queue.
 The mesh output register is shared round-robin between HBM3 read data, merged reads from the fill buffer and write acknowledgements from a 4-entry queue.
 A write is acknowledged when it commits.
 
@@ -310,7 +313,7 @@ The table gives the rule that keeps each of them and where it is checked.
      - rule
      - checked by
    * - same-set requests one apart
-     - the request behind waits when the one ahead changes more than recency; every request two or more ahead is covered by the compare-stage merge with the write-back buffer
+     - the request behind waits when the one ahead changes more than recency, and takes the new recency order when the one ahead changes only that; every request two or more ahead is covered by the compare-stage merge with the write-back buffer
      - pipeline model (CE-3), ``case_back_to_back_set``, ``case_dr1``
    * - entry retiring between compare and update
      - the update stage uses a match only if the entry is still line-pending for the line, else the request replays

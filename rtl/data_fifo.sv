@@ -11,6 +11,7 @@ module data_fifo #(
     input  logic             pop,
     output logic [WIDTH-1:0] head_data,
     output logic             empty,
+    output logic             second_valid,   // an entry behind the head
     output logic             full
 );
 
@@ -28,6 +29,7 @@ module data_fifo #(
     assign do_pop = pop && !empty;
     assign empty = (count == '0);
     assign full = (count == (POINTER_BITS + 1)'(DEPTH));
+    assign second_valid = (count > (POINTER_BITS + 1)'(1));
     assign head_data = storage[read_pointer];
 
     // POINTERS

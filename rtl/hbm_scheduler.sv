@@ -64,6 +64,7 @@ module hbm_scheduler #(
 
     // MESH WRITE DATA
     input  logic [255:0]          write_data,
+    input  logic                  write_data_pair,
     output logic                  write_data_pop,
 
     // FILL BUFFER
@@ -157,15 +158,16 @@ module hbm_scheduler #(
         .WIDTH (ENTRY_WIDTH),
         .DEPTH (DEPTH)
     ) u_queue (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .push      (queue_push),
-        .push_data (queue_push_entry),
-        .pop       (queue_pop),
-        .head_data (queue_head),
-        .empty     (queue_empty),
-        .full      ()
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .push         (queue_push),
+        .push_data    (queue_push_entry),
+        .pop          (queue_pop),
+        .head_data    (queue_head),
+        .empty        (queue_empty),
+        .second_valid (),
+        .full         ()
     );
 
     always_ff @(posedge clk) begin
@@ -295,7 +297,7 @@ module hbm_scheduler #(
                                 load = 1'b1;
                                 load_tag = {TAG_VICTIM, 1'b0, head_info[4:0]};
                                 next_step = STEP_WRITE_VICTIM_SENT;
-                            end else if (!head_flag && (available >= 6'd2)) begin
+                            end else if (!head_flag && write_data_pair && (available >= 6'd2)) begin
                                 load = 1'b1;
                                 load_write = 1'b1;
                                 load_last = 1'b0;
@@ -306,7 +308,7 @@ module hbm_scheduler #(
                             end
                         end
                         KIND_MOVE: begin
-                            fill_request = 1'b1;
+                            fill_request = write_data_pair;
                             fill_write = 1'b1;
                             if (fill_grant) begin
                                 write_data_pop = 1'b1;
@@ -346,7 +348,7 @@ module hbm_scheduler #(
                 end
             end
             STEP_WRITE_VICTIM_SENT: begin
-                if (available >= 6'd2) begin
+                if (write_data_pair && (available >= 6'd2)) begin
                     load = 1'b1;
                     load_write = 1'b1;
                     load_last = 1'b0;

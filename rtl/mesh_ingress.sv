@@ -26,6 +26,7 @@ module mesh_ingress (
 
     // WRITE DATA
     output logic [255:0] write_data,
+    output logic         write_data_pair,
     input  logic         write_data_pop,
 
     output logic         empty
@@ -130,15 +131,16 @@ module mesh_ingress (
         .WIDTH (256),
         .DEPTH (DEPTH)
     ) u_data (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .push      (data_push),
-        .push_data (input_data),
-        .pop       (write_data_pop),
-        .head_data (write_data),
-        .empty     (data_empty),
-        .full      ()
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .push         (data_push),
+        .push_data    (input_data),
+        .pop          (write_data_pop),
+        .head_data    (write_data),
+        .empty        (data_empty),
+        .second_valid (write_data_pair),
+        .full         ()
     );
 
     // CREDITS

@@ -84,6 +84,7 @@ module remap_slice #(
     logic         request_commit;
     logic         request_replay;
     logic [255:0] write_data;
+    logic         write_data_pair;
     logic         write_data_pop;
     logic         ingress_empty;
 
@@ -247,6 +248,7 @@ module remap_slice #(
         .request_commit        (request_commit),
         .request_replay        (request_replay),
         .write_data            (write_data),
+        .write_data_pair       (write_data_pair),
         .write_data_pop        (write_data_pop),
         .empty                 (ingress_empty)
     );
@@ -458,6 +460,7 @@ module remap_slice #(
         .clear_accept         (clear_accept),
         .clear_write_done     (clear_write_done),
         .write_data           (write_data),
+        .write_data_pair      (write_data_pair),
         .write_data_pop       (write_data_pop),
         .fill_request         (scheduler_fill_request),
         .fill_write           (scheduler_fill_write),

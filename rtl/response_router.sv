@@ -79,6 +79,7 @@ module response_router (
 
     // HBM3 RESPONSE QUEUE
     logic         response_empty;
+    logic         response_second;
     logic         response_pop;
     logic [264:0] response_head;
     logic [255:0] head_data;
@@ -90,15 +91,16 @@ module response_router (
         .WIDTH (265),
         .DEPTH (DEPTH)
     ) u_response_queue (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .push      (input_valid),
-        .push_data ({input_control, input_data}),
-        .pop       (response_pop),
-        .head_data (response_head),
-        .empty     (response_empty),
-        .full      ()
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .push         (input_valid),
+        .push_data    ({input_control, input_data}),
+        .pop          (response_pop),
+        .head_data    (response_head),
+        .empty        (response_empty),
+        .second_valid (response_second),
+        .full         ()
     );
 
     assign {head_last, head_tag, head_data} = response_head;
@@ -201,7 +203,9 @@ module response_router (
     logic [255:0] load_data;
     logic [7:0]   held_id;
 
-    assign hit_ready = head_mesh && (available >= 6'd2);
+    // Read data leaves for the mesh only once both beats are in, since the controller may enter
+    // its reset between them while the mesh stop is still running.
+    assign hit_ready = head_mesh && (response_second || input_valid) && (available >= 6'd2);
     assign serve_ready = serve_valid && (available >= 6'd2);
     assign ack_ready = !ack_empty && (available != 6'd0);
 

@@ -220,6 +220,7 @@ module tag_pipeline #(
     logic [7:0]  lookup_row;
     logic [11:0] lookup_predictor_index;
     logic [1:0]  buffer_full;
+    logic [1:0]  buffer_room;
     logic        predictor_full;
     logic        readout_second;
     logic        readout_active;
@@ -243,9 +244,10 @@ module tag_pipeline #(
     assign readout_active = readout_start || readout_second;
     assign readout_half = readout_second;
 
-    // Install and readout own both banks, and a full write-back buffer keeps lookups off its macro.
+    // Install and readout own both banks. A request enters only with a write-back buffer row free
+    // for it and for each request ahead of it in the same bank, so every row update finds room.
     assign admit = lookup_available && sweep_done && !install_valid && !readout_active
-                   && !buffer_full[lookup_bank] && !(predictor_full && !lookup_write) && schedule_room && ack_room;
+                   && buffer_room[lookup_bank] && !(predictor_full && !lookup_write) && schedule_room && ack_room;
     assign lookup_take = admit;
 
     always_ff @(posedge clk) begin
@@ -276,7 +278,6 @@ module tag_pipeline #(
     logic [127:0] install_row [2];
     logic [1:0]   buffer_pending;
     logic [1:0]   buffer_drain;
-    logic [1:0]   buffer_write_blocked;
     logic [7:0]   buffer_drain_address [2];
     logic [127:0] buffer_drain_data [2];
     logic         row_write;
@@ -286,10 +287,12 @@ module tag_pipeline #(
     assign install_row[1] = {2'b01, transit_upper, install_records[225:113]};
 
     // The bank is read for the request waiting in the lookup stage whether or not it is admitted,
-    // so the macro pins do not wait for the admission decision. A full buffer always drains,
-    // because admission to its bank is refused until it has room.
+    // so the macro pins do not wait for the admission decision. A buffer without room for that
+    // request drains first, because admission to its bank is refused until it has room.
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         logic       lookup_read;
+        logic [1:0] rows_taken;
+        logic [1:0] in_flight;
         logic       owned;
         logic       chip_enable;
         logic       write_enable;
@@ -297,8 +300,12 @@ module tag_pipeline #(
         logic [127:0] write_data;
 
         assign owned = !sweep_done || install_valid || readout_active;
+        assign rows_taken = 2'(buffer_pending[bank]) + 2'(buffer_full[bank]);
+        assign in_flight = 2'(check_stage_valid && (check_bank == 1'(bank)))
+                           + 2'(update_valid && (update_bank == 1'(bank)));
+        assign buffer_room[bank] = (3'(rows_taken) + 3'(in_flight)) < 3'd2;
         assign buffer_drain[bank] = buffer_pending[bank] && !owned
-                                    && (buffer_full[bank] || !(lookup_available && (lookup_bank == 1'(bank))));
+                                    && (!buffer_room[bank] || !(lookup_available && (lookup_bank == 1'(bank))));
         assign lookup_read = !owned && !buffer_drain[bank] && lookup_available && (lookup_bank == 1'(bank));
         assign chip_enable = owned || buffer_drain[bank] || lookup_read;
         assign write_enable = !sweep_done || install_valid || buffer_drain[bank];
@@ -348,7 +355,7 @@ module tag_pipeline #(
             .write_valid    (row_write && (update_bank == 1'(bank))),
             .write_address  (update_row),
             .write_data     (new_row),
-            .write_blocked  (buffer_write_blocked[bank]),
+            .write_blocked  (),
             .kill_valid     (install_valid),
             .kill_address   ({transit_slot, install_half}),
             .drain          (buffer_drain[bank]),
@@ -428,6 +435,7 @@ module tag_pipeline #(
     logic         check_hazard;
     logic         check_clean;
     logic         check_lru_only;
+    logic         order_forward;
     logic         update_reissue_pending;
 
     assign check_row_data = check_bank ? bank_row[1] : bank_row[0];
@@ -443,8 +451,10 @@ module tag_pipeline #(
     assign check_predicted_correct = check_way_match[check_predicted];
     assign check_hit_dirty = |(check_way_match & check_row_data[107:104]);
 
-    // A request right behind a row change of its own set rereads the row after it.
+    // A request right behind a row change of its own set rereads the row after it. Behind a
+    // recency-only change it goes on, and takes the new order as it enters the update stage.
     assign check_hazard = check_same_set_ahead && update_valid && !update_lru_only;
+    assign order_forward = check_same_set_ahead && update_valid && update_lru_only;
     assign check_clean = check_stage_valid && check_hit && !(|check_line_match) && !check_hazard;
     assign check_lru_only = check_clean && (!check_write || check_hit_dirty);
 
@@ -480,6 +490,9 @@ module tag_pipeline #(
         update_predictor_row <= check_predictor_row;
         update_predictor_entry <= check_predictor_entry;
         update_row_data <= check_row_data;
+        if (order_forward) begin
+            update_row_data[112:108] <= new_row[112:108];
+        end
         update_predictor_data <= predictor_row;
         update_way_match <= check_way_match;
         update_slot_hit <= check_slot_hit;
@@ -568,8 +581,7 @@ module tag_pipeline #(
                           || (merge && !(merge_pending_now && merge_allowed))
                           || update_victim_match
                           || (miss && !victim_found)
-                          || (miss && needs_entry && !entry_free_available)
-                          || (essential && buffer_write_blocked[update_bank]);
+                          || (miss && needs_entry && !entry_free_available);
 
     assign request_replay = update_valid && wait_request;
     assign commit = update_valid && !wait_request;
@@ -600,7 +612,7 @@ module tag_pipeline #(
     end
 
     assign row_write = commit && (essential || (new_order != order));
-    assign mark_dirty = commit && essential;
+    assign mark_dirty = row_write;
     assign update_slot = update_addr[8:2];
 
     // PREDICTOR UPDATE
