@@ -9,6 +9,15 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 38 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
+# PIN SKEW BETWEEN THE CLOCKS
+# axi_clk's rising edge may reach its pin up to 25 ps before or after clk's, at every corner. An uncertainty
+# between two clocks replaces their own, so each crossing gets 38 + 25 ps for setup and 8 + 25 ps for hold.
+# Source latency on axi_clk would also cut its paths to itself and move the AXI4-Lite port budgets.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -setup 63
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -hold 33
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -setup 63
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold 33
+
 # MODE
 # Scan shift is timed in its own mode, so the functional mode holds the scan enable low.
 set_case_analysis 0 [get_ports scan_en]

@@ -5,6 +5,14 @@ create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 set_clock_uncertainty -setup 38 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
+# PIN SKEW BETWEEN THE CLOCKS
+# The tester clock reaches both pins through the chip's tree and clock switch, held to the functional
+# window of 25 ps either way. The register paths between the domains are timed in this mode too.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -setup 63
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -hold 33
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -setup 63
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold 33
+
 # MODE
 # Scan shift holds the enable high, so every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]

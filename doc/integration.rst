@@ -119,9 +119,42 @@ Clocks
 ------
 
 ``clk`` is the 800 MHz core clock.
-``axi_clk`` is ``clk`` divided by two outside the block, with every rising edge of ``axi_clk`` on a rising edge of ``clk``.
+``axi_clk`` is ``clk`` divided by two outside the block, with every rising edge of ``axi_clk`` on a rising edge of ``clk`` within the skew window below.
 Both clocks enter at the middle of the south edge and must run during every reset.
-In scan shift both clock ports must carry the same 10 ns clock in phase, so the clock source must switch ``axi_clk`` from the divider to the shift clock when ``scan_en`` is 1.
+In scan shift both clock ports must carry the same 10 ns clock in phase, within the same window, so the clock source must switch ``axi_clk`` from the divider to the shift clock when ``scan_en`` is 1.
+
+Skew between ``clk`` and ``axi_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register bridge passes levels between the two clocks without synchronizers.
+Eight registers on ``clk`` (among them stage 0 of the configuration pipeline, which loads the bridge's access address and data) take ``axi_clk`` data, and eleven on ``axi_clk`` take ``clk`` data.
+Each of these paths launches and captures on edges that the two clocks share, with one ``clk`` cycle for setup, so any skew between the pins comes out of its setup and hold slack.
+The chip must hold the rising edge of ``axi_clk`` at its pin within this window around the matching rising edge of ``clk`` at its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``axi_clk`` early by at most (ps)
+     - ``axi_clk`` late by at most (ps)
+   * - ``SS_restricted``
+     - 25
+     - 25
+   * - ``FF_restricted``
+     - 25
+     - 25
+
+We derived the window from what sits outside the block:
+
+- The divider (an LVT DFFHQNx1 with its QN fed back) takes 59 ps from clock to output at SS and 33 ps at FF, and a BUFx4 after it 31 ps and 17 ps. Left unbalanced, ``axi_clk`` would be late by at least the flop's delay, so the chip's tree must add the same delay in the branch to the ``clk`` pin.
+- We allow 15 ps of error in that balance at SS, about half a BUFx4 stage, which scales to 9 ps at FF.
+- The two branches that the clocks do not share, about 90 ps each at SS and 50 ps at FF, take the chip's 5% on-chip variation in opposite directions, which is 9 ps at SS and 5 ps at FF.
+- The flop speeds up more than buffers do from SS to FF, so a balance made at SS leaves ``axi_clk`` up to 4 ps early at FF.
+
+That is 24 ps at SS and 18 ps at FF.
+The block takes 25 ps at both corners, because its constraints carry one figure for every corner.
+Both modes time every path between the two clocks with the window on top of the clocks' own uncertainty (63 ps for setup and 33 ps for hold), and ``make axi-clock-window`` fails if any such check allows less.
+Hold repair at the top pads the crossing paths against it.
 
 Insertion delay and the neighbours' window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

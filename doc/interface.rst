@@ -7,7 +7,7 @@ This document gives everything that is seen at the ports and registers of both l
 The slice-to-top links (``miss_``, ``cfg_``) are internal to the block but are ports of the hardened slice, so they are specified here as well.
 
 All ports are synchronous to ``clk`` except the ``axil_`` ports, which are synchronous to ``axi_clk``.
-``axi_clk`` is ``clk`` divided by two outside the block, with its rising edge aligned to a rising edge of ``clk``.
+``axi_clk`` is ``clk`` divided by two outside the block, with each rising edge at most 25 ps before or after a rising edge of ``clk`` at the pins, at SS and at FF (Integration notes, Clocks).
 
 
 Data and address conventions

@@ -5,7 +5,7 @@ SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SCRIPT_DIR := $(BUILD)/scripts
 SIGNOFF_STEPS := slice-feeds-check signoff-remap_slice signoff-remap_engine scan-check xcheck flat-timing cell-reports \
     floorplan-check-remap_slice floorplan-check-remap_engine workload-figures clock-report-slice \
-    clock-report-top
+    clock-report-top axi-clock-window
 
 .PHONY: signoff $(SIGNOFF_STEPS) script-tests slice-feeds
 
@@ -40,6 +40,15 @@ signoff-remap_slice signoff-remap_engine: signoff-%:
 	mkdir -p $(SIGNOFF_RUNS)
 	set -o pipefail; signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_RUNS)/$* 2>&1 | tee $(SIGNOFF_RUNS)/$*.log
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_RUNS)/$*.log
+
+# AXI4-LITE CLOCK WINDOW
+# Every check between clk and axi_clk must allow the pins' skew window of the integration notes. The
+# slices are read as black boxes, which leaves the top's own crossings and needs no slice view.
+AXI_CLOCK_WINDOW = NETLIST=$(BUILD)/remap_engine/synth/synth.v LIB_DIR=$(LIB_DIR) sta -no_init -exit scripts/axi_clock_window.tcl
+
+axi-clock-window: $(BUILD)/remap_engine/synth/synth.v
+	SDC=constraints/remap_engine_func.sdc $(AXI_CLOCK_WINDOW)
+	SDC=constraints/remap_engine_shift.sdc $(AXI_CLOCK_WINDOW)
 
 # FLAT TIMING
 flat-timing: $(SPEF_DIR)/remap_slice.spef $(SPEF_DIR)/remap_engine.spef

@@ -163,5 +163,24 @@ expect fail shift_lockup_inverted "scan_lockup_0_0: output changed in [0-9]+ hig
 expect fail shift_lockup_closed "4 flops +513 bits +[0-9]+ wrong.*FAILED" "${shift_check[@]}" --netlist $shift/lockup_closed.v \
     --out $out/shift_lockup_closed
 
+# AXI4-LITE CLOCK WINDOW
+# Each bad case is a copy of the functional SDC made here: one without the window, one that carries it
+# as source latency on axi_clk, which also reaches axi_clk's paths to itself.
+window_check() {
+    env SDC=$1 NETLIST=${2:-build/remap_engine/synth/synth.v} LIB_DIR=build/lib \
+        sta -no_init -exit scripts/axi_clock_window.tcl
+}
+sed '/^set_clock_uncertainty -from/d' constraints/remap_engine_func.sdc > $out/func_no_window.sdc
+sed -e '/^set_clock_uncertainty -from/d' \
+    -e '/^create_generated_clock -name axi_clk/a set_clock_latency -source -early -25 [get_clocks axi_clk]\nset_clock_latency -source -late 25 [get_clocks axi_clk]' \
+    constraints/remap_engine_func.sdc > $out/func_window_latency.sdc
+expect pass window_func "^AXI CLOCK WINDOW PASS: remap_engine_func" window_check constraints/remap_engine_func.sdc
+expect fail window_removed "^FAIL SS_restricted axi_clk->clk hold: [0-9]+ of [0-9]+ checks allow 0.0 ps, the window is 25 ps" \
+    window_check $out/func_no_window.sdc
+expect fail window_latency "^FAIL SS_restricted axi_clk->axi_clk hold: 25.0 ps beyond the clock's own uncertainty" \
+    window_check $out/func_window_latency.sdc
+expect fail window_absent "^AXI CLOCK WINDOW FAIL: cannot read build/remap_engine/synth/absent.v" \
+    window_check constraints/remap_engine_func.sdc build/remap_engine/synth/absent.v
+
 echo "script cases: $passed as expected, ${#failures[@]} missed${failures[*]:+: ${failures[*]}}"
 [ "${#failures[@]}" -eq 0 ]
