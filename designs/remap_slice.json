@@ -62,7 +62,8 @@
             "+test=axi_reset +seed=7 +sets_log2=spread",
             "+test=both_resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
             "+test=credits +seed=9",
-            "+test=counterexamples +seed=10"
+            "+test=counterexamples +seed=10",
+            "+test=recency_and_cut_messages +seed=11"
         ]
     },
     "spec": "doc/interface.rst",

@@ -113,6 +113,9 @@ Runs
    * - ``test=counterexamples,seed=10``
      - protocol model counterexamples CE-1 to CE-5
      - Every slice runs the cases of CE-1, CE-3, CE-4 and CE-5, each slice starting at another, with the slow-tier latency fixed at 40 cycles. Each also takes twelve missing lines, each read three times, written and read again, while the mesh holds back response credits until long after the fills. Then CE-2 on all slices. See the table of counterexamples below.
+   * - ``test=recency_and_cut_messages,seed=11``
+     - recency order in metadata write-backs, a read response and a write cut by a partner's reset
+     - Directed hits on slice 0, each followed by a read that displaces the set's metadata line, whose write-back must carry the expected order. Then an HBM3 read response cut between its beats and a mesh write cut between its flits, each by a core reset. See below.
 
 
 Miss-status entries and the write-back queue
@@ -144,6 +147,48 @@ The HBM3 latency is fixed at 12 cycles and every credit is returned at once, so 
 The write is acknowledged when it commits, before any later read can have its data back from HBM3.
 Its acknowledgement must therefore leave before the data of every read that reached the pins after the write.
 With a fixed priority for read data, the rest of the stream would pass it.
+
+
+Recency order and cut messages
+------------------------------
+
+The run ``recency_and_cut_messages`` uses slice 0 at ``sets_log2`` 15 and the exact line addresses below, without the tag pattern.
+To fill a set, the case reads tags 1 to 4 of it one at a time, each a miss that waits for its response.
+Tag 1 then sits in way 3 and tag 4 in way 0, and the recency order is index 0, (0, 1, 2, 3).
+
+The record of set s is read from the HBM3 write of its metadata line ``(4 << 15) | s/4`` when a read of set s + 512 displaces the line.
+Its recency order (interface specification, Metadata line format) must be the one in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sets
+     - requests after the fill
+     - order written
+   * - 40
+     - read hits of lines 0x8028 (tag 1, way 3) and 0x10028 (tag 2, way 2) at the mesh pins in consecutive cycles
+     - 16, (2, 3, 0, 1)
+   * - 52
+     - metadata line 13 displaced by a read of set 564, then a read of tag 1, which waits for the fetch, and a write of tag 2 five cycles behind it
+     - 16, (2, 3, 0, 1)
+   * - 0, 2, 4, 6
+     - read hits of tag 1 (way 3) in the four sets, one a cycle, which are rows 0 to 3 of tag bank 0
+     - 18, (3, 0, 1, 2) in each
+   * - 56
+     - metadata line 14 displaced by a read of set 568 (written with order 0), then a read hit of tag 1 after the fetch, which changes only the recency order
+     - 18, and line 14 must be written back
+
+The case checks the arrival cycles at the mesh pins, because the orders above hold only for that timing.
+
+Two messages are then cut by a partner entering its reset, each followed by a core reset of 16 cycles and a bring-up:
+
+- HBM3 read response. Slice 0 reads line 0x91a0007 (set 7), which hits. In the cycle after beat 0 of its response is on ``hbm0_rsp``, ``rst_n`` falls and the HBM3 model enters its reset, so beat 1 never comes. The mesh model enters its reset 12 cycles after the fall. Until then ``mesh0_rsp`` may carry no response to the read, or one with the line's data in both beats.
+- Mesh write. Slice 0 writes line 0x91a000b (set 11), which hits. The mesh model enters its reset between the two flits, so beat 1 never comes, and ``rst_n`` falls three cycles later. The HBM3 model enters its reset 12 cycles after the fall. No HBM3 write to a way of set 11 may carry data other than the line that the mesh sent, and no write at all is correct.
+
+Six other lines are read twice before the read, and written before the write, so the HBM3 response queue and the write-data queue hold no copy of the line that is cut.
+The integration notes bound a partner's reset entry only from above, so the mesh model may enter its reset before ``rst_n`` falls.
+We chose the lead of three cycles so that a slice that started the HBM3 write on beat 0 alone would still send it before its outputs are reset.
+A write hit's beat 1 is on the HBM3 pins seven cycles after its beat 0 is at the mesh pins, and the outputs take their reset values at the fifth edge after the fall.
 
 
 Review coverage
@@ -383,11 +428,11 @@ What is not checked
 -------------------
 
 - The outcome counters are not compared with a model over random traffic, only for being nonzero there, because a request that waits and replays may count as a hit or a miss depending on timing.
-- The ports cannot show which way a line was placed in. Replacement is checked only through which line a miss pushes out of a full set after quiet hits (least recent first), not under traffic or with ways pending.
+- Way placement and the recency order are read from metadata write-backs only in ``recency_and_cut_messages``, after directed hits on a few sets. Elsewhere replacement is checked only through which line a miss pushes out of a full set after quiet hits (least recent first), not under traffic or with ways pending.
 - Merges are caused on purpose (requests repeating a line, fills held), but the ports cannot show that a request merged rather than hit after the fill, except through ``MISSES`` in DR-4.
 - The reset windows start 16 cycles after a reset is asserted, so an output that stays high for up to 16 cycles into a reset is not caught.
 - Of the outputs between transfers, the slow-tier ``write`` and ``last`` are checked only in reset, and no data field, no AXI4-Lite response field and nothing on the miss and ``cfg`` links inside the block is checked.
-- While ``rst_n`` is low, before the block's own reset has surely acted, a message cut short, a slow-tier request for a line whose slice was reset, and a metadata record naming such a line are accepted without an error.
+- While ``rst_n`` is low, before the block's own reset has surely acted, a message cut short, a slow-tier request for a line whose slice was reset, and a metadata record naming such a line are accepted without an error. The exceptions are the cut read response and the cut write of ``recency_and_cut_messages``.
 - Scan shift and the four-state check are separate scripts.
 - The entry sweep reaches each entry through the lowest-free-first rule and the ports alone, so a change of that rule in the RTL would leave the sweep on fewer entries without failing it.
 

@@ -281,6 +281,7 @@ module remap_engine_tb;
 
     `include "remap_engine_tb_tasks.svh"
     `include "remap_engine_tb_cases.svh"
+    `include "remap_engine_tb_recency.svh"
 
     // RUN
     string test_name = "random";
@@ -322,6 +323,7 @@ module remap_engine_tb;
             "both_resets":     case_both_resets();
             "credits":         case_credits();
             "counterexamples": case_counterexamples();
+            "recency_and_cut_messages": case_recency_and_cut_messages();
             default:           fail($sformatf("no case named %s", test_name));
         endcase
         finish_run();
