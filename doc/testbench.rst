@@ -108,8 +108,8 @@ Runs
      - both resets, from random register and memory contents
      - The run starts from random values in every register, memory and bench variable (``+verilator+rand+reset+2``). Both resets are held together for 32 ``axi_clk`` cycles from time zero. First hits on every slice after bring-up (DR-12). Then in mid-traffic both at their own minimum lengths from the same edge, and once more with ``rst_n`` falling in a random cycle of ``axi_rst_n``.
    * - ``test=credits,seed=9``
-     - second review case 3, DR-11
-     - Four core resets of 64 cycles in which the mesh, HBM3 and slow-tier models leave reset at different offsets from ``rst_n`` (20 cycles before it, and 5 to 60 cycles after). After each bring-up every partner must hold exactly its credits, a first miss on every slice must complete, and a stream of hits on slice 0 must reach 25.6 GB/s.
+     - second review case 3, DR-11, a victim read with no request credit
+     - Four core resets of 64 cycles in which the mesh, HBM3 and slow-tier models leave reset at different offsets from ``rst_n`` (20 cycles before it, and 5 to 60 cycles after). After each bring-up every partner must hold exactly its credits, a first miss on every slice must complete, and a stream of hits on slice 0 must reach 25.6 GB/s. Last, every slice uses up its 16 HBM3 request credits on write hits while the HBM3 model holds them back, and then takes a read miss whose victim is dirty. The victim read must wait and go out once the credits return, and every line is read back.
    * - ``test=counterexamples,seed=10``
      - protocol model counterexamples CE-1 to CE-5
      - Every slice runs the cases of CE-1, CE-3, CE-4 and CE-5, each slice starting at another, with the slow-tier latency fixed at 40 cycles. Each also takes twelve missing lines, each read three times, written and read again, while the mesh holds back response credits until long after the fills. Then CE-2 on all slices. See the table of counterexamples below.
@@ -316,7 +316,7 @@ Most of it is Verilator elaborating the RTL, once for the bench, once for covera
 Mutants and coverage
 --------------------
 
-The figures come from the CI run of commit ``1373384`` (``signoff run signoff/remap_slice.toml -j 7 --only lock,design,bench,mutants,coverage --out build/ci/function_slice`` and the same run of ``signoff/remap_engine.toml`` into ``build/ci/function_top``).
+The figures come from the RTL of ``1a00b6f``: the mutants from the CI run of commit ``b96e700`` (``signoff run signoff/remap_slice.toml -j 6 --only lock,design,bench,mutants,coverage --out build/ci/function_slice`` and the same run of ``signoff/remap_engine.toml`` into ``build/ci/function_top``), the lines and branches from ``--only design,bench,coverage`` runs of both levels with the victim read of the ``credits`` run added. Without that case the branch at ``rtl/hbm_scheduler.sv`` line 289 that lets a victim read wait for a request credit went uncovered (360 of 361 and 482 of 483 in the CI run of ``b96e700``).
 
 .. list-table::
    :header-rows: 1
@@ -329,13 +329,13 @@ The figures come from the CI run of commit ``1373384`` (``signoff run signoff/re
    * - ``remap_slice``
      - 30 of 30
      - 19 of 20
-     - 898 of 898
-     - 359 of 359
+     - 900 of 900
+     - 361 of 361
    * - ``remap_engine``
      - 29 of 30
      - 18 of 20
-     - 1,194 of 1,194
-     - 481 of 481
+     - 1,196 of 1,196
+     - 483 of 483
 
 Before the header checks, the held install and the write hit in a stream of hits were added, the same draw left the top at 28 of 30 and 17 of 20 and the slice at 29 of 30 and 17 of 20 (CI run of commit ``c59dbdd`` and the whole runs of signoff_02 and signoff_01).
 These mutants were caught by the new cases, some of them in a draw of a draft crossbar whose mutants of the slices were the same:
@@ -379,14 +379,14 @@ The survivors left change no output, or need more than the block holds:
    * - top 92 (control)
      - in slice 4 every lookup made while a slot is in transit is taken as one of that slot
      - The request that displaced the slot is the oldest uncommitted one and replays until the install, and the slot in transit is its own. A younger lookup is cancelled by that replay in the update stage, and no speculative read is loaded while the update stage holds a request that must wait, so its result reaches nothing.
-   * - top 93 (control)
+   * - top 94 (control)
      - bit 31 of slice 1's ``WRITEBACKS`` never sets
      - It needs 2^31 write-backs.
-   * - slice 96 (control)
+   * - slice 98 (control)
      - word 3 of the miss-link receiver's first beat register also taken from the last flit of beat 1
      - Beat 0 has left for the fill buffer by then, because fill beats come second at its port, and the next fill writes word 3 again before that register is full.
 
-For top 1, the transit mutant (top 92) and slice 96 we also ran every run on the drawn mutant with a scratch copy of the bench that folds every output in every cycle into one hash, on the draft crossbar's draw.
+For top 1, the transit mutant (top 92) and slice 98 (then numbered 96) we also ran every run on the drawn mutant with a scratch copy of the bench that folds every output in every cycle into one hash, on the draft crossbar's draw.
 The hashes were those of the unmutated design in every run, so the bench's traffic does not reach these changes either.
 Under the bench as it was before the new cases, the response-turn mutant changed the hash of six runs and slice 31 of two.
 

@@ -1583,6 +1583,84 @@
         end
     endtask
 
+    // VICTIM READ WITHOUT A CREDIT
+    localparam int CREDIT_VICTIM_SET = 120;
+    localparam int CREDIT_WRITE_SETS = 128;
+
+    int hbm_request_flits[SLICES];
+
+    always @(posedge clk) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+            if (hbm_req_valid[slice]) begin
+                hbm_request_flits[slice]++;
+            end
+        end
+    end
+
+    // Write hits use up every HBM3 request credit while the controller holds them back, and only then
+    // does a read miss evict a dirty line, so its victim read is due with no credit free.
+    task automatic victim_read_without_credit(int slice);
+        int     writes;
+        int     flits;
+        bit     victim_read_seen;
+        longint released;
+
+        // four dirty lines in the set, tag 1 least recent
+        for (int tag = 1; tag <= WAYS; tag++) begin
+            write_alone(slice, line_at(slice, tag, CREDIT_VICTIM_SET));
+        end
+        writes = hbm_request_depth / 2;
+        for (int set = CREDIT_WRITE_SETS; set < CREDIT_WRITE_SETS + writes; set++) begin
+            read_alone(slice, line_at(slice, 1, set));
+        end
+        wait_idle(slice);
+
+        // every credit taken by write hits
+        hbm_credit_hold[slice] = 1;
+        flits = hbm_request_flits[slice];
+        for (int set = CREDIT_WRITE_SETS; set < CREDIT_WRITE_SETS + writes; set++) begin
+            write_line(slice, line_at(slice, 1, set));
+        end
+        for (int waited = 0; waited < 200 && hbm_request_flits[slice] - flits < hbm_request_depth; waited++) begin
+            @(posedge clk);
+        end
+        if (hbm_request_flits[slice] - flits != hbm_request_depth) begin
+            fail($sformatf("slice %0d sent %0d HBM3 request flits for %0d write hits with %0d credits",
+                           slice, hbm_request_flits[slice] - flits, writes, hbm_request_depth));
+        end
+
+        // the miss, then the credits back
+        hbm_read_log[slice].delete();
+        log_hbm_reads[slice] = 1;
+        read_line(slice, line_at(slice, WAYS + 1, CREDIT_VICTIM_SET));
+        settle(100);
+        released = cycle;
+        hbm_credit_hold[slice] = 0;
+        wait_quiet(slice);
+        wait_idle(slice);
+        log_hbm_reads[slice] = 0;
+        victim_read_seen = 0;
+        foreach (hbm_read_log[slice][index]) begin
+            if (hbm_read_log[slice][index].at >= released
+                && hbm_kind(hbm_read_log[slice][index].address, sets_log2[slice]) == DATA_LINE
+                && hbm_set(hbm_read_log[slice][index].address, sets_log2[slice]) == 22'(CREDIT_VICTIM_SET)) begin
+                victim_read_seen = 1;
+            end
+        end
+        if (!victim_read_seen) begin
+            fail($sformatf("slice %0d: no HBM3 read of set %0d after the credits returned, so the dirty victim was never read",
+                           slice, CREDIT_VICTIM_SET));
+        end
+
+        // every line read back
+        for (int tag = 1; tag <= WAYS + 1; tag++) begin
+            read_alone(slice, line_at(slice, tag, CREDIT_VICTIM_SET));
+        end
+        for (int set = CREDIT_WRITE_SETS; set < CREDIT_WRITE_SETS + writes; set++) begin
+            read_alone(slice, line_at(slice, 1, set));
+        end
+    endtask
+
     // Second review, case 3, and DR-11: partners leave reset before and after the block.
     task automatic case_credits();
         int offsets[4][3] = '{'{-20, -20, -20}, '{40, 40, 40}, '{-20, 60, 25}, '{60, -20, 5}};
@@ -1594,6 +1672,16 @@
             bring_up();
             check_links_after_reset($sformatf("round %0d", round), round + 1);
         end
+        fork
+            victim_read_without_credit(0);
+            victim_read_without_credit(1);
+            victim_read_without_credit(2);
+            victim_read_without_credit(3);
+            victim_read_without_credit(4);
+            victim_read_without_credit(5);
+            victim_read_without_credit(6);
+            victim_read_without_credit(7);
+        join
         mesh_release = 0;
         hbm_release = 0;
         slow_release = 0;
