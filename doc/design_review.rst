@@ -118,8 +118,8 @@ Lesser faults
    * - L-3
      - LRU-only updates dirtied metadata lines, so almost every tag-cache miss wrote back.
      - medium
-     - Recency changes alone leave the slot clean.
-     - not checked directly; ``test=config`` counts metadata fetches but not metadata write-backs
+     - Reversed at ``1a00b6f``: every row change, a recency change included, marks the slot dirty, because an order kept only in the tag cache is lost when the slot is displaced, and the requirements ask for the LRU to be written back with the metadata. Hits on a set's most recent way change nothing and leave the slot clean. The extra write-backs are accepted.
+     - ``test=recency_and_cut_messages`` (set 56, a recency change in a clean slot must be written back); the number of metadata write-backs is not measured
    * - L-4
      - The shift mode, the chains' clock domains and the reset after scan were not stated.
      - low

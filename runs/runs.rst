@@ -1040,6 +1040,46 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 0
      -
      - 10,242, 83.61%
+   * - slice 14
+     - slice_route_13_repairs
+     - the repaired RTL of ``1a00b6f``, a clean make: placement, tree, global route with repair; detailed route at twelve threads stopped in its fourth pass (16,049, 3,924 and 3,288 violations after the first three)
+     - +56.6
+     - +8.6 at global route (-52.2 before repair)
+     - 0
+     - -3.5 at global route
+     - 0
+     - 3,288 after the third pass (stopped)
+     - 6,565, 49.04% placed; 7,693.1, 53.32% at global route
+   * - top 21
+     - slice_route_13_repairs
+     - the top with the window between ``clk`` and ``axi_clk``, placed against slice 14's tree-stage views
+     - +87.5
+     - -116.9
+     - 0
+     -
+     - 477 (estimate, M6 388)
+     -
+     - 8,277, 82.80%
+   * - top clock tree 26
+     - slice_route_13_repairs
+     - clock tree of top 21 against slice 14's tree-stage views, hold repair (10,872 and 0 in shift); the crossings between the clocks +5.1 ps of hold at FF
+     - +11.5
+     - not run
+     - 0
+     - +4.8
+     -
+     -
+     - 9,627, 83.30%
+   * - top route 17
+     - slice_route_13_repairs
+     - global route of clock tree 26 with the route stage of ``fa41056`` (4,765 repeaters at 150 um); its first route was still in its fourth round of ten extra iterations after 81 minutes and was stopped
+     -
+     - not reached
+     -
+     -
+     - not reached
+     -
+     - 83.30%
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 
@@ -1064,5 +1104,6 @@ Tops 17 to 19 and top clock trees 21 and 22 ran in build folders of their own fr
 Top clock tree 24 and top routes 13 and 14 ran in a build folder of their own on top 19's placement, against the views of the finished slice 13 (``make views-slice`` in slice 13's build folder), at four threads, the tree with the scripts of ``b2e3831`` and the global routes with the route stage of ``b2e3831`` (top route 13) and of ``05b6761`` before its commit (top route 14), whose detailed route ran at twelve threads with ``make route-top``; the other global routes in top_16_route_capacity ran a copy of the route stage without its repair (top_16_route_capacity).
 Top route 15 ran in the same build folder with the route stage of ``fa41056`` (``make route-top`` with the tree and earlier stages marked old, ``-o``), its global route at four threads and its detailed route at twelve; the other global routes in top_17_route_slew ran a copy of the route stage up to its repair at two threads (top_17_route_slew).
 Top route 15's detailed route ran a second time from its saved global route at fourteen threads, and top 20, top clock tree 25 and top route 16 ran a scratch copy of the scripts of ``fa41056`` with cell padding added, from top 19's floorplan and power grid, at four threads beside it (top_18_route_density).
+Slice 14 ran ``make final-slice DR_THREADS=12`` in a clean clone of ``1a00b6f`` from an empty build folder, at four threads and twelve for detailed routing, after the machine had been replaced; top 21, top clock tree 26 and top route 17 ran in a clone of ``e3327f4`` with the slice's build folder linked in and its stages marked old (``-o``), against the views of slice 14's tree (``SLICE_VIEW_STAGE=cts``), at four threads and low priority beside it (slice_route_13_repairs).
 The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 16, runs/remap_slice_route.png the finished slice 13, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

@@ -8,29 +8,34 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `scripts/layout_picture.py` (`make pictures`) at commit `27336a0`: the eight slices (grey) in one row, the crossbar core in the 70 um east region, and the link stages in channels 1, 3 and 5, each lane's stage in a band of its own. The finished slice 13 is in `runs/remap_slice_route.png` (drawn from its final DEF at commit `626f02f`), and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
 
-**Status: the slice built by the current scripts is signed off (SIGNOFF PASS on slice 13, runs/signoff_07_slice13.rst, and again with its IR check fed where the top's vias land, runs/signoff_08_slice13_feeds.rst); the top is not signed off and has no finished detailed route.** Slice 13 is a clean `make final-slice` (scripts of `937833f`, the slice's of `6f4a3f7`) from an empty build folder: placed +78.6 ps, tree +11.9 ps, global route without overflow, detailed route with 0 violations, and after its first ECO round +9.7 ps of setup and +1.1 ps of hold on the extracted parasitics, with no change in rounds 2 to 4, 53.18% utilization at final and its port registers within 24.3 ps of its mean at SS (runs/slice_route_12_link_pins.rst). The top now routes globally without overflow and with 5 slew misses left (top route 15, runs/top_17_route_slew.rst). Its global routes had overflowed over slices 5 to 7 on every floorplan, because the global router halves M6 wherever M5 below it is obstructed, which is all of every slice, and M6 is the only horizontal layer there; the route stage now gives M6 its room back over the slices, and the same tree's route went from 394 overflowing edges and -220.1 ps before repair in 15 minutes to none and -69.8 ps in 3 minutes, +14.2 ps of setup and +4.8 ps of hold after repair. That route still had 578 pins over the slew limit, long link runs that the router took on M2 along the strips; with repeaters at 150 um before the route, the router weighing each layer's resistance and 40% of M2 kept in the strips over the slices (`fa41056`), the same tree's route (top route 15) has 5 such pins (worst 340.3 ps), +26.7 ps of setup before any repair and +5.3 ps of hold after 7 hold buffers. The tree under it (top clock tree 24, top 19's placement) is the first built against the finished slice's views: the tree-stage views had put the slices' registers 20.7 ps later at SS than the finished slice, and hold padding fell from 10,974 buffers to 3,506. Top route 15's detailed route ran again from its saved global route, at fourteen threads: 37,404 violations after the first pass, 12,829 after the second (1 h 38 min each), 3,259 after the fourth, 607 after the ninth (4 h 56 min in) and 347 after the twelfth, most on M2 to M4 among the cells; it was stopped in its thirteenth pass when this round ended, so the top has no finished route and no extracted figure yet. Carried on at that rate it would need about six and a half hours, more than a run can have before it must stop, so the route stage now runs the top's detailed route in two sessions, each a make stage with its own database (`90f269b`, runs/top_18_route_density.rst). The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), and every miss of it stands in `signoff/pending`.
+**Status: the RTL changed at `1a00b6f` for three repairs, and no layout of it is signed off yet: the slice built from it (slice 14) is placed and globally routed without overflow (+8.6 ps, hold -3.5 ps after the route stage's repair), and its detailed route stood at 3,288 violations after its third pass, 3 h 26 min in, when this round ended, so it has no ECO round, extraction, GDS or sign-off run. The top is not signed off, has no finished detailed route and has not been laid out beyond its clock tree with slice 14. Slice 13, built from the RTL before the repairs, is signed off (SIGNOFF PASS, runs/signoff_07_slice13.rst, and again with its IR check fed where the top's vias land, runs/signoff_08_slice13_feeds.rst).**
 
-**RTL freeze** is declared at commit `e8abfa0`, the last commit that changed `rtl/`. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test. A crossbar-only bench that reported 21 errors on slice 0's streamed reads was itself wrong, not the crossbar (doc/testbench.rst), so the RTL did not change. The crossbar lanes, weighed against the routed top's overflow, were judged at global route and stayed off the RTL (runs/top_09_crossbar_lanes.rst).
+The repairs (runs/slice_route_13_repairs.rst): a request directly behind a recency-only update of its own set now takes the new recency order instead of writing the stale one over it; admission to a tag bank reserves a write-back buffer row for each request in flight to it, so no recency update is dropped at a full buffer; every row change, recency alone included, marks the tag-cache slot dirty, so the order reaches HBM3; and a partner's two-beat message (HBM3 read data for the mesh, a mesh write for HBM3) is passed on only once both beats are in, so a partner that enters its reset between the beats cannot put a stale beat on the other partner's pins. The bench run `recency_and_cut_messages` fails on the RTL before `1a00b6f` in all six of its checks and passes on it. The top's constraints now bound the skew between the `clk` and `axi_clk` pins to 25 ps either way at SS and FF (doc/integration.rst, Clocks), as uncertainty between the two clocks, held by `make axi-clock-window`; on top clock tree 26 (top 21's tree, against slice 14's tree-stage views, placement parasitics) the crossings meet hold with +5.1 ps at FF after repair.
+
+Of the RTL before the repairs: slice 13 is a clean `make final-slice` (scripts of `937833f`, the slice's of `6f4a3f7`) from an empty build folder: placed +78.6 ps, tree +11.9 ps, global route without overflow, detailed route with 0 violations, and after its first ECO round +9.7 ps of setup and +1.1 ps of hold on the extracted parasitics, with no change in rounds 2 to 4, 53.18% utilization at final and its port registers within 24.3 ps of its mean at SS (runs/slice_route_12_link_pins.rst). The top now routes globally without overflow and with 5 slew misses left (top route 15, runs/top_17_route_slew.rst). Its global routes had overflowed over slices 5 to 7 on every floorplan, because the global router halves M6 wherever M5 below it is obstructed, which is all of every slice, and M6 is the only horizontal layer there; the route stage now gives M6 its room back over the slices, and the same tree's route went from 394 overflowing edges and -220.1 ps before repair in 15 minutes to none and -69.8 ps in 3 minutes, +14.2 ps of setup and +4.8 ps of hold after repair. That route still had 578 pins over the slew limit, long link runs that the router took on M2 along the strips; with repeaters at 150 um before the route, the router weighing each layer's resistance and 40% of M2 kept in the strips over the slices (`fa41056`), the same tree's route (top route 15) has 5 such pins (worst 340.3 ps), +26.7 ps of setup before any repair and +5.3 ps of hold after 7 hold buffers. The tree under it (top clock tree 24, top 19's placement) is the first built against the finished slice's views: the tree-stage views had put the slices' registers 20.7 ps later at SS than the finished slice, and hold padding fell from 10,974 buffers to 3,506. Top route 15's detailed route ran again from its saved global route, at fourteen threads: 37,404 violations after the first pass, 12,829 after the second (1 h 38 min each), 3,259 after the fourth, 607 after the ninth (4 h 56 min in) and 347 after the twelfth, most on M2 to M4 among the cells; it was stopped in its thirteenth pass when this round ended, so the top has no finished route and no extracted figure yet. Carried on at that rate it would need about six and a half hours, more than a run can have before it must stop, so the route stage now runs the top's detailed route in two sessions, each a make stage with its own database (`90f269b`, runs/top_18_route_density.rst). The top's last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst), and every miss of it stands in `signoff/pending`.
+
+**RTL freeze** was declared at commit `e8abfa0`. The RTL changed once after it, at `1a00b6f`, for the three faults above, each shown by a bench case that fails before the change. Coverage runs in CI, and a later RTL change needs a reason from a report, a review or a failing test. A crossbar-only bench that reported 21 errors on slice 0's streamed reads was itself wrong, not the crossbar (doc/testbench.rst), so the RTL did not change. The crossbar lanes, weighed against the routed top's overflow, were judged at global route and stayed off the RTL (runs/top_09_crossbar_lanes.rst).
 
 ## Targets and measured results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS_restricted, slice | 1.25 ns | +9.7 ps in sign-off and in the flow's extraction | slice 13, sign-off 7 | met |
+| core clock at SS_restricted, slice | 1.25 ns | +9.7 ps in sign-off and in the flow's extraction | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 14 |
 | core clock at SS_restricted, top | 1.25 ns | +26.7 ps on the global route before and after its repair (top route 14: -69.8 ps before repair, +14.2 ps after), +20.0 ps after the tree and hold repair on placement parasitics; top 19 placed at +47.9 ps; -1,807.8 ps in the last sign-off run | top route 15, top route 14, top clock tree 24, top 19; top route 4 | open |
-| hold at FF_restricted, slice | no violation | +1.1 ps in sign-off and extracted | slice 13, sign-off 7 | met |
+| hold at FF_restricted, slice | no violation | +1.1 ps in sign-off and extracted | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 14 |
 | hold, top | no violation | +5.3 ps on the global route (7 buffers added there), +5.1 ps in both modes after the tree (3,506 buffers); -494.5 ps at SS, -517.1 ps at FF in the last sign-off run | top route 15, top clock tree 24; top route 4 | open |
-| routing, slice | no DRC beyond a stock block's | 0 router violations; sign-off LVS, routing and DRC pass | slice 13, sign-off 7 | met |
+| routing, slice | no DRC beyond a stock block's | 0 router violations; sign-off LVS, routing and DRC pass | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 14 |
 | routing, top | no DRC beyond a stock block's | global route without overflow (394 overflowing edges, 364 on M6, before M6 was given back over the slices); detailed route 607 router violations after 9 of its 30 passes (4 h 56 min) and 347 after 12, stopped there; 161,922 router violations and 1,437 LVS shorts in the last sign-off run | top route 15; top route 13; top route 4 | open |
-| clock slew at TT, slice | 60 ps | 41.1 ps from the tree (no clock driver changed by the ECO rounds) | slice 13, sign-off 7 | met |
-| slice port registers | within 45 ps of the slice's mean (plan), 62.5 ps (sign-off) | 24.3 ps at SS, 13.6 ps at FF (`make clock-report-slice`); 24.3 ps port skew in sign-off | slice 13, sign-off 7 | met |
+| clock slew at TT, slice | 60 ps | 41.1 ps from the tree (no clock driver changed by the ECO rounds) | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 14 |
+| slice port registers | within 45 ps of the slice's mean (plan), 62.5 ps (sign-off) | 24.3 ps at SS, 13.6 ps at FF (`make clock-report-slice`); 24.3 ps port skew in sign-off | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 14 |
 | top clock | slices' pins within 10 ps, top's register mean within 10 ps of the slices', at SS and FF; about 600 ps to a slice pin; 60 ps slew at TT | on placement parasitics (`scripts/clock_report.py`, which counts them as missed until extracted): slices' pins within 1.2 ps (SS) and 1.1 ps (FF) of their mean, the slices' registers 0.7 ps after (SS) and 8.3 ps before (FF) the top's mean, 448.6 ps to a slice pin, clock slew at most 61.3 ps at TT (one pin over 60 ps); extracted figures need a routed top | top clock tree 24 | open |
 | slice clock insertion delay |  | 311.0 ps SS, 180.6 ps FF (extracted) | slice 13 | measured |
 | top clock insertion delay |  | 757.7 ps SS, 461.4 ps FF after the tree on placement parasitics | top clock tree 24 | measured |
-| hit throughput, one slice | at least 25.6 GB/s | 25.6 GB/s (`bench_hit_gbps`) | sign-off bench of slice ECO 6's run | met |
-| hit issue latency | at most 4 cycles | 3 cycles (`bench_hit_issue_cycles`) | sign-off bench | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | slice 30/30 and 19/20 in sign-off 7; top 29/30 and 18/20 | slice 13's sign-off run; CI of `1373384` | met |
-| coverage | 90% of lines and branches | slice 898/898 lines and 359/359 branches in sign-off 7; top 1194/1194 lines, 481/481 branches | slice 13's sign-off run; CI of `1373384` | met |
+| hit throughput, one slice | at least 25.6 GB/s | 25.6 GB/s (`bench_hit_gbps`) | CI of `d866dd7` | met |
+| hit issue latency | at most 4 cycles | 3 cycles (`bench_hit_issue_cycles`) | CI of `d866dd7` | met |
+| `clk` to `axi_clk` pin skew | 25 ps either way at SS and FF (integration notes) | every crossing check carries the window (`make axi-clock-window` on the synthesized top); after the tree, crossings' hold +5.1 ps (FF) and +53.1 ps (SS), setup +287.5 ps or more, on placement parasitics | top clock tree 26 | open until the top is signed off |
+| mutants | 26 of 30, and 14 of 20 in control logic | slice 30/30 and 19/20; top 29/30 and 18/20 (RTL of `1a00b6f`) | CI of `d866dd7` | met |
+| coverage | 90% of lines and branches | slice 900/900 lines and 361/361 branches; top 1196/1196 lines, 483/483 branches (RTL of `1a00b6f`) | CI of `d866dd7` | met |
 | withdrawn cells | none at either level | 0 in slice 13's netlists and DEFs from synthesis to final; 0 in every netlist of top route 4 | `scripts/cell_report.py` | met |
 | SLVT share | at most 28% at each level | slice 3.2% (slice 13), top 1.9% (top route 4) | `scripts/cell_report.py` | met |
 | partition utilization | 53% | 53.18% at final | slice 13, `check_floorplan.py --stage final` | met |
@@ -38,10 +43,10 @@ The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `script
 | top channels | at most 12 um between and along the slices | 11.66 um widest (west channel), 10.10 um between slices, 10.80 um strips; east region 69.98 um, read as the top's logic area and not a channel | top 14, `check_floorplan.py` | met on the placed top |
 | east region density | at most 60% | 42.7% placed, 47.9% after the tree and hold repair | top 14, top clock tree 13 | met so far |
 | static IR drop | 1% slice, 2% top | slice 0.33% (2.28 mV) fed where the top's vias land (0.31% fed over its whole pins in sign-off 7); top VSS 30.6% in top route 4 | slice 13, sign-off 8; top route 4 | slice met, top open |
-| slice size (estimate) | about 25,000 cells | 37,706 synthesized at `MISS_ENTRIES` 12 (34,290 logic cells by the size check, whose bar is 75,000) | `make synth` | estimate exceeded, see below |
-| top size (estimate) | about 16,000 cells | 28,725 synthesized (25,549 logic cells, bar 48,000) | `make synth` | estimate exceeded, see below |
+| slice size (estimate) | about 25,000 cells | 37,910 synthesized at `MISS_ENTRIES` 12 after the repairs (37,706 before them, 34,290 logic cells by the size check, whose bar is 75,000) | `make synth` | estimate exceeded, see below |
+| top size (estimate) | about 16,000 cells | 28,733 synthesized after the repairs (28,725 before them, 25,549 logic cells by the size check, bar 48,000) | `make synth` | estimate exceeded, see below |
 
-Slice figures come from slice 13, a clean `make final-slice` at commit `937833f` (the slice's scripts are those of `6f4a3f7`; the later commits change only the top's branches of the shared scripts), and its whole sign-off runs with `--record` in the same clone, at `937833f` and, with the IR check fed at the top's vias, at `77024cc` (runs/slice_route_12_link_pins.rst, runs/signoff_07_slice13.rst, runs/signoff_08_slice13_feeds.rst). Top figures come from top 19 (placed against the views of the placed slice 13, runs/top_15_fence_buffers.rst), top clock tree 24 and top routes 13 to 15, built against the views of the finished slice 13 (runs/top_16_route_capacity.rst, runs/top_17_route_slew.rst, runs/top_18_route_density.rst), at the commits that runs/runs.rst gives for each; the top's sign-off figures are still those of its whole run on top route 4 at commit `1d2f207` (runs/signoff_05_eco_rounds.rst). The top's mutant and coverage figures come from the CI run of commit `1373384`. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
+Slice figures come from slice 13, a clean `make final-slice` at commit `937833f` (the slice's scripts are those of `6f4a3f7`; the later commits change only the top's branches of the shared scripts), and its whole sign-off runs with `--record` in the same clone, at `937833f` and, with the IR check fed at the top's vias, at `77024cc` (runs/slice_route_12_link_pins.rst, runs/signoff_07_slice13.rst, runs/signoff_08_slice13_feeds.rst). Top figures come from top 19 (placed against the views of the placed slice 13, runs/top_15_fence_buffers.rst), top clock tree 24 and top routes 13 to 15, built against the views of the finished slice 13 (runs/top_16_route_capacity.rst, runs/top_17_route_slew.rst, runs/top_18_route_density.rst), at the commits that runs/runs.rst gives for each; the top's sign-off figures are still those of its whole run on top route 4 at commit `1d2f207` (runs/signoff_05_eco_rounds.rst). Mutant, coverage and bench figures come from the CI run of commit `d866dd7` (RTL of `1a00b6f`). Slice 14, top 21 and top clock tree 26 are the repaired RTL's layouts so far (runs/slice_route_13_repairs.rst); every other layout figure here is of the RTL before the repairs. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
 ## Closed and open
 
@@ -60,8 +65,15 @@ Closed:
 - The project's own checks, each seen to fail on a bad input in `make script-tests` (60 cases): the four-state reset check now also runs with the reset tree asserted at start, so a flop whose only reset comes through the distributed reset is seen; the flow's stop checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an open supply) each fail on a small bad case; the floorplan check holds the channels and reports the east region; the clock report holds the block-wide clock targets; the scan shift check simulates lock-up latches; every partition view is read back as it is written and must carry timing arcs, and clock tree arcs after the tree (`scripts/check_view.py`).
 - The project's scripts on slice 13's final databases: floorplan check at final (passes, 53.18%), cell report (0 withdrawn, SLVT 3.2%), clock report (port registers within 24.3 ps of the mean at SS and 13.6 ps at FF, against the plan's 45 ps: met).
 - Make stages rerun when the content of their sources changes, not their dates (`mk/content.mk`).
+- The three RTL repairs of `1a00b6f` with the bench run `recency_and_cut_messages`, whose six checks fail before them; the specification's admission, write-back buffer, wait-reason and HBM3 response paragraphs state the repaired design. Mutants and coverage ran again on the repaired RTL (CI of `d866dd7`): 30/30 and 19/20 on the slice, 29/30 and 18/20 on the top, every line and branch covered. A branch that the new timing no longer reached (a victim read waiting for an HBM3 request credit) has its own case at the end of the `credits` run.
+- The window for the skew between the `clk` and `axi_clk` pins: 25 ps either way at SS and FF, derived in doc/integration.rst, carried in both modes' SDC as uncertainty between the two clocks, and held by `make axi-clock-window` (`scripts/axi_clock_window.tcl`, a sign-off step and four cases of `make script-tests`).
+- Seven open points of the interface specification and the specification settled (a dropped register write, unused write bits, `IDLE` during a clear, the bridge's one transfer and its choice between a read and a write, the tag field of a write-back, merged reads of an entry).
 
 Open:
+
+- Slice 14, the repaired RTL's slice (runs/slice_route_13_repairs.rst): placed +56.6 ps, tree +14.5 ps, global route without overflow (+8.6 ps and hold -3.5 ps after repair). Its detailed route at twelve threads went from 16,049 violations after the first pass (61 min) to 3,924 after the second (84 min) and 3,288 after the third (61 min), with about four of its twelve threads busy; slice 13's first pass had left 20,849 in 26 minutes at ten threads, and its whole route had ended clean in 1 h 49 min. It was stopped in its fourth pass when this round ended, so no ECO round, extraction, GDS or sign-off of the repaired slice exists, and the slice figures in the table are still slice 13's. Where the violations stand was not written (the slice's route writes its markers every ten passes), and why this route is so much slower was not found.
+- The top with the repaired slice: top 21 is placed (+87.5 ps) and top clock tree 26 built against slice 14's tree-stage views (+11.5 ps, hold +4.8 ps, 10,872 hold buffers, which finished views will lower as they did on top clock tree 24); its global route (top route 17) was still in its router's fourth round of extra iterations after 81 minutes and was stopped, as top routes 11 and 12 on trees against tree-stage views had been, so there is no route, extraction or sign-off of it. Every other top figure below is of the RTL before the repairs. The `clk` to `axi_clk` window is therefore met on placement parasitics only and is not signed off.
+- A mesh write cut between its flits can reach the HBM3 pins before the block's reset only if the mesh stop enters its reset at least three cycles before `rst_n` falls, since a write's second beat leaves seven cycles after its first arrives; the integration notes bound a partner's reset entry only from above, so the case (and the repair) covers that early entry.
 
 - The top's detailed route on the new floorplan: top route 15, from a global route without overflow, went from 37,404 violations after the first pass to 12,829 after the second (7,334 on M2 and M3 and 3,468 on M4, most of them end-of-line keep-outs, shorts and spacing among the cells, 361 on M6), 3,259 after the fourth, 607 after the ninth and 347 after the twelfth, at fourteen threads, and was stopped in its thirteenth pass, 5 h 41 min in, so that this round could end; its database is lost and the stage must run again from the saved global route (runs/top_18_route_density.rst). Each pass from the eighth on takes 5 to 16 minutes for 13 to 24% of what is left, so the whole route needs six and a half hours or more. The route stage therefore routes 9 passes in a first session, saves `route_partial.odb` with the router's markers after each pass, and continues from it in a second (`90f269b`); the second session has not run, and whether it keeps the first's routes and works mostly on what is left, as the router appears to do in the slice's ECO rounds, is not known. An ECO round's route also goes over the whole die, so each top ECO round will take hours.
 - Where the router spends its time: its first pass took 7 to 19 minutes on each tenth of its workers that brought thousands of violations and 3 to 10 on the others; where the violations stand was not written (the first session of the new stage writes the markers after each pass). The cells crowd in the lane bands of the link-stage channels (a 5 um tile at 1.04 of its area after the tree), in the east region (52 tiles over 70% after the tree, up to 21 signal pins per um2) and, after the route stage's repair, in the strips, where 3,698 of its 4,693 BUFx12f and BUFx16f repeaters stand in clusters of 300 to 400 half-way across each slice; those repeaters split the links and brought the slew misses down, and `move_strip_repeaters` does not move them, since they stand over the slices when it looks (runs/top_18_route_density.rst, `scripts/tile_density.tcl`). One site of cell padding in placement and every legalization (top 20, top clock tree 25, top route 16) halved the east region's tiles over 80% and emptied the strips' but cost 11 ps of setup and 15 more slew misses at global route; its effect on the router was not run, so it is not in the flow.
@@ -77,7 +89,7 @@ Open:
 - Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
 - The kit's FF RVT Liberty gives XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 an unconditional arc per input that SS and TT lack, which OpenSTA dropped in two-corner sessions (STA-1111). `scripts/restricted_lib.py` drops such an arc where conditional arcs cover the same pins, so FF hold on these cells reads slightly less pessimistic than the kit file as shipped; only the FF RVT SIMPLE library changed.
 - The sign-off DRC reads a sample of windows (54 of 270 on the slice, 512 of 2,560 on the top), so windows it did not read can hold markers.
-- CI on a clean clone of commit `90f269b`, whose code is that of this README's commit, passed in 34.2 minutes (9 steps passed), its function steps taking 1,964 s (slice) and 2,029 s (top), at low priority beside the top's detailed route; `77024cc` passed in 41.1 minutes (2,440 s and 2,352 s) the same way, and `fa41056` in 36.5 minutes (2,168 s and 2,156 s) beside the top's global route at four threads and the start of its detailed route at twelve; commit `364a9ea` passed in 30.6 minutes beside a detailed route, and commits `5f6dff6`, `37ee0dc` and `2ce612a` passed in 33.3, 32.1 and 26.3 minutes, and `c7391c9` in 18.4 minutes on an earlier machine. The 20-minute aim is missed on this machine, and nothing that the project may set brings it under: each level's function step builds the whole engine's testbench with Verilator, and on a clean clone of `b2e3831`, with both levels' `--only bench` runs side by side and little else on the machine, that build took 1,547 s (top) and 1,529 s (slice) in one Verilator thread, and each step 27.4 and 27.2 minutes. `signoff` has no setting for the bench's compiler options or threads (`-j 14` gave the same Verilator command as `-j 6`), and between runs the same build ranged from 1,337 to 1,845 s of CPU with no change to its inputs, so the machine's speed sets it. Verilator spends most of that time in its gate optimization: the top's bench took 36 s with `-fno-gate`, and under 30 s with the HBM3 partner model, `response_router` or `miss_status` left out, but sign-off builds the bench with its own options.
+- CI on a clean clone of commit `d866dd7`, whose code is that of this README's commit, passed in 26.5 minutes (9 steps passed), its function steps taking 815 s (slice) and 1,080 s (top), at low priority beside slice 14's detailed route and top 21's placement; `b96e700`, before the credits run's victim read, passed in 23.2 minutes (752 s and 1,009 s), with one branch uncovered at each level. Earlier, `90f269b` passed in 34.2 minutes (1,964 s and 2,029 s) beside the top's detailed route; `77024cc` passed in 41.1 minutes (2,440 s and 2,352 s) the same way, and `fa41056` in 36.5 minutes (2,168 s and 2,156 s) beside the top's global route at four threads and the start of its detailed route at twelve; commit `364a9ea` passed in 30.6 minutes beside a detailed route, and commits `5f6dff6`, `37ee0dc` and `2ce612a` passed in 33.3, 32.1 and 26.3 minutes, and `c7391c9` in 18.4 minutes on an earlier machine. The 20-minute aim is missed, and nothing that the project may set brings it under: each level's function step builds the whole engine's testbench with Verilator, and on a clean clone of `b2e3831`, with both levels' `--only bench` runs side by side and little else on the machine, that build took 1,547 s (top) and 1,529 s (slice) in one Verilator thread, and each step 27.4 and 27.2 minutes. `signoff` has no setting for the bench's compiler options or threads (`-j 14` gave the same Verilator command as `-j 6`), and between runs the same build ranged from 1,337 to 1,845 s of CPU with no change to its inputs, so the machine's speed sets it. Verilator spends most of that time in its gate optimization: the top's bench took 36 s with `-fno-gate`, and under 30 s with the HBM3 partner model, `response_router` or `miss_status` left out, but sign-off builds the bench with its own options.
 - The slice is 1.5 times and the top 1.8 times the cell estimate. The excess in the slice is mostly the two 256-bit, eight-entry flop queues behind the mesh request and HBM3 response credits; at the top it is the per-slice request and unpack buffers of the crossbar. Every value of `MISS_ENTRIES` from 12 to 24 is far above the estimate, so it is set to 12, the nearest.
 - doc/integration.rst now derives the neighbours' clock window from the zero minimum delays and the budgets instead of the earlier ±31 ps, and its insertion figures are those of top clock tree 24 on placement parasitics, not yet of a routed top.
 - Release 1.0 (a clean `make signoff` and `signoff run --release` at both levels) has not been made, since the top is not signed off.
