@@ -121,9 +121,10 @@ if {[check_antennas -report_file $report_dir/antenna_global.rpt] > 0} {
 
 # DETAILED ROUTE
 # Violations that the router cannot clear keep it going to its 64th iteration, each a few minutes
-# long, so the number of iterations is bounded and what is left is reported.
+# long, so the number of iterations is bounded and what is left is reported. The markers are written
+# after every pass, so that a route stopped early still shows where its violations stand.
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/maze.log \
-    -drc_report_iter_step 10 -verbose 1 -droute_end_iter $detail_route_iterations
+    -drc_report_iter_step 1 -verbose 1 -droute_end_iter $detail_route_iterations
 
 # ANTENNAS AFTER DETAILED ROUTE
 set round 0

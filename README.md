@@ -71,7 +71,7 @@ Closed:
 
 Open:
 
-- Slice 14, the repaired RTL's slice (runs/slice_route_13_repairs.rst): placed +56.6 ps, tree +14.5 ps, global route without overflow (+8.6 ps and hold -3.5 ps after repair). Its detailed route at twelve threads went from 16,049 violations after the first pass (61 min) to 3,924 after the second (84 min) and 3,288 after the third (61 min), with about four of its twelve threads busy; slice 13's first pass had left 20,849 in 26 minutes at ten threads, and its whole route had ended clean in 1 h 49 min. It was stopped in its fourth pass when this round ended, so no ECO round, extraction, GDS or sign-off of the repaired slice exists, and the slice figures in the table are still slice 13's. Where the violations stand was not written (the slice's route writes its markers every ten passes), and why this route is so much slower was not found.
+- Slice 14, the repaired RTL's slice (runs/slice_route_13_repairs.rst): placed +56.6 ps, tree +14.5 ps, global route without overflow (+8.6 ps and hold -3.5 ps after repair). Its detailed route at twelve threads went from 16,049 violations after the first pass (61 min) to 3,924 after the second (84 min) and 3,288 after the third (61 min), with about four of its twelve threads busy; slice 13's first pass had left 20,849 in 26 minutes at ten threads, and its whole route had ended clean in 1 h 49 min. It was stopped in its fourth pass when this round ended, so no ECO round, extraction, GDS or sign-off of the repaired slice exists, and the slice figures in the table are still slice 13's. Where the violations stand was not written (the slice's route wrote its markers every ten passes; it now writes them after every pass), and why this route is so much slower was not found.
 - The top with the repaired slice: top 21 is placed (+87.5 ps) and top clock tree 26 built against slice 14's tree-stage views (+11.5 ps, hold +4.8 ps, 10,872 hold buffers, which finished views will lower as they did on top clock tree 24); its global route (top route 17) was still in its router's fourth round of extra iterations after 81 minutes and was stopped, as top routes 11 and 12 on trees against tree-stage views had been, so there is no route, extraction or sign-off of it. Every other top figure below is of the RTL before the repairs. The `clk` to `axi_clk` window is therefore met on placement parasitics only and is not signed off.
 - A mesh write cut between its flits can reach the HBM3 pins before the block's reset only if the mesh stop enters its reset at least three cycles before `rst_n` falls, since a write's second beat leaves seven cycles after its first arrives; the integration notes bound a partner's reset entry only from above, so the case (and the repair) covers that early entry.
 
