@@ -1042,13 +1042,13 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 10,242, 83.61%
    * - slice 14
      - slice_route_13_repairs
-     - the repaired RTL of ``1a00b6f``, a clean make: placement, tree, global route with repair; detailed route at twelve threads stopped in its fourth pass (16,049, 3,924 and 3,288 violations after the first three)
+     - the repaired RTL of ``1a00b6f``, a clean make: placement, tree, global route with repair; detailed route at twelve threads stopped in its sixth pass (16,049, 3,924, 3,288, 232 and 75 violations after the first five)
      - +56.6
      - +8.6 at global route (-52.2 before repair)
      - 0
      - -3.5 at global route
      - 0
-     - 3,288 after the third pass (stopped)
+     - 75 after the fifth pass (stopped)
      - 6,565, 49.04% placed; 7,693.1, 53.32% at global route
    * - top 21
      - slice_route_13_repairs

@@ -40,17 +40,20 @@ Synthesis gave 37,910 cells (37,706 before the repairs).
    * - detailed route, third pass
      -
      - 3,288 violations in 61 min
+   * - detailed route, fourth and fifth passes
+     -
+     - 232 violations in 35 min, 75 in 8 min
    * - end of the detailed route
      - 0 violations after 1 h 49 min
-     - stopped in the fourth pass, 3 h 26 min in
+     - stopped in the sixth pass, 4 h 9 min in
 
 The global route's worst path before repair ended at ``mesh_rsp_data[177]`` in the response router, whose grant now waits for the second beat.
 Repair sized 32 cells (25 of them to a faster threshold voltage) and added 1,079 hold buffers.
 
 The detailed route was slow for this slice: each pass kept about four of its twelve threads busy (the first took 3 h 59 min of processor time over 61 minutes, most of it in four of its ten parts, 6 to 13 minutes each), and its memory grew to 20 GB.
-The third pass removed only 636 of 3,924 violations.
+The third pass removed only 636 of 3,924 violations, the fourth 3,056 of 3,288.
 The stage writes the router's markers only every ten passes, so where the violations stand was not read, and the cause was not found: the slice's scripts are those of slice 13, the netlist differs by 204 cells, and the global route had no overflow.
-The route was stopped in its fourth pass when this round ended, so slice 14 has no ECO round, extraction, GDS or sign-off run, and its saved databases end at the global route.
+The route was stopped in its sixth pass when this round ended, so slice 14 has no ECO round, extraction, GDS or sign-off run, and its saved databases end at the global route.
 
 Top 21 and top clock tree 26
 ----------------------------
