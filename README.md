@@ -107,6 +107,7 @@ The tools come with the machine: `signoff` (the project's sign-off command, whic
 | `make cts-slice`, `make route-slice`, `make final-slice` | the slice's scan stage and clock tree, global and detailed route, fill, extraction and GDS |
 | `make eco-slice` | the ECO stage on the routed slice, ahead of finish |
 | `make cts-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, with its ECO stage |
+| `make axi-clock-window` | every timing check between `clk` and `axi_clk` in both modes carries the pins' skew window of the integration notes (synthesized top) |
 | `make workload-figures` | the workload's throughput and latency against the goals |
 | `make views-slice` | the slice's LEF and Liberty for the top, one corner a session (`SLICE_VIEW_STAGE=cts` for early views from the clock tree stage) |
 | `make flat-timing`, `make cell-reports`, `make floorplan-check-remap_slice` | flat timing across the hierarchy with each level's SPEF, withdrawn cells and SLVT share of every netlist, floorplan and scan targets at final |
