@@ -1,8 +1,9 @@
 # CLOCK TREE, ROUTING AND FINISH
 ROUTE_OPENROAD = openroad -threads $(THREADS) -exit -no_init
-# Detailed routing is the longest stage; it runs at its own fixed thread count.
+# Detailed routing is the longest stage; it runs at its own fixed thread count. flow/common.tcl sets the
+# session's thread count from THREADS, which overrides -threads, so both carry it.
 DR_THREADS ?= 8
-DR_OPENROAD = openroad -threads $(DR_THREADS) -exit -no_init
+DR_OPENROAD = THREADS=$(DR_THREADS) openroad -threads $(DR_THREADS) -exit -no_init
 SLICE_SCAN := $(SLICE_DIR)/cts/scan.odb
 
 .PHONY: cts-slice route-slice eco-slice final-slice clock-report-slice
