@@ -144,7 +144,7 @@ set strip_lower_adjustment 0.6
 set route_repair       1             ;# slew, capacitance and timing on global-route parasitics
 set route_wns_limit    25            ;# ps, setup WNS at global route that detailed routing starts from
 set detail_route_iterations 30       ;# as the slice's; the router stops early once it has no violation
-set detail_route_first_iterations 9 ;# passes of the detailed route's first session (top route 15: 607 violations left, about 5 h)
+set detail_route_first_iterations 9 ;# passes of the detailed route's first session (top route 15: 607 violations left, about 5 h with four workers)
 set antenna_iterations 5
 
 # FINISH

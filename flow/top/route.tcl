@@ -197,9 +197,9 @@ if {$stage ne "detailed_continue" && [check_antennas -report_file $report_dir/an
 }
 
 # DETAILED ROUTE, IN TWO SESSIONS
-# The top's whole detailed route took about six and a half hours at fourteen threads (top route 15:
-# two full passes of 1 h 38 min each, then passes that take fewer violations at a time), more than a
-# run can have before it must stop. The first session routes $detail_route_first_iterations passes
+# With four workers the top's whole detailed route needed about six and a half hours (top route 15:
+# two full passes of 1 h 38 min each), more than a run can have before it must stop; eight took the
+# first pass to 40 minutes (top route 18). The first session routes $detail_route_first_iterations passes
 # and saves its database with the violations left, writing the router's markers after each pass; the
 # second starts from that database and routes on to the end. Both are make stages
 # (route_partial.odb, then route.odb), so an interrupted second session starts again from the first's.
