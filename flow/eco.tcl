@@ -249,6 +249,66 @@ foreach line [split [read $report] \n] {
     }
 }
 close $report
+
+# CLOCK LEAF DRIVERS AWAY FROM THEIR REGISTERS
+# A leaf driver that the tree left far from its registers drives a long wire that no stronger cell
+# shortens (slice 15: a BUFx12 50 um from the eight flops of a predictor buffer entry read 65 ps at TT
+# before and after its flavour swap). Such a driver moves to its registers, with the tree's dummy loads
+# on its net, so that the long wire lies ahead of it, where the branch driver has only buffers to load.
+set relocated {}
+dict for {name worst} $clock_drivers {
+    lassign $worst pin_name slew
+    if {$slew <= $clock_slew_limit} {
+        continue
+    }
+    set driver [$block findInst $name]
+    set leaf ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getNet]
+        }
+    }
+    set sink_x {}
+    set sink_y {}
+    set dummies {}
+    foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $driver} {
+            continue
+        }
+        # a dummy load's output drives nothing
+        set drives 0
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                set drives 1
+            }
+        }
+        set box [$inst getBBox]
+        if {!$drives && ![[$inst getMaster] isSequential]} {
+            lappend dummies $inst
+        } else {
+            lappend sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set x [expr {round([tcl::mathop::+ {*}$sink_x] / double([llength $sink_x]))}]
+    set y [expr {round([tcl::mathop::+ {*}$sink_y] / double([llength $sink_y]))}]
+    set box [$driver getBBox]
+    set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {$distance < [um $eco_clock_leaf_distance]} {
+        continue
+    }
+    foreach inst [concat [list $driver] $dummies] {
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        lappend relocated [$inst getName]
+    }
+    dict unset clock_drivers $name
+    puts [format "eco: clock driver %s moved %.1f um to its %d registers, with %d dummy loads, for the TT slew of %s ps at %s" \
+        $name [expr {$distance / 1000.0}] [llength $sink_x] [llength $dummies] $slew $pin_name]
+}
+puts "eco: [llength $relocated] clock cells moved to their registers"
+
 set clock_strengthened 0
 dict for {name worst} $clock_drivers {
     lassign $worst pin_name slew
@@ -455,15 +515,15 @@ proc changed_cells {} {
     return $changed
 }
 
-# Legalisation moves only new and resized cells: every other cell is locked around it.
+# Legalisation moves only new, resized and relocated cells: every other cell is locked around it.
 proc legalize_changed {} {
-    global masters_before
+    global masters_before relocated
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[dict exists $masters_before $name]
                 && [lindex [dict get $masters_before $name] 0] eq [[$inst getMaster] getName]
-                && [$inst getPlacementStatus] eq "PLACED"} {
+                && [$inst getPlacementStatus] eq "PLACED" && $name ni $relocated} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -472,6 +532,9 @@ proc legalize_changed {} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+}
+if {[llength $relocated] > 0} {
+    legalize_changed
 }
 
 # Nets whose wires can't stay: new nets, nets whose pins changed, and nets of cells that moved or
