@@ -253,14 +253,12 @@ close $report
 # CLOCK LEAF DRIVERS AWAY FROM THEIR REGISTERS
 # A leaf driver that the tree left far from its registers drives a long wire that no stronger cell
 # shortens (slice 15: a BUFx12 50 um from the eight flops of a predictor buffer entry read 65 ps at TT
-# before and after its flavour swap). Such a driver moves to its registers, with the tree's dummy loads
-# on its net, so that the long wire lies ahead of it, where the branch driver has only buffers to load.
+# before and after its flavour swap). Such a driver of a listed pin moves to its registers, with the
+# tree's dummy loads on its net, so that the long wire lies ahead of it, where the branch driver has
+# only buffers to load. The round's repair then starts from the moved cells' estimated wires.
 set relocated {}
 dict for {name worst} $clock_drivers {
     lassign $worst pin_name slew
-    if {$slew <= $clock_slew_limit} {
-        continue
-    }
     set driver [$block findInst $name]
     set leaf ""
     foreach iterm [$driver getITerms] {
@@ -630,6 +628,9 @@ set eco_hold_margin  5   ;# ps
 # the first trial of slice ECO 4 three swaps put the 86-pin reset net place7739 back on the reroute list.
 # A round that starts inside its targets repairs nothing, so a clean database goes through unchanged.
 set passes $eco_repair_passes
+if {[llength $relocated] > 0} {
+    judge_on_kept_wires
+}
 set start_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set start_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 if {$start_setup >= $eco_setup_target && $start_hold >= 0} {

@@ -159,4 +159,4 @@ set eco_repair_passes  4          ;# repair passes a round, each judged on the k
 set clock_slew_corner  TT_restricted
 set clock_slew_limit   60         ;# ps, sign-off's clock slew limit at the typical corner
 set eco_clock_slew_margin 3       ;# ps below that limit at which the ECO makes a clock driver stronger
-set eco_clock_leaf_distance 25    ;# um from its registers' centre beyond which a leaf driver over that limit moves
+set eco_clock_leaf_distance 25    ;# um from its registers' centre beyond which a listed leaf driver moves
