@@ -1080,6 +1080,46 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - not reached
      -
      - 83.30%
+   * - slice 15
+     - slice_route_14_threads
+     - the repaired RTL, a clean make of ``e0d73cb``: placement, tree, global route, detailed route (four workers) clean after 2 h 30 min, ECO rounds 1 to 3 with twelve; round 4 and the finish not ended
+     - +56.6
+     - +8.6 at global route; extracted -13.5 before ECO round 1, -0.3 before round 2, +6.7 before round 3
+     - 0
+     - +4.1 extracted before round 3
+     - 0
+     - 0 after the detailed route and ECO rounds 1 and 2
+     - 6,565, 49.04% placed; 7,693.1, 53.32% at global route
+   * - top 22
+     - slice_route_14_threads
+     - the top with the repaired slice, placed against the placed slice 15's views
+     - +15.0
+     - -174.0
+     - 0
+     -
+     - 422 (estimate, M6 278)
+     -
+     - 8,267, 82.79%
+   * - top clock tree 27
+     - slice_route_14_threads
+     - trial: clock tree of top 22 against the placed slice 15's ideal-clock views, hold into the slices left out of repair (4,406 hold buffers)
+     - +13.7
+     - not run
+     - 0
+     - +5.4
+     -
+     -
+     - 9,162, 83.12%
+   * - top route 18
+     - slice_route_14_threads
+     - trial: global route of clock tree 27 (route stage of ``e0d73cb``), detailed route with eight workers stopped in its second pass (41,550 violations after the first, 39 min 45 s)
+     -
+     - +10.8 at global route
+     - 0
+     - +5.0 at global route
+     - 0
+     - 41,550 after the first pass (stopped)
+     - 10,449, 83.60%
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 
@@ -1105,5 +1145,7 @@ Top clock tree 24 and top routes 13 and 14 ran in a build folder of their own on
 Top route 15 ran in the same build folder with the route stage of ``fa41056`` (``make route-top`` with the tree and earlier stages marked old, ``-o``), its global route at four threads and its detailed route at twelve; the other global routes in top_17_route_slew ran a copy of the route stage up to its repair at two threads (top_17_route_slew).
 Top route 15's detailed route ran a second time from its saved global route at fourteen threads, and top 20, top clock tree 25 and top route 16 ran a scratch copy of the scripts of ``fa41056`` with cell padding added, from top 19's floorplan and power grid, at four threads beside it (top_18_route_density).
 Slice 14 ran ``make final-slice DR_THREADS=12`` in a clean clone of ``1a00b6f`` from an empty build folder, at four threads and twelve for detailed routing, after the machine had been replaced; top 21, top clock tree 26 and top route 17 ran in a clone of ``e3327f4`` with the slice's build folder linked in and its stages marked old (``-o``), against the views of slice 14's tree (``SLICE_VIEW_STAGE=cts``), at four threads and low priority beside it (slice_route_13_repairs).
+Slice 15 ran ``make final-slice DR_THREADS=12`` in a clean clone of ``e0d73cb`` from an empty build folder, at four threads, after the machine had been replaced; its make was started again after the detailed route with the makefile of ``702e70d``, so its ECO routes ran twelve workers, and its ECO rounds 3 and 4 ran the ECO script of ``7896ed7`` and ``8c56c95`` (slice_route_14_threads). Top 22 ran in a clone of ``e0d73cb`` with the placed slice 15 linked in (``-o``), against its views (``SLICE_VIEW_STAGE=place``), at four threads; top clock tree 27 and top route 18 ran on a copy of top 22's build folder with the scripts of ``e0d73cb``, the route's global stage with ``ACCEPT_GLOBAL_ROUTE=1`` and its detailed route (``route_partial``) with the makefile of ``702e70d`` at eight workers.
+Every detailed route and ECO route before ``702e70d`` ran with four workers, whatever thread count the runs and records give for it, since ``flow/common.tcl`` set the session's threads from ``THREADS`` (4) after the command line's ``-threads``.
 The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 16, runs/remap_slice_route.png the finished slice 13, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

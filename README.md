@@ -8,7 +8,7 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `scripts/layout_picture.py` (`make pictures`) at commit `27336a0`: the eight slices (grey) in one row, the crossbar core in the 70 um east region, and the link stages in channels 1, 3 and 5, each lane's stage in a band of its own. The finished slice 13 is in `runs/remap_slice_route.png` (drawn from its final DEF at commit `626f02f`), and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
 
-**Status: the RTL changed at `1a00b6f` for three repairs, and no layout of it is signed off yet: the slice built from it (slice 14) is placed and globally routed without overflow (+8.6 ps, hold -3.5 ps after the route stage's repair), and its detailed route stood at 75 violations after its fifth pass, 4 h 9 min in, when this round ended, so it has no ECO round, extraction, GDS or sign-off run. The top is not signed off, has no finished detailed route and has not been laid out beyond its clock tree with slice 14. Slice 13, built from the RTL before the repairs, is signed off (SIGNOFF PASS, runs/signoff_07_slice13.rst, and again with its IR check fed where the top's vias land, runs/signoff_08_slice13_feeds.rst).**
+**Status: the RTL changed at `1a00b6f` for three repairs, and no layout of it is signed off yet. The slice built from it, slice 15, is routed without a violation and went through three of its four ECO rounds (extracted +6.7 ps of setup and +4.1 ps of hold before round 3), with one clock slew miss at TT (64.0 ps on 16 flops of two predictor buffer entries, against 60 ps) that the ECO stage now mends by moving the leaf drivers to their flops; its fourth round, finish and sign-off run had not ended when this round ended (runs/slice_route_14_threads.rst). Every detailed route of this project before `702e70d` ran with four workers whatever `DR_THREADS` said, since `flow/common.tcl` set the session's threads from `THREADS`; with eight, the top's first detailed-route pass took 40 minutes instead of 1 h 38 min. The top is not signed off, has no finished detailed route and has not been laid out with the repaired slice's finished views. Slice 13, built from the RTL before the repairs, is signed off (SIGNOFF PASS, runs/signoff_07_slice13.rst, and again with its IR check fed where the top's vias land, runs/signoff_08_slice13_feeds.rst).**
 
 The repairs (runs/slice_route_13_repairs.rst): a request directly behind a recency-only update of its own set now takes the new recency order instead of writing the stale one over it; admission to a tag bank reserves a write-back buffer row for each request in flight to it, so no recency update is dropped at a full buffer; every row change, recency alone included, marks the tag-cache slot dirty, so the order reaches HBM3; and a partner's two-beat message (HBM3 read data for the mesh, a mesh write for HBM3) is passed on only once both beats are in, so a partner that enters its reset between the beats cannot put a stale beat on the other partner's pins. The bench run `recency_and_cut_messages` fails on the RTL before `1a00b6f` in all six of its checks and passes on it. The top's constraints now bound the skew between the `clk` and `axi_clk` pins to 25 ps either way at SS and FF (doc/integration.rst, Clocks), as uncertainty between the two clocks, held by `make axi-clock-window`; on top clock tree 26 (top 21's tree, against slice 14's tree-stage views, placement parasitics) the crossings meet hold with +5.1 ps at FF after repair.
 
@@ -20,14 +20,14 @@ Of the RTL before the repairs: slice 13 is a clean `make final-slice` (scripts o
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS_restricted, slice | 1.25 ns | +9.7 ps in sign-off and in the flow's extraction | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 14 |
+| core clock at SS_restricted, slice | 1.25 ns | +9.7 ps in sign-off and in the flow's extraction | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 15 |
 | core clock at SS_restricted, top | 1.25 ns | +26.7 ps on the global route before and after its repair (top route 14: -69.8 ps before repair, +14.2 ps after), +20.0 ps after the tree and hold repair on placement parasitics; top 19 placed at +47.9 ps; -1,807.8 ps in the last sign-off run | top route 15, top route 14, top clock tree 24, top 19; top route 4 | open |
-| hold at FF_restricted, slice | no violation | +1.1 ps in sign-off and extracted | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 14 |
+| hold at FF_restricted, slice | no violation | +1.1 ps in sign-off and extracted | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 15 |
 | hold, top | no violation | +5.3 ps on the global route (7 buffers added there), +5.1 ps in both modes after the tree (3,506 buffers); -494.5 ps at SS, -517.1 ps at FF in the last sign-off run | top route 15, top clock tree 24; top route 4 | open |
-| routing, slice | no DRC beyond a stock block's | 0 router violations; sign-off LVS, routing and DRC pass | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 14 |
+| routing, slice | no DRC beyond a stock block's | 0 router violations; sign-off LVS, routing and DRC pass | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 15 |
 | routing, top | no DRC beyond a stock block's | global route without overflow (394 overflowing edges, 364 on M6, before M6 was given back over the slices); detailed route 607 router violations after 9 of its 30 passes (4 h 56 min) and 347 after 12, stopped there; 161,922 router violations and 1,437 LVS shorts in the last sign-off run | top route 15; top route 13; top route 4 | open |
-| clock slew at TT, slice | 60 ps | 41.1 ps from the tree (no clock driver changed by the ECO rounds) | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 14 |
-| slice port registers | within 45 ps of the slice's mean (plan), 62.5 ps (sign-off) | 24.3 ps at SS, 13.6 ps at FF (`make clock-report-slice`); 24.3 ps port skew in sign-off | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 14 |
+| clock slew at TT, slice | 60 ps | 41.1 ps from the tree (no clock driver changed by the ECO rounds) | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 15 |
+| slice port registers | within 45 ps of the slice's mean (plan), 62.5 ps (sign-off) | 24.3 ps at SS, 13.6 ps at FF (`make clock-report-slice`); 24.3 ps port skew in sign-off | slice 13, sign-off 7 (RTL before `1a00b6f`) | met before the repairs; open for slice 15 |
 | top clock | slices' pins within 10 ps, top's register mean within 10 ps of the slices', at SS and FF; about 600 ps to a slice pin; 60 ps slew at TT | on placement parasitics (`scripts/clock_report.py`, which counts them as missed until extracted): slices' pins within 1.2 ps (SS) and 1.1 ps (FF) of their mean, the slices' registers 0.7 ps after (SS) and 8.3 ps before (FF) the top's mean, 448.6 ps to a slice pin, clock slew at most 61.3 ps at TT (one pin over 60 ps); extracted figures need a routed top | top clock tree 24 | open |
 | slice clock insertion delay |  | 311.0 ps SS, 180.6 ps FF (extracted) | slice 13 | measured |
 | top clock insertion delay |  | 757.7 ps SS, 461.4 ps FF after the tree on placement parasitics | top clock tree 24 | measured |
@@ -46,7 +46,7 @@ Of the RTL before the repairs: slice 13 is a clean `make final-slice` (scripts o
 | slice size (estimate) | about 25,000 cells | 37,910 synthesized at `MISS_ENTRIES` 12 after the repairs (37,706 before them, 34,290 logic cells by the size check, whose bar is 75,000) | `make synth` | estimate exceeded, see below |
 | top size (estimate) | about 16,000 cells | 28,733 synthesized after the repairs (28,725 before them, 25,549 logic cells by the size check, bar 48,000) | `make synth` | estimate exceeded, see below |
 
-Slice figures come from slice 13, a clean `make final-slice` at commit `937833f` (the slice's scripts are those of `6f4a3f7`; the later commits change only the top's branches of the shared scripts), and its whole sign-off runs with `--record` in the same clone, at `937833f` and, with the IR check fed at the top's vias, at `77024cc` (runs/slice_route_12_link_pins.rst, runs/signoff_07_slice13.rst, runs/signoff_08_slice13_feeds.rst). Top figures come from top 19 (placed against the views of the placed slice 13, runs/top_15_fence_buffers.rst), top clock tree 24 and top routes 13 to 15, built against the views of the finished slice 13 (runs/top_16_route_capacity.rst, runs/top_17_route_slew.rst, runs/top_18_route_density.rst), at the commits that runs/runs.rst gives for each; the top's sign-off figures are still those of its whole run on top route 4 at commit `1d2f207` (runs/signoff_05_eco_rounds.rst). Mutant, coverage and bench figures come from the CI run of commit `d866dd7` (RTL of `1a00b6f`). Slice 14, top 21 and top clock tree 26 are the repaired RTL's layouts so far (runs/slice_route_13_repairs.rst); every other layout figure here is of the RTL before the repairs. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
+Slice figures come from slice 13, a clean `make final-slice` at commit `937833f` (the slice's scripts are those of `6f4a3f7`; the later commits change only the top's branches of the shared scripts), and its whole sign-off runs with `--record` in the same clone, at `937833f` and, with the IR check fed at the top's vias, at `77024cc` (runs/slice_route_12_link_pins.rst, runs/signoff_07_slice13.rst, runs/signoff_08_slice13_feeds.rst). Top figures come from top 19 (placed against the views of the placed slice 13, runs/top_15_fence_buffers.rst), top clock tree 24 and top routes 13 to 15, built against the views of the finished slice 13 (runs/top_16_route_capacity.rst, runs/top_17_route_slew.rst, runs/top_18_route_density.rst), at the commits that runs/runs.rst gives for each; the top's sign-off figures are still those of its whole run on top route 4 at commit `1d2f207` (runs/signoff_05_eco_rounds.rst). Mutant, coverage and bench figures come from the CI run of commit `d866dd7` (RTL of `1a00b6f`). Slice 14, top 21 and top clock tree 26 (runs/slice_route_13_repairs.rst), and slice 15 and top 22 (runs/slice_route_14_threads.rst) are the repaired RTL's layouts so far; every other layout figure here is of the RTL before the repairs. Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
 ## Closed and open
 
@@ -71,11 +71,11 @@ Closed:
 
 Open:
 
-- Slice 14, the repaired RTL's slice (runs/slice_route_13_repairs.rst): placed +56.6 ps, tree +14.5 ps, global route without overflow (+8.6 ps and hold -3.5 ps after repair). Its detailed route at twelve threads went from 16,049 violations after the first pass (61 min) to 3,924 after the second (84 min), 3,288 after the third (61 min), 232 after the fourth (35 min) and 75 after the fifth (8 min), with about four of its twelve threads busy; slice 13's first pass had left 20,849 in 26 minutes at ten threads, and its whole route had ended clean in 1 h 49 min. It was stopped in its sixth pass when this round ended, so no ECO round, extraction, GDS or sign-off of the repaired slice exists, and the slice figures in the table are still slice 13's. Where the violations stand was not written (the slice's route wrote its markers every ten passes; it now writes them after every pass), and why this route is so much slower was not found.
-- The top with the repaired slice: top 21 is placed (+87.5 ps) and top clock tree 26 built against slice 14's tree-stage views (+11.5 ps, hold +4.8 ps, 10,872 hold buffers, which finished views will lower as they did on top clock tree 24); its global route (top route 17) was still in its router's fourth round of extra iterations after 81 minutes and was stopped, as top routes 11 and 12 on trees against tree-stage views had been, so there is no route, extraction or sign-off of it. Every other top figure below is of the RTL before the repairs. The `clk` to `axi_clk` window is therefore met on placement parasitics only and is not signed off.
+- Slice 15, the repaired RTL's slice (runs/slice_route_14_threads.rst), a clean `make final-slice` of `e0d73cb`: it repeated slice 14 to the global route (placed +56.6 ps, tree +14.5 ps, global route without overflow, +8.6 ps and hold -3.5 ps after repair), and its detailed route ended with no violation after 2 h 30 min with four workers. Its ECO rounds ran with twelve: extracted -13.5 ps before round 1, -0.3 ps before round 2 and +6.7 ps (hold +4.1 ps) before round 3. Sixteen flops of two predictor buffer entries read 64.0 to 65.0 ps of clock slew at TT in every round, against 60 ps, because the tree left their leaf drivers 74 um away; two sizing steps did not help, and since `7896ed7` and `8c56c95` the ECO stage moves such a driver to its flops instead. Round 3 moved one of the two; round 4, the finish and the slice's sign-off run had not ended when this round ended, so the slice figures in the table are still slice 13's. Slice 14's slow detailed route (61 and 84 minutes for its first two passes) was four workers on a busier machine, not the netlist.
+- The top with the repaired slice: top 22 is placed against the placed slice 15's views (+15.0 ps; the placement's routing estimate -174.0 ps with 422 overflowing edges, the estimate without the route stage's M6 correction). Its tree waits for the finished slice's views: tree-stage views had given top clock tree 26 10,872 hold buffers and a global route (top route 17) that did not converge. Top clock tree 27 and top route 18 were a trial on the same placement against the placed slice's views, with hold into the slices left out of repair as for any ideal-clock view: global route without overflow, +10.8 ps and hold +5.0 ps, and a detailed route with eight workers whose first pass left 41,550 violations in 39 min 45 s; it was stopped in its second pass, since its memory (22.6 GB) and the slice's ECO route together left under 5 GB free. Every other top figure below is of the RTL before the repairs. The `clk` to `axi_clk` window is therefore met on placement parasitics only (top clock tree 26) and is not signed off.
 - A mesh write cut between its flits can reach the HBM3 pins before the block's reset only if the mesh stop enters its reset at least three cycles before `rst_n` falls, since a write's second beat leaves seven cycles after its first arrives; the integration notes bound a partner's reset entry only from above, so the case (and the repair) covers that early entry.
 
-- The top's detailed route on the new floorplan: top route 15, from a global route without overflow, went from 37,404 violations after the first pass to 12,829 after the second (7,334 on M2 and M3 and 3,468 on M4, most of them end-of-line keep-outs, shorts and spacing among the cells, 361 on M6), 3,259 after the fourth, 607 after the ninth and 347 after the twelfth, at fourteen threads, and was stopped in its thirteenth pass, 5 h 41 min in, so that this round could end; its database is lost and the stage must run again from the saved global route (runs/top_18_route_density.rst). Each pass from the eighth on takes 5 to 16 minutes for 13 to 24% of what is left, so the whole route needs six and a half hours or more. The route stage therefore routes 9 passes in a first session, saves `route_partial.odb` with the router's markers after each pass, and continues from it in a second (`90f269b`); the second session has not run, and whether it keeps the first's routes and works mostly on what is left, as the router appears to do in the slice's ECO rounds, is not known. An ECO round's route also goes over the whole die, so each top ECO round will take hours.
+- The top's detailed route on the new floorplan: top route 15, from a global route without overflow, went from 37,404 violations after the first pass to 12,829 after the second (7,334 on M2 and M3 and 3,468 on M4, most of them end-of-line keep-outs, shorts and spacing among the cells, 361 on M6), 3,259 after the fourth, 607 after the ninth and 347 after the twelfth, with four workers (it was started at fourteen threads, which the flow then overrode), and was stopped in its thirteenth pass, 5 h 41 min in, so that this round could end; its database is lost and the stage must run again from the saved global route (runs/top_18_route_density.rst). Each pass from the eighth on takes 5 to 16 minutes for 13 to 24% of what is left, so the whole route needed six and a half hours or more with four workers; with eight, top route 18's first pass took 39 min 45 s against that route's 1 h 38 min. The route stage therefore routes 9 passes in a first session, saves `route_partial.odb` with the router's markers after each pass, and continues from it in a second (`90f269b`); the second session has not run, and whether it keeps the first's routes and works mostly on what is left, as the router appears to do in the slice's ECO rounds, is not known. An ECO round's route also goes over the whole die, so each top ECO round will take hours.
 - Where the router spends its time: its first pass took 7 to 19 minutes on each tenth of its workers that brought thousands of violations and 3 to 10 on the others; where the violations stand was not written (the first session of the new stage writes the markers after each pass). The cells crowd in the lane bands of the link-stage channels (a 5 um tile at 1.04 of its area after the tree), in the east region (52 tiles over 70% after the tree, up to 21 signal pins per um2) and, after the route stage's repair, in the strips, where 3,698 of its 4,693 BUFx12f and BUFx16f repeaters stand in clusters of 300 to 400 half-way across each slice; those repeaters split the links and brought the slew misses down, and `move_strip_repeaters` does not move them, since they stand over the slices when it looks (runs/top_18_route_density.rst, `scripts/tile_density.tcl`). One site of cell padding in placement and every legalization (top 20, top clock tree 25, top route 16) halved the east region's tiles over 80% and emptied the strips' but cost 11 ps of setup and 15 more slew misses at global route; its effect on the router was not run, so it is not in the flow.
 - Earlier: top route 14 had gone from 32,367 to 9,258 before it was stopped the same way (runs/top_17_route_slew.rst). Every global route of the top before top route 14 overflowed over slices 5 to 7 (2,169 edges on top route 7, 16,236 on top route 10, 394 on top route 13), and the placement's routing estimate showed the same. The cause was the global router's own model: it halves a layer's capacity wherever the layer below is obstructed and the layer's vias are wide, and M6 meets that rule over the slices' M5 obstruction, so over every slice it counted half of the only horizontal layer, although no signal via goes below M6 there. Since `05b6761` the route stage raises M6 by 0.9 and cuts it by half again outside the slices (runs/top_16_route_capacity.rst). The placement's estimate (`flow/place.tcl`) still routes without that correction, so the overflow figures of tops 14 to 19 overstate their congestion. Three other ideas were judged on the same tree and did not help: CUGR (8,988 nets with overflow), slew and capacitance margins ahead of the route (467 edges, 4,437 more buffers), 50 router passes (cut off after 64 minutes), and removing every other M8 strap pair, whose via stacks take two M6 rows in every 10.8 um over a slice (281 edges against 384, 1.2% more M6).
 - The top's slew and setup on the global route: top route 14's parasitics showed 578 pins over the 320 ps slew limit (up to 545.8 ps), link runs of 160 to 245 um that the router took on M2 along the strips instead of M6 over the slices, and -69.8 ps of setup before repair. Since `fa41056` the route stage spaces repeaters at 150 um before the route (4,693 repeaters on that tree), routes with `global_route -resistance_aware` and keeps 40% of M2 in the strips over the slices; top route 15, on the same tree, has 5 pins over the limit (worst 340.3 ps at `wire46825/A`) and +26.7 ps of setup before repair, at the cost of 16% more global-route wire and a router time of 22 minutes instead of 3 (runs/top_17_route_slew.rst). Each part alone was judged too and left more misses. The 5 pins are left to the ECO stage's driver sizing; the top's ECO stage (`make eco-top`) has not run on a routed top of this floorplan. The strip's M2 cut of 0.6 was the only value tried.
@@ -89,7 +89,7 @@ Open:
 - Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
 - The kit's FF RVT Liberty gives XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 an unconditional arc per input that SS and TT lack, which OpenSTA dropped in two-corner sessions (STA-1111). `scripts/restricted_lib.py` drops such an arc where conditional arcs cover the same pins, so FF hold on these cells reads slightly less pessimistic than the kit file as shipped; only the FF RVT SIMPLE library changed.
 - The sign-off DRC reads a sample of windows (54 of 270 on the slice, 512 of 2,560 on the top), so windows it did not read can hold markers.
-- CI on a clean clone of commit `6e70d98`, whose code is that of this README's commit, passed in 23.4 minutes (9 steps passed), its function steps taking 779 s (slice) and 1,011 s (top), at low priority beside slice 14's detailed route; `d866dd7` passed in 26.5 minutes (815 s and 1,080 s) beside it and top 21's placement; `b96e700`, before the credits run's victim read, passed in 23.2 minutes (752 s and 1,009 s), with one branch uncovered at each level. Earlier, `90f269b` passed in 34.2 minutes (1,964 s and 2,029 s) beside the top's detailed route; `77024cc` passed in 41.1 minutes (2,440 s and 2,352 s) the same way, and `fa41056` in 36.5 minutes (2,168 s and 2,156 s) beside the top's global route at four threads and the start of its detailed route at twelve; commit `364a9ea` passed in 30.6 minutes beside a detailed route, and commits `5f6dff6`, `37ee0dc` and `2ce612a` passed in 33.3, 32.1 and 26.3 minutes, and `c7391c9` in 18.4 minutes on an earlier machine. The 20-minute aim is missed, and nothing that the project may set brings it under: each level's function step builds the whole engine's testbench with Verilator, and on a clean clone of `b2e3831`, with both levels' `--only bench` runs side by side and little else on the machine, that build took 1,547 s (top) and 1,529 s (slice) in one Verilator thread, and each step 27.4 and 27.2 minutes. `signoff` has no setting for the bench's compiler options or threads (`-j 14` gave the same Verilator command as `-j 6`), and between runs the same build ranged from 1,337 to 1,845 s of CPU with no change to its inputs, so the machine's speed sets it. Verilator spends most of that time in its gate optimization: the top's bench took 36 s with `-fno-gate`, and under 30 s with the HBM3 partner model, `response_router` or `miss_status` left out, but sign-off builds the bench with its own options.
+- CI on a clean clone of commit `702e70d` passed in 18.5 minutes (9 steps passed), its function steps taking 769 s (slice) and 1,019 s (top), at low priority beside slice 15's ECO route; the later commits change only flow scripts that CI does not run (the ECO stage, the top's route stage and their settings) and the documents. `6e70d98` passed in 23.4 minutes (779 s and 1,011 s) beside slice 14's detailed route; `d866dd7` passed in 26.5 minutes (815 s and 1,080 s) beside it and top 21's placement; `b96e700`, before the credits run's victim read, passed in 23.2 minutes (752 s and 1,009 s), with one branch uncovered at each level. Earlier, `90f269b` passed in 34.2 minutes (1,964 s and 2,029 s) beside the top's detailed route; `77024cc` passed in 41.1 minutes (2,440 s and 2,352 s) the same way, and `fa41056` in 36.5 minutes (2,168 s and 2,156 s) beside the top's global route at four threads and the start of its detailed route at twelve; commit `364a9ea` passed in 30.6 minutes beside a detailed route, and commits `5f6dff6`, `37ee0dc` and `2ce612a` passed in 33.3, 32.1 and 26.3 minutes, and `c7391c9` in 18.4 minutes on an earlier machine. The 20-minute aim is met only when the machine is quiet, and nothing that the project may set brings the function steps down: each level's function step builds the whole engine's testbench with Verilator, and on a clean clone of `b2e3831`, with both levels' `--only bench` runs side by side and little else on the machine, that build took 1,547 s (top) and 1,529 s (slice) in one Verilator thread, and each step 27.4 and 27.2 minutes. `signoff` has no setting for the bench's compiler options or threads (`-j 14` gave the same Verilator command as `-j 6`), and between runs the same build ranged from 1,337 to 1,845 s of CPU with no change to its inputs, so the machine's speed sets it. Verilator spends most of that time in its gate optimization: the top's bench took 36 s with `-fno-gate`, and under 30 s with the HBM3 partner model, `response_router` or `miss_status` left out, but sign-off builds the bench with its own options.
 - The slice is 1.5 times and the top 1.8 times the cell estimate. The excess in the slice is mostly the two 256-bit, eight-entry flop queues behind the mesh request and HBM3 response credits; at the top it is the per-slice request and unpack buffers of the crossbar. Every value of `MISS_ENTRIES` from 12 to 24 is far above the estimate, so it is set to 12, the nearest.
 - doc/integration.rst now derives the neighbours' clock window from the zero minimum delays and the budgets instead of the earlier ±31 ps, and its insertion figures are those of top clock tree 24 on placement parasitics, not yet of a routed top.
 - Release 1.0 (a clean `make signoff` and `signoff run --release` at both levels) has not been made, since the top is not signed off.
