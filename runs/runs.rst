@@ -1082,7 +1082,7 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 83.30%
    * - slice 15
      - slice_route_14_threads
-     - the repaired RTL, a clean make of ``e0d73cb``: placement, tree, global route, detailed route (four workers) clean after 2 h 30 min, ECO rounds 1 to 3 with twelve; round 4 and the finish not ended
+     - the repaired RTL, a clean make of ``e0d73cb``: placement, tree, global route, detailed route (four workers) clean after 2 h 30 min, ECO rounds 1 to 3 with twelve; round 4's edits (hold -11.5 ps extracted before them), its route and the finish not ended
      - +56.6
      - +8.6 at global route; extracted -13.5 before ECO round 1, -0.3 before round 2, +6.7 before round 3
      - 0

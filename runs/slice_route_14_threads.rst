@@ -74,8 +74,13 @@ Rounds 1 and 2 ran ``flow/eco.tcl`` of ``e0d73cb``; rounds 3 and 4 the script of
    * - 3
      - +6.7, 0, +4.1
      - 16 (64.0 ps)
-     - one leaf driver moved, 48 nets
-     -
+     - one leaf driver moved, 48 nets, no repair pass
+     - 521 violations after the first pass (11 min), none after 34 min
+   * - 4
+     - +6.8, 0, -11.5
+     - 8 (59.5 ps), all on entry 0; entry 1's moved leaf under 57 ps
+     - entry 0's leaf driver moved, 52 cells changed, 144 nets; +10.7 ps and hold +3.4 ps on kept wires
+     - not ended
 
 The 16 pins over the margin are the sixteen flops of two predictor buffer entries, each on a gated leaf whose driver (``clkbuf_2_2_0`` of ``u_predictor_buffer.g_entry[0]`` and ``[1]``) the tree had placed at (44.9, 77.5) um, 74 um from its eight flops at (11 to 18, 28 to 36) um.
 Rounds 1 and 2 swapped that driver from BUFx12 LVT to SLVT and then to BUFx12f, and the slew moved from 64.9 to 65.0 and 64.0 ps: the leaf's wire, not the driver, sets it.
@@ -83,6 +88,8 @@ Since ``7896ed7`` a listed leaf driver more than 25 um from the centre of its re
 Round 3 moved the entry 1 driver only, since the script of ``7896ed7`` moved a driver over the limit itself and entry 0 read 60.0 ps, and it skipped its repair passes, since it judged its start on the moved nets' old extracted wires.
 ``8c56c95`` moves any listed driver that is far from its registers and judges the start on the moved nets' estimates.
 On round 2's database, a trial of the edit session with that script moved both drivers, the first repair pass took hold from -13.2 ps back to +5.0 ps on kept wires with 29 cells, and setup stayed at +11.3 ps.
+Round 3's unrepaired move showed in round 4's extraction as -11.5 ps of hold at FF, and its leaf read under 57 ps at TT, where it had read 64.0 ps.
+Round 4 moved entry 0's driver, and its first repair pass took hold back to +3.4 ps on kept wires.
 
 Top 22 and a trial route at eight workers
 -----------------------------------------
@@ -124,5 +131,5 @@ So the top's detailed route needs the machine alone; at eight workers its first 
 Not run
 -------
 
-- Slice 15's fourth ECO round, finish, views and sign-off run had not ended when this round ended.
+- Slice 15's fourth ECO round's detailed route, its finish, views and sign-off run had not ended when this round ended, so no extracted figure after round 4's edits exists, and whether entry 0's moved leaf and round 4's hold repair hold on extracted wires was not seen.
 - The top has no tree, route or sign-off on the finished slice 15's views.

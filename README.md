@@ -8,7 +8,7 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `scripts/layout_picture.py` (`make pictures`) at commit `27336a0`: the eight slices (grey) in one row, the crossbar core in the 70 um east region, and the link stages in channels 1, 3 and 5, each lane's stage in a band of its own. The finished slice 13 is in `runs/remap_slice_route.png` (drawn from its final DEF at commit `626f02f`), and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
 
-**Status: the RTL changed at `1a00b6f` for three repairs, and no layout of it is signed off yet. The slice built from it, slice 15, is routed without a violation and went through three of its four ECO rounds (extracted +6.7 ps of setup and +4.1 ps of hold before round 3), with one clock slew miss at TT (64.0 ps on 16 flops of two predictor buffer entries, against 60 ps) that the ECO stage now mends by moving the leaf drivers to their flops; its fourth round, finish and sign-off run had not ended when this round ended (runs/slice_route_14_threads.rst). Every detailed route of this project before `702e70d` ran with four workers whatever `DR_THREADS` said, since `flow/common.tcl` set the session's threads from `THREADS`; with eight, the top's first detailed-route pass took 40 minutes instead of 1 h 38 min. The top is not signed off, has no finished detailed route and has not been laid out with the repaired slice's finished views. Slice 13, built from the RTL before the repairs, is signed off (SIGNOFF PASS, runs/signoff_07_slice13.rst, and again with its IR check fed where the top's vias land, runs/signoff_08_slice13_feeds.rst).**
+**Status: the RTL changed at `1a00b6f` for three repairs, and no layout of it is signed off yet. The slice built from it, slice 15, is routed without a violation and went through three of its four ECO rounds (extracted +6.7 ps of setup and +4.1 ps of hold before round 3), with a clock slew miss at TT (64.0 ps on 16 flops of two predictor buffer entries, against 60 ps) that the ECO stage now mends by moving the leaf drivers to their flops: the leaf moved in round 3 read under 57 ps in round 4's extraction, and round 4 moved the other and repaired the hold that the first move had cost (-11.5 ps extracted, +3.4 ps on kept wires after the edits). Round 4's detailed route, the finish and the sign-off run had not ended when this round ended (runs/slice_route_14_threads.rst). Every detailed route of this project before `702e70d` ran with four workers whatever `DR_THREADS` said, since `flow/common.tcl` set the session's threads from `THREADS`; with eight, the top's first detailed-route pass took 40 minutes instead of 1 h 38 min. The top is not signed off, has no finished detailed route and has not been laid out with the repaired slice's finished views. Slice 13, built from the RTL before the repairs, is signed off (SIGNOFF PASS, runs/signoff_07_slice13.rst, and again with its IR check fed where the top's vias land, runs/signoff_08_slice13_feeds.rst).**
 
 The repairs (runs/slice_route_13_repairs.rst): a request directly behind a recency-only update of its own set now takes the new recency order instead of writing the stale one over it; admission to a tag bank reserves a write-back buffer row for each request in flight to it, so no recency update is dropped at a full buffer; every row change, recency alone included, marks the tag-cache slot dirty, so the order reaches HBM3; and a partner's two-beat message (HBM3 read data for the mesh, a mesh write for HBM3) is passed on only once both beats are in, so a partner that enters its reset between the beats cannot put a stale beat on the other partner's pins. The bench run `recency_and_cut_messages` fails on the RTL before `1a00b6f` in all six of its checks and passes on it. The top's constraints now bound the skew between the `clk` and `axi_clk` pins to 25 ps either way at SS and FF (doc/integration.rst, Clocks), as uncertainty between the two clocks, held by `make axi-clock-window`; on top clock tree 26 (top 21's tree, against slice 14's tree-stage views, placement parasitics) the crossings meet hold with +5.1 ps at FF after repair.
 
@@ -71,7 +71,7 @@ Closed:
 
 Open:
 
-- Slice 15, the repaired RTL's slice (runs/slice_route_14_threads.rst), a clean `make final-slice` of `e0d73cb`: it repeated slice 14 to the global route (placed +56.6 ps, tree +14.5 ps, global route without overflow, +8.6 ps and hold -3.5 ps after repair), and its detailed route ended with no violation after 2 h 30 min with four workers. Its ECO rounds ran with twelve: extracted -13.5 ps before round 1, -0.3 ps before round 2 and +6.7 ps (hold +4.1 ps) before round 3. Sixteen flops of two predictor buffer entries read 64.0 to 65.0 ps of clock slew at TT in every round, against 60 ps, because the tree left their leaf drivers 74 um away; two sizing steps did not help, and since `7896ed7` and `8c56c95` the ECO stage moves such a driver to its flops instead. Round 3 moved one of the two; round 4, the finish and the slice's sign-off run had not ended when this round ended, so the slice figures in the table are still slice 13's. Slice 14's slow detailed route (61 and 84 minutes for its first two passes) was four workers on a busier machine, not the netlist.
+- Slice 15, the repaired RTL's slice (runs/slice_route_14_threads.rst), a clean `make final-slice` of `e0d73cb`: it repeated slice 14 to the global route (placed +56.6 ps, tree +14.5 ps, global route without overflow, +8.6 ps and hold -3.5 ps after repair), and its detailed route ended with no violation after 2 h 30 min with four workers. Its ECO rounds ran with twelve: extracted -13.5 ps before round 1, -0.3 ps before round 2 and +6.7 ps (hold +4.1 ps) before round 3. Sixteen flops of two predictor buffer entries read 64.0 to 65.0 ps of clock slew at TT in every round, against 60 ps, because the tree left their leaf drivers 74 um away; two sizing steps did not help, and since `7896ed7` and `8c56c95` the ECO stage moves such a driver to its flops instead. Round 3 moved one of the two, whose flops then read under 57 ps, and round 4 the other, with hold repaired from -11.5 ps extracted to +3.4 ps on kept wires; round 4's detailed route, the finish and the slice's sign-off run had not ended when this round ended, so the slice figures in the table are still slice 13's. Slice 14's slow detailed route (61 and 84 minutes for its first two passes) was four workers on a busier machine, not the netlist.
 - The top with the repaired slice: top 22 is placed against the placed slice 15's views (+15.0 ps; the placement's routing estimate -174.0 ps with 422 overflowing edges, the estimate without the route stage's M6 correction). Its tree waits for the finished slice's views: tree-stage views had given top clock tree 26 10,872 hold buffers and a global route (top route 17) that did not converge. Top clock tree 27 and top route 18 were a trial on the same placement against the placed slice's views, with hold into the slices left out of repair as for any ideal-clock view: global route without overflow, +10.8 ps and hold +5.0 ps, and a detailed route with eight workers whose first pass left 41,550 violations in 39 min 45 s; it was stopped in its second pass, since its memory (22.6 GB) and the slice's ECO route together left under 5 GB free. Every other top figure below is of the RTL before the repairs. The `clk` to `axi_clk` window is therefore met on placement parasitics only (top clock tree 26) and is not signed off.
 - A mesh write cut between its flits can reach the HBM3 pins before the block's reset only if the mesh stop enters its reset at least three cycles before `rst_n` falls, since a write's second beat leaves seven cycles after its first arrives; the integration notes bound a partner's reset entry only from above, so the case (and the repair) covers that early entry.
 
@@ -89,7 +89,7 @@ Open:
 - Three mutants survive in the top's draw and one in the slice's. New checks (output headers at reset and while valid is low, a held install, a write hit in a stream of hits) caught the others, among them the response turn held at reset and a wrong reset value of a slow-tier tag. The four left change no output by the reasoning in doc/testbench.rst (second fill lines 12 to 19 are never used with 12 entries, a transit compare whose result reaches nothing, a word rewritten before use) or need 2^31 write-backs; an output hash over every run agreed with the unmutated design for three of them, which supports but does not prove that reasoning.
 - The kit's FF RVT Liberty gives XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 an unconditional arc per input that SS and TT lack, which OpenSTA dropped in two-corner sessions (STA-1111). `scripts/restricted_lib.py` drops such an arc where conditional arcs cover the same pins, so FF hold on these cells reads slightly less pessimistic than the kit file as shipped; only the FF RVT SIMPLE library changed.
 - The sign-off DRC reads a sample of windows (54 of 270 on the slice, 512 of 2,560 on the top), so windows it did not read can hold markers.
-- CI on a clean clone of commit `702e70d` passed in 18.5 minutes (9 steps passed), its function steps taking 769 s (slice) and 1,019 s (top), at low priority beside slice 15's ECO route; the later commits change only flow scripts that CI does not run (the ECO stage, the top's route stage and their settings) and the documents. `6e70d98` passed in 23.4 minutes (779 s and 1,011 s) beside slice 14's detailed route; `d866dd7` passed in 26.5 minutes (815 s and 1,080 s) beside it and top 21's placement; `b96e700`, before the credits run's victim read, passed in 23.2 minutes (752 s and 1,009 s), with one branch uncovered at each level. Earlier, `90f269b` passed in 34.2 minutes (1,964 s and 2,029 s) beside the top's detailed route; `77024cc` passed in 41.1 minutes (2,440 s and 2,352 s) the same way, and `fa41056` in 36.5 minutes (2,168 s and 2,156 s) beside the top's global route at four threads and the start of its detailed route at twelve; commit `364a9ea` passed in 30.6 minutes beside a detailed route, and commits `5f6dff6`, `37ee0dc` and `2ce612a` passed in 33.3, 32.1 and 26.3 minutes, and `c7391c9` in 18.4 minutes on an earlier machine. The 20-minute aim is met only when the machine is quiet, and nothing that the project may set brings the function steps down: each level's function step builds the whole engine's testbench with Verilator, and on a clean clone of `b2e3831`, with both levels' `--only bench` runs side by side and little else on the machine, that build took 1,547 s (top) and 1,529 s (slice) in one Verilator thread, and each step 27.4 and 27.2 minutes. `signoff` has no setting for the bench's compiler options or threads (`-j 14` gave the same Verilator command as `-j 6`), and between runs the same build ranged from 1,337 to 1,845 s of CPU with no change to its inputs, so the machine's speed sets it. Verilator spends most of that time in its gate optimization: the top's bench took 36 s with `-fno-gate`, and under 30 s with the HBM3 partner model, `response_router` or `miss_status` left out, but sign-off builds the bench with its own options.
+- CI on a clean clone of commit `5a524ce`, whose code is that of this README's commit, passed in 21.5 minutes (9 steps passed), its function steps taking 803 s (slice) and 1,128 s (top), at low priority beside slice 15's ECO route; `702e70d` passed in 18.5 minutes (769 s and 1,019 s) the same way. `6e70d98` passed in 23.4 minutes (779 s and 1,011 s) beside slice 14's detailed route; `d866dd7` passed in 26.5 minutes (815 s and 1,080 s) beside it and top 21's placement; `b96e700`, before the credits run's victim read, passed in 23.2 minutes (752 s and 1,009 s), with one branch uncovered at each level. Earlier, `90f269b` passed in 34.2 minutes (1,964 s and 2,029 s) beside the top's detailed route; `77024cc` passed in 41.1 minutes (2,440 s and 2,352 s) the same way, and `fa41056` in 36.5 minutes (2,168 s and 2,156 s) beside the top's global route at four threads and the start of its detailed route at twelve; commit `364a9ea` passed in 30.6 minutes beside a detailed route, and commits `5f6dff6`, `37ee0dc` and `2ce612a` passed in 33.3, 32.1 and 26.3 minutes, and `c7391c9` in 18.4 minutes on an earlier machine. The 20-minute aim is met only when the machine is quiet, and nothing that the project may set brings the function steps down: each level's function step builds the whole engine's testbench with Verilator, and on a clean clone of `b2e3831`, with both levels' `--only bench` runs side by side and little else on the machine, that build took 1,547 s (top) and 1,529 s (slice) in one Verilator thread, and each step 27.4 and 27.2 minutes. `signoff` has no setting for the bench's compiler options or threads (`-j 14` gave the same Verilator command as `-j 6`), and between runs the same build ranged from 1,337 to 1,845 s of CPU with no change to its inputs, so the machine's speed sets it. Verilator spends most of that time in its gate optimization: the top's bench took 36 s with `-fno-gate`, and under 30 s with the HBM3 partner model, `response_router` or `miss_status` left out, but sign-off builds the bench with its own options.
 - The slice is 1.5 times and the top 1.8 times the cell estimate. The excess in the slice is mostly the two 256-bit, eight-entry flop queues behind the mesh request and HBM3 response credits; at the top it is the per-slice request and unpack buffers of the crossbar. Every value of `MISS_ENTRIES` from 12 to 24 is far above the estimate, so it is set to 12, the nearest.
 - doc/integration.rst now derives the neighbours' clock window from the zero minimum delays and the budgets instead of the earlier ±31 ps, and its insertion figures are those of top clock tree 24 on placement parasitics, not yet of a routed top.
 - Release 1.0 (a clean `make signoff` and `signoff run --release` at both levels) has not been made, since the top is not signed off.
