@@ -1082,14 +1082,14 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 83.30%
    * - slice 15
      - slice_route_14_threads
-     - the repaired RTL, a clean make of ``e0d73cb``: placement, tree, global route, detailed route (four workers) clean after 2 h 30 min, ECO rounds 1 to 3 with twelve; round 4's edits (hold -11.5 ps extracted before them), its route and the finish not ended
+     - the repaired RTL, a clean make of ``e0d73cb``: placement, tree, global route, detailed route (four workers) clean after 2 h 30 min, four ECO rounds with twelve (hold -11.5 ps extracted before round 4), finish: +10.6 ps, hold +2.9 ps extracted; no sign-off run yet
      - +56.6
-     - +8.6 at global route; extracted -13.5 before ECO round 1, -0.3 before round 2, +6.7 before round 3
+     - +8.6 at global route; extracted -13.5 before ECO round 1, -0.3 before round 2, +6.7 before round 3, +10.6 at finish
      - 0
-     - +4.1 extracted before round 3
+     - +2.9 extracted at finish
      - 0
-     - 0 after the detailed route and ECO rounds 1 and 2
-     - 6,565, 49.04% placed; 7,693.1, 53.32% at global route
+     - 0 after the detailed route and every ECO round
+     - 6,565, 49.04% placed; 7,693.1, 53.32% at global route; 7,704.5 at finish
    * - top 22
      - slice_route_14_threads
      - the top with the repaired slice, placed against the placed slice 15's views

@@ -80,7 +80,7 @@ Rounds 1 and 2 ran ``flow/eco.tcl`` of ``e0d73cb``; rounds 3 and 4 the script of
      - +6.8, 0, -11.5
      - 8 (59.5 ps), all on entry 0; entry 1's moved leaf under 57 ps
      - entry 0's leaf driver moved, 52 cells changed, 144 nets; +10.7 ps and hold +3.4 ps on kept wires
-     - not ended
+     - none after 22 min
 
 The 16 pins over the margin are the sixteen flops of two predictor buffer entries, each on a gated leaf whose driver (``clkbuf_2_2_0`` of ``u_predictor_buffer.g_entry[0]`` and ``[1]``) the tree had placed at (44.9, 77.5) um, 74 um from its eight flops at (11 to 18, 28 to 36) um.
 Rounds 1 and 2 swapped that driver from BUFx12 LVT to SLVT and then to BUFx12f, and the slew moved from 64.9 to 65.0 and 64.0 ps: the leaf's wire, not the driver, sets it.
@@ -90,6 +90,18 @@ Round 3 moved the entry 1 driver only, since the script of ``7896ed7`` moved a d
 On round 2's database, a trial of the edit session with that script moved both drivers, the first repair pass took hold from -13.2 ps back to +5.0 ps on kept wires with 29 cells, and setup stayed at +11.3 ps.
 Round 3's unrepaired move showed in round 4's extraction as -11.5 ps of hold at FF, and its leaf read under 57 ps at TT, where it had read 64.0 ps.
 Round 4 moved entry 0's driver, and its first repair pass took hold back to +3.4 ps on kept wires.
+
+The finish (fill, extraction, GDS) after round 4 read, from its own extraction:
+
+.. code-block:: text
+
+   cells 52330
+   cells_area_um2 7704.5
+   extracted_wns_ps 10.6
+   extracted_tns_ps 0.0
+   extracted_hold_wns_ps 2.9
+   insertion_delay_ps SS_restricted 307.2
+   insertion_delay_ps FF_restricted 178.7
 
 Top 22 and a trial route at eight workers
 -----------------------------------------
@@ -131,5 +143,5 @@ So the top's detailed route needs the machine alone; at eight workers its first 
 Not run
 -------
 
-- Slice 15's fourth ECO round's detailed route, its finish, views and sign-off run had not ended when this round ended, so no extracted figure after round 4's edits exists, and whether entry 0's moved leaf and round 4's hold repair hold on extracted wires was not seen.
+- Slice 15's sign-off run, its clock report and its views for the top were not run: the finish ended as this round ended. So the clock slew at TT after round 4 (entry 0's moved leaf) was not measured, and the slice is not signed off.
 - The top has no tree, route or sign-off on the finished slice 15's views.

@@ -8,7 +8,7 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `scripts/layout_picture.py` (`make pictures`) at commit `27336a0`: the eight slices (grey) in one row, the crossbar core in the 70 um east region, and the link stages in channels 1, 3 and 5, each lane's stage in a band of its own. The finished slice 13 is in `runs/remap_slice_route.png` (drawn from its final DEF at commit `626f02f`), and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
 
-**Status: the RTL changed at `1a00b6f` for three repairs, and no layout of it is signed off yet. The slice built from it, slice 15, is routed without a violation and went through three of its four ECO rounds (extracted +6.7 ps of setup and +4.1 ps of hold before round 3), with a clock slew miss at TT (64.0 ps on 16 flops of two predictor buffer entries, against 60 ps) that the ECO stage now mends by moving the leaf drivers to their flops: the leaf moved in round 3 read under 57 ps in round 4's extraction, and round 4 moved the other and repaired the hold that the first move had cost (-11.5 ps extracted, +3.4 ps on kept wires after the edits). Round 4's detailed route, the finish and the sign-off run had not ended when this round ended (runs/slice_route_14_threads.rst). Every detailed route of this project before `702e70d` ran with four workers whatever `DR_THREADS` said, since `flow/common.tcl` set the session's threads from `THREADS`; with eight, the top's first detailed-route pass took 40 minutes instead of 1 h 38 min. The top is not signed off, has no finished detailed route and has not been laid out with the repaired slice's finished views. Slice 13, built from the RTL before the repairs, is signed off (SIGNOFF PASS, runs/signoff_07_slice13.rst, and again with its IR check fed where the top's vias land, runs/signoff_08_slice13_feeds.rst).**
+**Status: the RTL changed at `1a00b6f` for three repairs, and no layout of it is signed off yet. The slice built from it, slice 15, is routed without a violation and went through its four ECO rounds, with a clock slew miss at TT (64.0 ps on 16 flops of two predictor buffer entries, against 60 ps) that the ECO stage now mends by moving the leaf drivers to their flops: the leaf moved in round 3 read under 57 ps in round 4's extraction, and round 4 moved the other and repaired the hold that the first move had cost (-11.5 ps extracted, +3.4 ps on kept wires after the edits). Round 4 routed clean, and the finished slice 15 reads +10.6 ps of setup and +2.9 ps of hold on its own extraction (52,330 cells, 7,704.5 um2, GDS written); its sign-off run, clock report and views for the top were not run before this round ended (runs/slice_route_14_threads.rst). Every detailed route of this project before `702e70d` ran with four workers whatever `DR_THREADS` said, since `flow/common.tcl` set the session's threads from `THREADS`; with eight, the top's first detailed-route pass took 40 minutes instead of 1 h 38 min. The top is not signed off, has no finished detailed route and has not been laid out with the repaired slice's finished views. Slice 13, built from the RTL before the repairs, is signed off (SIGNOFF PASS, runs/signoff_07_slice13.rst, and again with its IR check fed where the top's vias land, runs/signoff_08_slice13_feeds.rst).**
 
 The repairs (runs/slice_route_13_repairs.rst): a request directly behind a recency-only update of its own set now takes the new recency order instead of writing the stale one over it; admission to a tag bank reserves a write-back buffer row for each request in flight to it, so no recency update is dropped at a full buffer; every row change, recency alone included, marks the tag-cache slot dirty, so the order reaches HBM3; and a partner's two-beat message (HBM3 read data for the mesh, a mesh write for HBM3) is passed on only once both beats are in, so a partner that enters its reset between the beats cannot put a stale beat on the other partner's pins. The bench run `recency_and_cut_messages` fails on the RTL before `1a00b6f` in all six of its checks and passes on it. The top's constraints now bound the skew between the `clk` and `axi_clk` pins to 25 ps either way at SS and FF (doc/integration.rst, Clocks), as uncertainty between the two clocks, held by `make axi-clock-window`; on top clock tree 26 (top 21's tree, against slice 14's tree-stage views, placement parasitics) the crossings meet hold with +5.1 ps at FF after repair.
 
@@ -71,7 +71,7 @@ Closed:
 
 Open:
 
-- Slice 15, the repaired RTL's slice (runs/slice_route_14_threads.rst), a clean `make final-slice` of `e0d73cb`: it repeated slice 14 to the global route (placed +56.6 ps, tree +14.5 ps, global route without overflow, +8.6 ps and hold -3.5 ps after repair), and its detailed route ended with no violation after 2 h 30 min with four workers. Its ECO rounds ran with twelve: extracted -13.5 ps before round 1, -0.3 ps before round 2 and +6.7 ps (hold +4.1 ps) before round 3. Sixteen flops of two predictor buffer entries read 64.0 to 65.0 ps of clock slew at TT in every round, against 60 ps, because the tree left their leaf drivers 74 um away; two sizing steps did not help, and since `7896ed7` and `8c56c95` the ECO stage moves such a driver to its flops instead. Round 3 moved one of the two, whose flops then read under 57 ps, and round 4 the other, with hold repaired from -11.5 ps extracted to +3.4 ps on kept wires; round 4's detailed route, the finish and the slice's sign-off run had not ended when this round ended, so the slice figures in the table are still slice 13's. Slice 14's slow detailed route (61 and 84 minutes for its first two passes) was four workers on a busier machine, not the netlist.
+- Slice 15, the repaired RTL's slice (runs/slice_route_14_threads.rst), a clean `make final-slice` of `e0d73cb`: it repeated slice 14 to the global route (placed +56.6 ps, tree +14.5 ps, global route without overflow, +8.6 ps and hold -3.5 ps after repair), and its detailed route ended with no violation after 2 h 30 min with four workers. Its ECO rounds ran with twelve: extracted -13.5 ps before round 1, -0.3 ps before round 2 and +6.7 ps (hold +4.1 ps) before round 3. Sixteen flops of two predictor buffer entries read 64.0 to 65.0 ps of clock slew at TT in every round, against 60 ps, because the tree left their leaf drivers 74 um away; two sizing steps did not help, and since `7896ed7` and `8c56c95` the ECO stage moves such a driver to its flops instead. Round 3 moved one of the two, whose flops then read under 57 ps, and round 4 the other, with hold repaired from -11.5 ps extracted to +3.4 ps on kept wires; round 4 routed clean, and the finish reads +10.6 ps of setup and +2.9 ps of hold on its own extraction. The slice's sign-off run had not been made when this round ended, so the slice figures in the table are still slice 13's. Slice 14's slow detailed route (61 and 84 minutes for its first two passes) was four workers on a busier machine, not the netlist.
 - The top with the repaired slice: top 22 is placed against the placed slice 15's views (+15.0 ps; the placement's routing estimate -174.0 ps with 422 overflowing edges, the estimate without the route stage's M6 correction). Its tree waits for the finished slice's views: tree-stage views had given top clock tree 26 10,872 hold buffers and a global route (top route 17) that did not converge. Top clock tree 27 and top route 18 were a trial on the same placement against the placed slice's views, with hold into the slices left out of repair as for any ideal-clock view: global route without overflow, +10.8 ps and hold +5.0 ps, and a detailed route with eight workers whose first pass left 41,550 violations in 39 min 45 s; it was stopped in its second pass, since its memory (22.6 GB) and the slice's ECO route together left under 5 GB free. Every other top figure below is of the RTL before the repairs. The `clk` to `axi_clk` window is therefore met on placement parasitics only (top clock tree 26) and is not signed off.
 - A mesh write cut between its flits can reach the HBM3 pins before the block's reset only if the mesh stop enters its reset at least three cycles before `rst_n` falls, since a write's second beat leaves seven cycles after its first arrives; the integration notes bound a partner's reset entry only from above, so the case (and the repair) covers that early entry.
 
