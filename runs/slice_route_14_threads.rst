@@ -1,5 +1,5 @@
 Slice 15: the repaired slice to the end, and the detailed route's workers
-========================================================================
+=========================================================================
 
 Slice 15 is ``make final-slice DR_THREADS=12`` in a clean clone of ``e0d73cb`` (RTL of ``1a00b6f``) from an empty build folder, on a new machine, at four threads.
 It repeated slice 14 figure for figure up to its global route: 37,910 cells synthesized, placed +56.6 ps, tree +14.5 ps (325.0 ps insertion at SS, 185.6 ps at FF), global route -52.2 ps before repair and +8.6 ps (hold -3.5 ps) after it, without overflow.
