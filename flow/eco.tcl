@@ -222,6 +222,28 @@ proc net_driver {net} {
     }
     return ""
 }
+proc sta_net {net} {
+    set name [$net getName]
+    set found [sta::find_net $name]
+    if {$found eq "NULL" || $found eq ""} {
+        set found [sta::find_net [string map {\\[ [ \\] ]} $name]]
+    }
+    if {$found eq "NULL" || $found eq ""} {
+        error "no timing net for [$net getName]"
+    }
+    return $found
+}
+proc sta_pin {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set found [sta::find_pin $name]
+    if {$found eq "NULL" || $found eq ""} {
+        set found [sta::find_pin [string map {\\[ [ \\] ]} $name]]
+    }
+    if {$found eq "NULL" || $found eq ""} {
+        error "no timing pin for $name"
+    }
+    return $found
+}
 
 # CLOCK SLEW AT TT
 # The driver of each clock pin listed by the clock_slew session is swapped to the next faster flavour,
@@ -326,7 +348,14 @@ dict for {name worst} $clock_drivers {
 }
 puts "eco: $clock_strengthened clock drivers made stronger for the clock slew at $clock_slew_corner"
 
+# Each listed pin is taken to the driver of its net. A driver with a wider cell of its own function is
+# sized up one step a round, however many of its loads are listed. A driver that has none, a BUFx24
+# at the end of a long wire or the largest cell of its function, gets a buffer: next to it, driving
+# every load, when its own output is listed, and otherwise at the centre of its listed loads, driving
+# those (slice 15: a BUFx24 37 um from 27 listed loads of its 66, 348 ps; an OAI22x1 40 um from its
+# one load, 339 ps; both passed by every round's sizing).
 set slew_sized 0
+set slew_split 0
 set slew_drivers [dict create]
 set report [open $eco_dir/before_electrical.rpt]
 set in_slew 0
@@ -344,34 +373,64 @@ foreach line [split [read $report] \n] {
     if {$inst eq "NULL"} {
         error "no instance for slew pin $pin_name"
     }
-    set net [[$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]]
+    set net [$iterm getNet]
+    set driver [net_driver $net]
     if {$driver eq ""} {
         puts "eco: $pin_name has no cell driver, left to repair_design"
         continue
     }
-    # one step a round for each driver, however many of its loads are listed
-    if {[dict exists $slew_drivers [$driver getName]]} {
-        continue
+    set name [$driver getName]
+    if {![dict exists $slew_drivers $name]} {
+        dict set slew_drivers $name [dict create net $net output 0 loads {}]
     }
-    dict set slew_drivers [$driver getName] 1
-    set master [[$driver getMaster] getName]
-    set best [wider_cell $master]
-    if {$best eq ""} {
-        puts "eco: no wider cell for [$driver getName] ($master) on $pin_name"
-        continue
+    if {[$iterm isOutputSignal]} {
+        dict set slew_drivers $name output 1
+    } elseif {[lsearch -exact [dict get $slew_drivers $name loads] $iterm] < 0} {
+        dict lappend slew_drivers $name loads $iterm
     }
-    replace_cell [$driver getName] $best
-    puts "eco: [$driver getName] $master to $best for the slew at $pin_name"
-    incr slew_sized
 }
 close $report
-puts "eco: $slew_sized drivers sized up for slew on routed wires"
+dict for {name entry} $slew_drivers {
+    set driver [$block findInst $name]
+    set master [[$driver getMaster] getName]
+    set best [wider_cell $master]
+    if {$best ne ""} {
+        replace_cell $name $best
+        puts "eco: $name $master to $best for the slew on its net"
+        incr slew_sized
+        continue
+    }
+    set net [dict get $entry net]
+    set loads [dict get $entry loads]
+    if {[dict get $entry output] || [llength $loads] == 0} {
+        set anchor [$driver getBBox]
+        set x [expr {([$anchor xMin] + [$anchor xMax]) / 2000.0}]
+        set y [expr {([$anchor yMin] + [$anchor yMax]) / 2000.0}]
+        insert_buffer -buffer_cell $slew_split_buffer -net [sta_net $net] -location [list $x $y] \
+            -buffer_name ${eco_stage}_slew_$slew_split -net_name ${eco_stage}_slew_net_$slew_split
+        set where "next to the driver, for all [expr {[llength [$net getITerms]] - 1}] loads"
+    } else {
+        set x 0.0
+        set y 0.0
+        set pins {}
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0}]
+            lappend pins [sta_pin $iterm]
+        }
+        set x [expr {$x / [llength $loads]}]
+        set y [expr {$y / [llength $loads]}]
+        insert_buffer -buffer_cell $slew_split_buffer -net [sta_net $net] -load_pins $pins -location [list $x $y] \
+            -buffer_name ${eco_stage}_slew_$slew_split -net_name ${eco_stage}_slew_net_$slew_split
+        set where "at its [llength $loads] listed loads"
+    }
+    puts [format "eco: no wider cell for %s (%s); %s buffer %s, %s (%.2f, %.2f)" $name $master \
+        $slew_split_buffer ${eco_stage}_slew_$slew_split $where $x $y]
+    incr slew_split
+}
+puts "eco: $slew_sized drivers sized up and $slew_split buffers inserted for slew on routed wires"
 
 # PINS BESIDE STRAPS
 # A block pin on the strap layer one track too close to a strap breaks the layer's wide-metal spacing,
@@ -531,7 +590,9 @@ proc legalize_changed {} {
         $inst setPlacementStatus PLACED
     }
 }
-if {[llength $relocated] > 0} {
+# Cells that the passes above moved, sized or inserted are legalised before the round's repair.
+set edited_before_repair [expr {[llength $relocated] > 0 || [llength [changed_cells]] > 0}]
+if {$edited_before_repair} {
     legalize_changed
 }
 
@@ -586,18 +647,6 @@ proc stale_nets {} {
     return $stale
 }
 
-proc sta_net {net} {
-    set name [$net getName]
-    set found [sta::find_net $name]
-    if {$found eq "NULL" || $found eq ""} {
-        set found [sta::find_net [string map {\\[ [ \\] ]} $name]]
-    }
-    if {$found eq "NULL" || $found eq ""} {
-        error "no timing net for [$net getName]"
-    }
-    return $found
-}
-
 # The resizer estimates every net of a cell that it changes from its Steiner tree, even where the net
 # keeps its route: in slice ECO 3 that showed 12.9 ps on the 86-pin reset net place7739, whose kept
 # route has 46.1 ps, and repair stopped with 15 reset paths 23 ps short. After each pass of repair the
@@ -628,7 +677,7 @@ set eco_hold_margin  5   ;# ps
 # the first trial of slice ECO 4 three swaps put the 86-pin reset net place7739 back on the reroute list.
 # A round that starts inside its targets repairs nothing, so a clean database goes through unchanged.
 set passes $eco_repair_passes
-if {[llength $relocated] > 0} {
+if {$edited_before_repair} {
     judge_on_kept_wires
 }
 set start_setup [expr {[sta::worst_slack_cmd max] * 1e12}]

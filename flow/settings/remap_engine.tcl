@@ -160,3 +160,4 @@ set clock_slew_corner  TT_restricted
 set clock_slew_limit   60         ;# ps, sign-off's clock slew limit at the typical corner
 set eco_clock_slew_margin 3       ;# ps below that limit at which the ECO makes a clock driver stronger
 set eco_clock_leaf_distance 25    ;# um from its registers' centre beyond which a listed leaf driver moves
+set slew_split_buffer BUFx4_ASAP7_75t_R ;# buffer for a slew miss whose driver has no wider cell
