@@ -387,7 +387,7 @@ foreach line [split [read $report] \n] {
     if {[$iterm isOutputSignal]} {
         dict set slew_drivers $name output 1
     } elseif {[lsearch -exact [dict get $slew_drivers $name loads] $iterm] < 0} {
-        dict lappend slew_drivers $name loads $iterm
+        dict set slew_drivers $name loads [linsert [dict get $slew_drivers $name loads] end $iterm]
     }
 }
 close $report
