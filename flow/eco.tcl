@@ -351,9 +351,9 @@ puts "eco: $clock_strengthened clock drivers made stronger for the clock slew at
 # Each listed pin is taken to the driver of its net. A driver with a wider cell of its own function is
 # sized up one step a round, however many of its loads are listed. A driver that has none, a BUFx24
 # at the end of a long wire or the largest cell of its function, gets a buffer: next to it, driving
-# every load, when its own output is listed, and otherwise at the centre of its listed loads, driving
-# those (slice 15: a BUFx24 37 um from 27 listed loads of its 66, 348 ps; an OAI22x1 40 um from its
-# one load, 339 ps; both passed by every round's sizing).
+# every load, when its own output is listed, and otherwise halfway to the centre of its listed loads,
+# driving those (slice 15: a BUFx24 37 um from 27 listed loads of its 66, 348 ps; an OAI22x1 40 um
+# from its one load, 339 ps; both passed by every round's sizing).
 set slew_sized 0
 set slew_split 0
 set slew_drivers [dict create]
@@ -420,11 +420,15 @@ dict for {name entry} $slew_drivers {
             set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0}]
             lappend pins [sta_pin $iterm]
         }
-        set x [expr {$x / [llength $loads]}]
-        set y [expr {$y / [llength $loads]}]
+        # halfway from the driver to the loads' centre, a repeater that halves the long wire: at the
+        # centre itself the wire ahead of the buffer kept the whole length (slice 15's fifth round, first
+        # trial: 235 ps at the buffer's input, setup -26.2 ps extracted against +10.6 ps before)
+        set anchor [$driver getBBox]
+        set x [expr {($x / [llength $loads] + ([$anchor xMin] + [$anchor xMax]) / 2000.0) / 2}]
+        set y [expr {($y / [llength $loads] + ([$anchor yMin] + [$anchor yMax]) / 2000.0) / 2}]
         insert_buffer -buffer_cell $slew_split_buffer -net [sta_net $net] -load_pins $pins -location [list $x $y] \
             -buffer_name ${eco_stage}_slew_$slew_split -net_name ${eco_stage}_slew_net_$slew_split
-        set where "at its [llength $loads] listed loads"
+        set where "halfway to its [llength $loads] listed loads"
     }
     puts [format "eco: no wider cell for %s (%s); %s buffer %s, %s (%.2f, %.2f)" $name $master \
         $slew_split_buffer ${eco_stage}_slew_$slew_split $where $x $y]
