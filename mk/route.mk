@@ -10,7 +10,7 @@ SLICE_SCAN := $(SLICE_DIR)/cts/scan.odb
 
 cts-slice: $(SLICE_DIR)/cts/cts.odb
 route-slice: $(SLICE_DIR)/route/route.odb
-eco-slice: $(SLICE_DIR)/eco_5/eco.odb
+eco-slice: $(SLICE_DIR)/eco_6/eco.odb
 final-slice: $(SLICE_DIR)/final/final.gds
 clock-report-slice: $(SLICE_DIR)/final/clock_report.txt
 
@@ -52,10 +52,11 @@ $(eval $(call eco_round,eco_2,$(SLICE_DIR)/eco/eco.odb,eco eco))
 $(eval $(call eco_round,eco_3,$(SLICE_DIR)/eco_2/eco.odb,eco_2 eco))
 $(eval $(call eco_round,eco_4,$(SLICE_DIR)/eco_3/eco.odb,eco_3 eco))
 $(eval $(call eco_round,eco_5,$(SLICE_DIR)/eco_4/eco.odb,eco_4 eco))
+$(eval $(call eco_round,eco_6,$(SLICE_DIR)/eco_5/eco.odb,eco_5 eco))
 
-$(SLICE_DIR)/final/final.gds $(SLICE_DIR)/final/final.odb &: $(SLICE_DIR)/eco_5/eco.odb $(call content,flow/finish.tcl) $(SLICE_COMMON)
+$(SLICE_DIR)/final/final.gds $(SLICE_DIR)/final/final.odb &: $(SLICE_DIR)/eco_6/eco.odb $(call content,flow/finish.tcl) $(SLICE_COMMON)
 	mkdir -p $(@D)
-	set -o pipefail; LEVEL=remap_slice FINISH_SOURCE="eco_5 eco" $(ROUTE_OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+	set -o pipefail; LEVEL=remap_slice FINISH_SOURCE="eco_6 eco" $(ROUTE_OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
 
 # CLOCK REPORT
 # A report with a missed target stays in clock_report_run.txt, so that the next make runs it again.
