@@ -36,7 +36,7 @@ $(SLICE_DIR)/route/route.odb: $(SLICE_DIR)/route/global_route.odb
 # first round judges the nets that it reroutes by their Steiner estimates, and their new routes moved
 # setup by 37 ps (slice ECO 3). Finish reads the last round's database.
 define eco_round
-$$(SLICE_DIR)/$(1)/eco.odb: $(2) $$(call content,flow/eco.tcl constraints/remap_slice_func.sdc) $$(SLICE_COMMON)
+$$(SLICE_DIR)/$(1)/eco.odb: $(2) $$(call content,flow/eco.tcl flow/gcell_edge_nets.tcl constraints/remap_slice_func.sdc) $$(SLICE_COMMON)
 	mkdir -p $$(@D)
 	set -o pipefail; LEVEL=remap_slice ECO_STAGE=$(1) ECO_SOURCE="$(3)" ECO_STEP=extract $$(ROUTE_OPENROAD) \
 	    flow/eco.tcl 2>&1 | tee $$(@D)/extract.log

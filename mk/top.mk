@@ -45,7 +45,7 @@ $(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/route_partial.odb
 # The slice's ECO stage (flow/eco.tcl) on the top: extraction, the clock slew at TT, the edits judged on
 # the kept wires' extracted parasitics, and detailed routing of the changed nets, in two rounds.
 define top_eco_round
-$$(TOP_DIR)/$(1)/eco.odb: $(2) $$(call content,flow/eco.tcl flow/top/slice_view.tcl constraints/remap_engine_func.sdc) $$(TOP_COMMON)
+$$(TOP_DIR)/$(1)/eco.odb: $(2) $$(call content,flow/eco.tcl flow/gcell_edge_nets.tcl flow/top/slice_view.tcl constraints/remap_engine_func.sdc) $$(TOP_COMMON)
 	mkdir -p $$(@D)
 	set -o pipefail; LEVEL=remap_engine ECO_STAGE=$(1) ECO_SOURCE="$(3)" ECO_STEP=extract $$(ROUTE_OPENROAD) \
 	    flow/eco.tcl 2>&1 | tee $$(@D)/extract.log

@@ -211,6 +211,17 @@ if {$stage eq "detailed_first"} {
     save_checkpoint route route_partial
     exit
 }
+# The second session starts from routed wires, and a wire that meets a pin on a gcell edge stops the
+# router at its first pass (top route 19: DRT-1231 on a stage register's scan enable pin); those nets'
+# wires are destroyed and routed again from their guides.
+if {$stage eq "detailed_continue"} {
+    source flow/gcell_edge_nets.tcl
+    set edge_nets [gcell_edge_nets [ord::get_db_block] {}]
+    foreach net $edge_nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "route: [llength $::edge_pins] pins met on a gcell edge, [llength $edge_nets] nets routed again"
+}
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/maze.log \
     -droute_end_iter $detail_route_iterations -drc_report_iter_step 10 -verbose 1
 
