@@ -16,15 +16,15 @@ remap_engine,timed_endpoints,68682
 remap_engine,wire_length_um,1.76382e+06
 remap_slice,bench_hit_gbps,25.6
 remap_slice,bench_hit_issue_cycles,3
-remap_slice,cell_area_um2,7636.73
-remap_slice,core_area_um2,26327.1
-remap_slice,die_area_um2,26679.4
+remap_slice,cell_area_um2,7704.83
+remap_slice,core_area_um2,26364.4
+remap_slice,die_area_um2,26717
 remap_slice,excepted_endpoints,0
 remap_slice,exceptions,2
-remap_slice,hold_slack_ns,0.001115
+remap_slice,hold_slack_ns,0.004461
 remap_slice,period_ns,1.25
-remap_slice,power_mw,30.0595
-remap_slice,setup_slack_ns,0.009682
-remap_slice,synth_cells,37706
+remap_slice,power_mw,30.1231
+remap_slice,setup_slack_ns,0.008601
+remap_slice,synth_cells,37905
 remap_slice,timed_endpoints,45550
-remap_slice,wire_length_um,432145
+remap_slice,wire_length_um,443683
