@@ -8,7 +8,7 @@ It is built on ASAP7 with the restricted, yield-approved cell list at 800 MHz.
 
 The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `scripts/layout_picture.py` (`make pictures`) at commit `27336a0`: the eight slices (grey) in one row, the crossbar core in the 70 um east region, and the link stages in channels 1, 3 and 5, each lane's stage in a band of its own. The finished slice 13 is in `runs/remap_slice_route.png` (drawn from its final DEF at commit `626f02f`), and the last routed top (top route 4, on the first pass's floorplan) in `runs/remap_engine_route.png`.
 
-**Status: the RTL changed at `1a00b6f` for three repairs, and no layout of it is signed off yet. The slice built from it, slice 15, is routed without a violation and went through its four ECO rounds, with a clock slew miss at TT (64.0 ps on 16 flops of two predictor buffer entries, against 60 ps) that the ECO stage now mends by moving the leaf drivers to their flops: the leaf moved in round 3 read under 57 ps in round 4's extraction, and round 4 moved the other and repaired the hold that the first move had cost (-11.5 ps extracted, +3.4 ps on kept wires after the edits). Round 4 routed clean, and the finished slice 15 reads +10.6 ps of setup and +2.9 ps of hold on its own extraction (52,330 cells, 7,704.5 um2, GDS written); its sign-off run, clock report and views for the top were not run before this round ended (runs/slice_route_14_threads.rst). Every detailed route of this project before `702e70d` ran with four workers whatever `DR_THREADS` said, since `flow/common.tcl` set the session's threads from `THREADS`; with eight, the top's first detailed-route pass took 40 minutes instead of 1 h 38 min. The top is not signed off, has no finished detailed route and has not been laid out with the repaired slice's finished views. Slice 13, built from the RTL before the repairs, is signed off (SIGNOFF PASS, runs/signoff_07_slice13.rst, and again with its IR check fed where the top's vias land, runs/signoff_08_slice13_feeds.rst).**
+**Status: slice 15, built from the repaired RTL of `1a00b6f`, is signed off: SIGNOFF PASS in its whole run with `--record` after ECO rounds 5 and 6 (setup +8.6 ps, hold +4.5 ps, clock slew 52.9 ps at TT, IR drop 0.33%, runs/signoff_09_slice15.rst). Its first sign-off run, after four rounds, failed electrical on two drivers without a wider cell (an OAI22x1 40 um from its load, a BUFx24 30 to 37 um from its far loads; up to 346.6 ps of slew against 320); the ECO stage now buffers such a driver halfway to its listed loads, and a sixth round repairs the new buffers on their own routes. The picture runs/remap_slice_route.png is now the finished slice 15. The top is not signed off: top clock tree 28 and top route 19 were built on top 22's placement against the finished slice 15's views (after the tree +12.0 ps, hold +4.9 ps; global route without overflow, +12.0 ps and hold +5.2 ps after repair), and its detailed route at twelve workers left 748 violations after its first session of 9 passes (1 h 57 min). Its second session stopped at once with DRT-1231 on a pin met on a gcell edge; since `2a208ea` it reroutes those nets (188) first, and it had reached 162 violations in its 23rd pass when this round ended, so the top has no finished route, ECO, GDS or sign-off yet. Slice 13, built from the RTL before the repairs, was signed off too (runs/signoff_07_slice13.rst, runs/signoff_08_slice13_feeds.rst).**
 
 The repairs (runs/slice_route_13_repairs.rst): a request directly behind a recency-only update of its own set now takes the new recency order instead of writing the stale one over it; admission to a tag bank reserves a write-back buffer row for each request in flight to it, so no recency update is dropped at a full buffer; every row change, recency alone included, marks the tag-cache slot dirty, so the order reaches HBM3; and a partner's two-beat message (HBM3 read data for the mesh, a mesh write for HBM3) is passed on only once both beats are in, so a partner that enters its reset between the beats cannot put a stale beat on the other partner's pins. The bench run `recency_and_cut_messages` fails on the RTL before `1a00b6f` in all six of its checks and passes on it. The top's constraints now bound the skew between the `clk` and `axi_clk` pins to 25 ps either way at SS and FF (doc/integration.rst, Clocks), as uncertainty between the two clocks, held by `make axi-clock-window`; on top clock tree 26 (top 21's tree, against slice 14's tree-stage views, placement parasitics) the crossings meet hold with +5.1 ps at FF after repair.
 
