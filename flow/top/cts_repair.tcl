@@ -85,6 +85,30 @@ source flow/top/shift_hold.tcl
 # The east end holds the crossbar core, the bridge and the hold padding of the slow-tier and register
 # inputs. With the default reach of about 27 um, 157 cells there found no site after hold repair
 # (DPL-0036, top clock tree 8), so legalization may move cells up to 150 um along the strips.
+# Each slow-tier response input takes about 80 ps of hold padding at FF (the early and late derates on
+# some 450 ps of clock, against a zero minimum input delay at the registers' mean), and repair stacks
+# those buffers beside the input pins and the port engines' beat registers. On top clock tree 28, 2,795
+# of the 3,702 hold buffers stood within 21 um of the east edge between y 0 and 60 um, and a 13 x 24 um
+# box there held 2,033 cells over 69% of its area (taps left out); 150 of the 162 violations that top
+# route 19's detailed route left after 23 passes lay in 5 x 14 um of it. So the hold and port buffers
+# east of the slices are legalized with empty sites on each side, which spreads them over the region.
+set block [ord::get_db_block]
+set east_edge 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+    }
+}
+set padded {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(hold|input)[0-9]+$} [$inst getName]] && [[$inst getBBox] xMin] >= $east_edge} {
+        lappend padded [$inst getName]
+    }
+}
+if {[llength $padded] > 0} {
+    set_placement_padding -instances [get_cells $padded] -left $east_buffer_padding -right $east_buffer_padding
+}
+puts "cts: [llength $padded] hold and port buffers east of the slices legalized with $east_buffer_padding empty sites on each side"
 detailed_placement -max_displacement {150 30}
 check_placement -verbose
 estimate_parasitics -placement
