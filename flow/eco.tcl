@@ -391,10 +391,24 @@ foreach line [split [read $report] \n] {
     }
 }
 close $report
+# The centre of a driver in um, or for a slice of the top the centre of its pin on the net, since a
+# slice's output is driven at its edge.
+proc driver_centre {driver net} {
+    set box [$driver getBBox]
+    if {[[$driver getMaster] isBlock]} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm getNet] eq $net && [$iterm isOutputSignal]} {
+                set box [$iterm getBBox]
+            }
+        }
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
 dict for {name entry} $slew_drivers {
     set driver [$block findInst $name]
     set master [[$driver getMaster] getName]
-    set best [wider_cell $master]
+    # a slice of the top has no wider cell: its listed loads get a buffer
+    set best [expr {[[$driver getMaster] isBlock] ? "" : [wider_cell $master]}]
     if {$best ne ""} {
         replace_cell $name $best
         puts "eco: $name $master to $best for the slew on its net"
@@ -404,9 +418,7 @@ dict for {name entry} $slew_drivers {
     set net [dict get $entry net]
     set loads [dict get $entry loads]
     if {[dict get $entry output] || [llength $loads] == 0} {
-        set anchor [$driver getBBox]
-        set x [expr {([$anchor xMin] + [$anchor xMax]) / 2000.0}]
-        set y [expr {([$anchor yMin] + [$anchor yMax]) / 2000.0}]
+        lassign [driver_centre $driver $net] x y
         insert_buffer -buffer_cell $slew_split_buffer -net [sta_net $net] -location [list $x $y] \
             -buffer_name ${eco_stage}_slew_$slew_split -net_name ${eco_stage}_slew_net_$slew_split
         set where "next to the driver, for all [expr {[llength [$net getITerms]] - 1}] loads"
@@ -423,9 +435,9 @@ dict for {name entry} $slew_drivers {
         # halfway from the driver to the loads' centre, a repeater that halves the long wire: at the
         # centre itself the wire ahead of the buffer kept the whole length (slice 15's fifth round, first
         # trial: 235 ps at the buffer's input, setup -26.2 ps extracted against +10.6 ps before)
-        set anchor [$driver getBBox]
-        set x [expr {($x / [llength $loads] + ([$anchor xMin] + [$anchor xMax]) / 2000.0) / 2}]
-        set y [expr {($y / [llength $loads] + ([$anchor yMin] + [$anchor yMax]) / 2000.0) / 2}]
+        lassign [driver_centre $driver $net] driver_x driver_y
+        set x [expr {($x / [llength $loads] + $driver_x) / 2}]
+        set y [expr {($y / [llength $loads] + $driver_y) / 2}]
         insert_buffer -buffer_cell $slew_split_buffer -net [sta_net $net] -load_pins $pins -location [list $x $y] \
             -buffer_name ${eco_stage}_slew_$slew_split -net_name ${eco_stage}_slew_net_$slew_split
         set where "halfway to its [llength $loads] listed loads"
