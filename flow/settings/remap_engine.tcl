@@ -120,7 +120,7 @@ set hold_buffer_percent 35
 set route_setup_margin 10            ;# ps
 set shift_sdc          constraints/remap_engine_shift.sdc
 set shift_hold_buffer_percent 5      ;# beside hold_buffer_percent; the shift pass took 571 on top clock tree 7
-set east_buffer_padding 2            ;# sites on each side of a hold or port buffer east of the slices (flow/top/cts_repair.tcl)
+set east_buffer_padding 4            ;# sites on each side of a hold or port buffer east of the slices (flow/top/cts_repair.tcl)
 
 # ROUTING
 # Over the slices M6 and M7 are the only free layers, and their wide pitch needs no room for pin
