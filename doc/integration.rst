@@ -191,8 +191,8 @@ The slices' clock pins lie within 10 ps of their mean and the top's register mea
 Inside a slice, its port registers lie within 45 ps of the slice's own mean.
 On top clock tree 24 the slices' registers stood within 2.2 ps of each other at SS and their mean 0.7 ps after the top's.
 
-The slice's own tree, from its ``clk`` pin to the mean of its registers, is 311.0 ps at SS and 180.6 ps at FF on extracted parasitics (slice 13).
-Its port registers lie within 24.3 ps of their mean at SS and 13.6 ps at FF (slice 13, ``make clock-report-slice``).
+The slice's own tree, from its ``clk`` pin to the mean of its registers, is 306.9 ps at SS and 178.5 ps at FF on extracted parasitics (slice 15, the finish after its sixth ECO round).
+Its port registers lie within 36.6 ps of their mean at SS and 20.0 ps at FF (slice 15, ``make clock-report-slice``).
 
 
 Port timing
@@ -366,10 +366,10 @@ The top's analysis feeds every M9 pin, so the chip must land its supply on the M
    * - slice
      - 1%
      - 0.33% VDD, 0.32% VSS
-     - 30.06 mW
-     - slice 13, sign-off's power and IR checks fed at the top's vias
+     - 30.12 mW
+     - slice 15, sign-off's power and IR checks fed at the top's vias
 
-The slice's IR check is fed only where the top's stacked vias land on its M5 supply pins, every 10.8 um along each strap (``signoff/remap_slice_feeds.toml``, written from the top's grid by ``make slice-feeds``); fed over the whole pins, slice 13's whole sign-off run read 0.31%.
+The slice's IR check is fed only where the top's stacked vias land on its M5 supply pins, every 10.8 um along each strap (``signoff/remap_slice_feeds.toml``, written from the top's grid by ``make slice-feeds``); fed over the whole pins, slice 13's whole sign-off run had read 0.31%.
 Macro power for the analysis is 3 mW a tag-cache macro, 2.5 mW a line-buffer macro and 1 mW a predictor, 12 mW a slice. Logic power comes from the workload run's activity.
 
 
@@ -384,4 +384,4 @@ Limitations
 - The register port handles one transfer at a time, and a write with a partial ``WSTRB`` is refused.
 - The port budgets hold only for the drivers and loads stated above and for neighbours' clocks inside the window.
 - The SRAM macros have typical-only timing models, which carry twice the common derate in the slice's constraints. Timing inside the slice rests on them.
-- The sign-off DRC reads a sample of windows (a sample on the slice in slice ECO 6's run, 512 of 2,560 in top route 4's run on the top), so windows it did not read are unchecked.
+- The sign-off DRC reads a sample of windows (58 of 288 windows on the slice in slice 15's run, 512 of 2,560 in top route 4's run on the top), so windows it did not read are unchecked.

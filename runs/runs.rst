@@ -1120,6 +1120,76 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 0
      - 41,550 after the first pass (stopped)
      - 10,449, 83.60%
+   * - slice 15, ECO rounds 5 and 6
+     - signoff_09_slice15
+     - fifth and sixth ECO rounds on the finish of round 4 (ECO script of ``c83e4eb`` and ``c96a39e``, six workers): two drivers without a wider cell buffered in round 5, the new buffer swapped to SLVT and two hold buffers in round 6; signed off (sign-off 9)
+     -
+     - extracted -12.3 after round 5, +10.7 at finish after round 6; +8.6 in sign-off
+     - 0
+     - +4.5 extracted and in sign-off
+     - 0
+     - 0 after both rounds
+     - 7,704.8, 53.37% at finish
+   * - top clock tree 28
+     - top_19_route_final_views
+     - clock tree of top 22 against the views of slice 15 as finished after round 4, with the scripts of ``6d5b22f``; 3,702 hold buffers
+     - +12.0
+     - not run
+     - 0
+     - +4.9
+     -
+     -
+     - 9,110.4, 83.11%
+   * - top route 19
+     - top_19_route_final_views
+     - global route of clock tree 28 (route stage of ``702e70d``), detailed route at twelve workers: 748 violations after the first session's 9 passes (1 h 57 min); the second session (route stage of ``2a208ea``) stopped in its 23rd pass at 162, 150 of them beside the slow-tier response pins, and again in its first pass when started anew
+     -
+     - +0.4 at global route before repair, +12.0 after
+     - 0
+     - +5.2 at global route
+     - 0
+     - 748 after the first session, 162 when stopped
+     - 10,375.1, 83.58% at global route
+   * - top clock tree 29
+     - top_19_route_final_views
+     - clock tree 28 again on top 22's placement with the tree stage of ``a1c2ff8`` (east hold and port buffers legalized with two empty sites on each side), against slice 15's views after round 6; 3,699 hold buffers
+     - +12.0
+     - not run
+     - 0
+     - +4.9
+     -
+     -
+     - 9,110.2, 83.11%
+   * - top route 20
+     - top_19_route_final_views
+     - global route of clock tree 29, detailed route at twelve workers: 1,069 violations after the first session's 9 passes (1 h 51 min), 741 of them beside the slow-tier response pins; second session stopped after its first pass (1,897)
+     -
+     - +6.0 at global route before repair, +12.0 after
+     - 0
+     - +5.1 at global route
+     - 0
+     - 1,069 after the first session
+     - 10,374.8, 83.58% at global route
+   * - top clock tree 30
+     - top_19_route_final_views
+     - clock tree 29 with four empty sites on each side of the east hold and port buffers; densest box beside the pins 20.1 signal pins/um2 against 27.3
+     - +3.0
+     - not run
+     - 0
+     - +4.9
+     - 
+     - 
+     - 9,110.2, 83.11%
+   * - top route 21
+     - top_19_route_final_views
+     - global route of clock tree 30 (route stage of ``75aabfc``), 15 min 36 s; detailed route at twelve workers started, first session running when this round ended
+     -
+     - -4.8 at global route before repair, +16.3 after
+     - 0
+     - +5.1 at global route
+     - 0
+     - not reached
+     - 10,374.7, 83.58% at global route
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.
 
@@ -1146,6 +1216,8 @@ Top route 15 ran in the same build folder with the route stage of ``fa41056`` (`
 Top route 15's detailed route ran a second time from its saved global route at fourteen threads, and top 20, top clock tree 25 and top route 16 ran a scratch copy of the scripts of ``fa41056`` with cell padding added, from top 19's floorplan and power grid, at four threads beside it (top_18_route_density).
 Slice 14 ran ``make final-slice DR_THREADS=12`` in a clean clone of ``1a00b6f`` from an empty build folder, at four threads and twelve for detailed routing, after the machine had been replaced; top 21, top clock tree 26 and top route 17 ran in a clone of ``e3327f4`` with the slice's build folder linked in and its stages marked old (``-o``), against the views of slice 14's tree (``SLICE_VIEW_STAGE=cts``), at four threads and low priority beside it (slice_route_13_repairs).
 Slice 15 ran ``make final-slice DR_THREADS=12`` in a clean clone of ``e0d73cb`` from an empty build folder, at four threads, after the machine had been replaced; its make was started again after the detailed route with the makefile of ``702e70d``, so its ECO routes ran twelve workers, and its ECO rounds 3 and 4 ran the ECO script of ``7896ed7`` and ``8c56c95`` (slice_route_14_threads). Top 22 ran in a clone of ``e0d73cb`` with the placed slice 15 linked in (``-o``), against its views (``SLICE_VIEW_STAGE=place``), at four threads; top clock tree 27 and top route 18 ran on a copy of top 22's build folder with the scripts of ``e0d73cb``, the route's global stage with ``ACCEPT_GLOBAL_ROUTE=1`` and its detailed route (``route_partial``) with the makefile of ``702e70d`` at eight workers.
+Slice 15's ECO rounds 5 and 6 ran ``make`` in slice 15's clone with the rounds before marked old (``-o``), at six workers beside the top's detailed route (signoff_09_slice15). Top clock tree 28 and top route 19 ran in a clone of ``6d5b22f`` (whose top stages are those of ``702e70d``) with top 22's build folder linked in and its earlier stages marked old (``-o``), against the views of slice 15 as finished after its fourth ECO round (``make views-slice`` in slice 15's build folder), at four threads and twelve workers for the detailed route, whose second session ran the route stage of ``2a208ea``; the slice's final views and GDS were then copied into that build folder for the top's ECO rounds and finish (top_19_route_final_views).
+Top clock tree 29 and top route 20 ran in a build folder of their own with top 22's synthesis, floorplan, grid, placement and scan stage copied in (``-o``), against slice 15's views after round 6, in a clone of ``e3bfdbb`` with the tree stage of ``a1c2ff8`` before its commit (the same content), at four threads and twelve workers for the detailed route; top clock tree 30 and top route 21 the same way from the same copied stages, in a clone of ``75aabfc`` with ``east_buffer_padding`` set to 4 (top_19_route_final_views).
 Every detailed route and ECO route before ``702e70d`` ran with four workers, whatever thread count the runs and records give for it, since ``flow/common.tcl`` set the session's threads from ``THREADS`` (4) after the command line's ``-threads``.
-The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 16, runs/remap_slice_route.png the finished slice 13, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
+The pictures runs/remap_slice_place.png and runs/remap_engine_place.png show slice 10 and top 16, runs/remap_slice_route.png the finished slice 15, and runs/remap_engine_route.png the finished top route 4, drawn by scripts/layout_picture.py from their DEFs.
 Cells with a unit name are coloured by unit, and gates without one are grey.

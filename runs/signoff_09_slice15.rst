@@ -58,7 +58,7 @@ The Steiner estimate of the new buffers' nets showed the round's start inside it
 Second run: slice 15 after round 6
 ----------------------------------
 
-Run in the clone at ``c96a39e`` on the finish of round 6, with ``make clock-report-slice`` (2 of 2 targets met: port registers within 37.2 ps of the mean at SS and 20.3 ps at FF) and the views for the top written from it.
+Run in the clone at ``c96a39e`` on the finish of round 6, with ``make clock-report-slice`` (2 of 2 targets met: port registers within 36.6 ps of the mean at SS and 20.0 ps at FF; build/remap_slice/final/clock_report.txt of round 6) and the views for the top written from it.
 It took 31 minutes (its last check ended 1,860 s in) and wrote the slice's rows of runs/signoff.csv.
 
 .. code-block:: text
