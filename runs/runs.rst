@@ -1182,13 +1182,13 @@ Slice route 4 and top route 2 reached extraction; their extracted figures come f
      - 9,110.2, 83.11%
    * - top route 21
      - top_19_route_final_views
-     - global route of clock tree 30 (route stage of ``75aabfc``), 15 min 36 s; detailed route at twelve workers started, first session running when this round ended
+     - global route of clock tree 30 (route stage of ``75aabfc``), 15 min 36 s; detailed route at twelve workers: 362 violations after the first session (1 h 35 min), 28 of them at the east edge and 333 in the crossbar core; second session not run
      -
      - -4.8 at global route before repair, +16.3 after
      - 0
      - +5.1 at global route
      - 0
-     - not reached
+     - 362 after the first session
      - 10,374.7, 83.58% at global route
 
 The top lanes runs were made with the crossbar-lanes RTL and flow of branch ``crossbar-lanes-routed`` (top_09), which is not in this line's RTL.

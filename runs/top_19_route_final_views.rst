@@ -153,8 +153,8 @@ Top route 20's first detailed-route session (9 passes at twelve workers) took 1 
    * - 1,360, 20
      - 480
      - 367
-   * - crossbar core (1,320 to 1,340, 100 to 160)
-     - 259
+   * - crossbar core (x 1,320 to 1,360, y 100 to 180)
+     - 262
      - 325
    * - all
      - 748
@@ -239,7 +239,15 @@ The same query script counted both trees' ``cts.odb`` by box (on top route 20's 
 Tree 30's legalization moved cells up to 22.4 um, and its setup after the tree reads +3.0 ps (tree 29: +12.0 ps; both +12.0 ps before that legalization), hold +4.9 ps; its east region's 5 um tiles read 40 over 70%, 14 over 80% and 5 over 90%, as tree 29's did, since its densest tiles are the crossbar core's.
 
 Top route 21, the global route of top clock tree 30 with the route stage of ``75aabfc``, took 15 min 36 s of global routing: no overflow, 1,862,468 um of wire, setup -4.8 ps before repair (one endpoint) and +16.3 ps after, hold +2.3 ps before and +5.1 ps after, 58,167 cells, and 61 pins over the 320 ps slew limit (worst ``wire45262/A`` 367.2 ps; top route 20 had 104, up to 544.6 ps).
-Its detailed route's first session, at twelve workers, started at once and was still running when this round ended.
+Its detailed route's first session, at twelve workers, took 1 h 34 min 38 s and peaked at 23.9 GB, and saved ``route_partial.odb``:
+
+.. code-block:: text
+
+   pass  1 .. 9 : 38,109  13,321  12,529  2,830  1,711  1,146  783  566  509
+   end of session: 362 violations (top route 19: 748, top route 20: 1,069)
+
+Of the 362 markers, 28 lie at the east edge (x 1,360 um and east, y below 60 um; top route 19 had 486 there after its first session, top route 20 741) and 333 in the crossbar core (x 1,320 to 1,360 um, y 100 to 180 um; 262 and 325), the tiles that top route 19's later passes nearly cleared.
+The second session was not started: this round ended first.
 
 Not run
 -------

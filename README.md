@@ -12,9 +12,9 @@ The picture is the placed top of run top 16 in `runs/runs.rst`, drawn by `script
 
 **The slice is signed off; the top is not.** Slice 15, built from the repaired RTL of `1a00b6f`, has SIGNOFF PASS in its whole sign-off run with `--record` (setup +8.6 ps, hold +4.5 ps, clock slew 52.9 ps at TT, IR drop 0.33%; runs/signoff_09_slice15.rst), and its picture is runs/remap_slice_route.png.
 
-The top on it has no finished route. On top 22's placement its global route has no overflow and meets setup and hold after repair, but its detailed route stalls beside the slow-tier response pins on the east edge (runs/top_19_route_final_views.rst). Top route 19 stood at 162 violations after 23 passes, 150 of them in a 5 x 14 um patch there. The 512 slow-tier response inputs each take about 80 ps of hold padding at FF: they launch at the registers' mean arrival with no minimum delay, and the derates act on the whole 450 ps of clock at FF. Repair stacks those buffers with the pins and the port engines' beat registers.
+The top on it has no finished route yet. On top 22's placement its global route has no overflow and meets setup and hold after repair, but its detailed route stalls beside the slow-tier response pins on the east edge (runs/top_19_route_final_views.rst). Top route 19 stood at 162 violations after 23 passes, 150 of them in a 5 x 14 um patch there. The 512 slow-tier response inputs each take about 80 ps of hold padding at FF: they launch at the registers' mean arrival with no minimum delay, and the derates act on the whole 450 ps of clock at FF. Repair stacks those buffers with the pins and the port engines' beat registers.
 
-Since `a1c2ff8` the tree stage legalizes the east end's hold and port buffers with empty sites on each side. With two sites (top clock tree 29, top route 20) the stall moved rather than went: 1,069 violations after the first session, 741 of them beside the pins. With four sites (top clock tree 30, the setting now committed), the densest box beside the pins falls from 27.3 to 20.1 signal pins per um2. Its global route (top route 21) has no overflow, +16.3 ps of setup and +5.1 ps of hold after repair and 61 slew misses (worst 367.2 ps); its detailed route's first session was still running when this round ended, so whether the router now clears the east edge is not known.
+Since `a1c2ff8` the tree stage legalizes the east end's hold and port buffers with empty sites on each side. With two sites (top clock tree 29, top route 20) the stall moved rather than went: 1,069 violations after the first session, 741 of them beside the pins. With four sites (top clock tree 30, the setting now committed), the densest box beside the pins falls from 27.3 to 20.1 signal pins per um2. Its global route (top route 21) has no overflow, +16.3 ps of setup and +5.1 ps of hold after repair and 61 slew misses (worst 367.2 ps); its detailed route's first session ended with 362 violations (top route 19: 748, top route 20: 1,069), only 28 of them at the east edge and 333 in the crossbar core, tiles that top route 19's later passes had nearly cleared. Its second session, ECO rounds and finish are next.
 
 The top's ECO stage ran its edit for the first time, on top route 19's partial route, after a mend for a slice as the driver of a listed pin (`75aabfc`). The top has no ECO round, finish, GDS or sign-off on this floorplan yet. Its last whole sign-off run is that of top route 4 on the first pass's floorplan (SIGNOFF FAIL), and its misses stand in `signoff/pending`.
 
@@ -29,7 +29,7 @@ The top's ECO stage ran its edit for the first time, on top route 19's partial r
 | hold at FF_restricted, slice | no violation | +4.5 ps in sign-off and extracted | slice 15, sign-off 9 | met |
 | hold, top | no violation | +5.1 ps on the global route, +4.9 ps in both modes after the tree (3,699 buffers); -494.5 ps at SS, -517.1 ps at FF in the last sign-off run | top route 20, top clock tree 29; top route 4 | open |
 | routing, slice | no DRC beyond a stock block's | 0 router violations after every ECO round; sign-off LVS, routing and DRC pass (DRC on 58 of 288 windows) | slice 15, sign-off 9 | met |
-| routing, top | no DRC beyond a stock block's | global route without overflow; detailed route 1,069 router violations after its first session (top route 20) and 162 after 23 passes when stopped (top route 19), most beside the slow-tier response pins; 161,922 router violations and 1,437 LVS shorts in the last sign-off run | top routes 19 and 20; top route 4 | open |
+| routing, top | no DRC beyond a stock block's | global route without overflow; detailed route 362 router violations after its first session (top route 21; 28 at the east edge), against 1,069 (top route 20) and 748 (top route 19, 162 after 23 passes when stopped), most of those beside the slow-tier response pins; 161,922 router violations and 1,437 LVS shorts in the last sign-off run | top routes 19 to 21; top route 4 | open |
 | clock slew at TT, slice | 60 ps | 52.9 ps | slice 15, sign-off 9 | met |
 | slice port registers | within 45 ps of the slice's mean (plan), 62.5 ps (sign-off) | 36.6 ps at SS, 20.0 ps at FF (`make clock-report-slice`); 36.6 ps port skew in sign-off | slice 15, sign-off 9 | met |
 | top clock | slices' pins within 10 ps, top's register mean within 10 ps of the slices', at SS and FF; about 600 ps to a slice pin; 60 ps slew at TT | on placement parasitics after the latency trim, the top's register groups and the slices (pin plus insertion) at 742.7 to 763.5 ps at SS and 439.5 to 463.4 ps at FF; extracted figures (`scripts/clock_report.py`) need a finished top | top clock tree 29 | open |
@@ -71,7 +71,7 @@ Closed:
 
 Open:
 
-- The top's detailed route (above and runs/top_19_route_final_views.rst). The densest cells beside the pins can be thinned at the tree stage only so far; the hold padding itself and the pins' crowding on the east edge (241 response data pins between y 20 and 40 um, the request pins spread over y 80 to 195 um) are set earlier, by the top's clock insertion and by the floorplan's pin placement, and neither was changed here.
+- The top's detailed route: top route 21's second session (`route_partial.odb` of its first is in its build folder, not in the repository). The densest cells beside the pins can be thinned at the tree stage only so far; the hold padding itself and the pins' crowding on the east edge (241 response data pins between y 20 and 40 um, the request pins spread over y 80 to 195 um) are set earlier, by the top's clock insertion and by the floorplan's pin placement, and neither was changed here.
 - The top's ECO rounds (`make eco-top`), finish, GDS, sign-off and the `clk` to `axi_clk` window's sign-off. The global route leaves slew misses to the ECO stage: 104 pins over 320 ps on top route 20 (worst `wire45966/A` at 544.6 ps). The stage's route step has not run on the top; its edit took top route 19's partial route (748 violations) to +9.2 ps of setup and +5.0 ps of hold on kept wires, sizing 47 drivers and buffering 3.
 - The top's clock targets on extracted parasitics, flat timing across the hierarchy, the project's scripts on the top's final databases, the top's hand-off views and the review findings DR-15 to DR-18 wait for a finished top.
 - The top holds the GDS of slice ECO 4 in top route 4, the last finished top, on an outline that is no longer the slice's; its whole sign-off run (SIGNOFF FAIL, runs/signoff_05_eco_rounds.rst) is the top's last, and every miss of it stands in `signoff/pending`.
